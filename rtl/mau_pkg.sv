@@ -7,6 +7,10 @@ package mau_pkg;
   localparam int FLAG_BITS = 14;
   localparam int VECTOR_BITS = DATA_BITS + PASS_BITS + FLAG_BITS;
 
+  // Packed vector {flags, pass, data}
+  localparam int PASS_LSB = DATA_BITS;
+  localparam int FLAGS_LSB = DATA_BITS + PASS_BITS;
+
   // Flag bits
   localparam int FLAG_CONFIG = 0;
   localparam int FLAG_RESUBMIT = 1;
@@ -17,7 +21,7 @@ package mau_pkg;
   localparam int FLAG_HIT_BASE = 8;
 
   // Tables, keys and banks
-  localparam int TABLES = 4;
+  localparam int TABLES = 5;
   localparam int KEY_BITS = 48;
   localparam int DATUM_BITS = 16;
   localparam int BANKS = 8;
