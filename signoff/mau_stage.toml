@@ -1,0 +1,27 @@
+# Stage partition: implementation
+include = "signoff/mau_stage.limits.toml"
+design = "designs/mau_stage.json"
+
+[files]
+synth = "build/mau_stage/synth.v"
+def = "build/mau_stage/final.def"
+gds = "build/mau_stage/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mau_stage.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mau_stage.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL ties scan_out low"
