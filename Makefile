@@ -1,0 +1,224 @@
+# Kanjiroba-MAU implementation
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+PYTHON ?= python3
+THREADS ?= 8
+SIGNOFF_DIR ?= /opt/signoff
+
+include flow/common/kit.mk
+include tools/tools.mk
+
+# Cells that neither synthesis nor repair may use
+# Flip-flops without a scan twin stay out, so that every register can become a
+# scan flip-flop after the floorplan. The fractional drives are left out as
+# the kit's own flow does, against crowded pins.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*
+
+STAMPS_SCRIPT = flow/common/stamp.py
+LAYOUT_COMMON = flow/common/libraries.tcl flow/common/constraints.tcl
+unquote = $(subst ",,$(1))
+
+.PHONY: all ci test signoff-function signoff-early-top FORCE
+all: place-stage
+FORCE:
+
+# Stage partition
+
+STAGE := mau_stage
+STAGE_DIR := build/$(STAGE)
+STAGE_STAMPS := $(STAGE_DIR)/stamps
+STAGE_RTL := $(shell $(PYTHON) flow/common/rtl_files.py $(STAGE) rtl)
+STAGE_SDC ?= constraints/$(STAGE).sdc
+STAGE_VIEWS_SDC ?= constraints/$(STAGE)_views.sdc
+STAGE_DEFINES ?=
+STAGE_PARAMETERS ?=
+STAGE_PLACE_DENSITY ?= 0.62
+
+# The flow times scan_en as a free input, so that its tree is buffered and
+# shift paths are repaired; sign-off holds it in each of its modes.
+STAGE_SDC_MODE ?= flow
+
+STAGE_LIBS_SS = $(call kit_cell_libs,SS,$(KIT_VTS)) $(BANK_RAM_LIB)
+STAGE_LIBS_TT = $(call kit_cell_libs,TT,$(KIT_VTS)) $(BANK_RAM_LIB)
+STAGE_LIBS_FF = $(call kit_cell_libs,FF,$(KIT_VTS)) $(BANK_RAM_LIB)
+STAGE_LEFS = $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(BANK_RAM_LEF)
+
+STAGE_SYNTH_ENV = \
+  SYNTH_TOP=$(STAGE) \
+  SYNTH_OUT=$(STAGE_DIR)/synth \
+  SYNTH_THREADS=$(THREADS) \
+  SYNTH_RTL="$(STAGE_RTL)" \
+  SYNTH_DEFINES="$(STAGE_DEFINES)" \
+  SYNTH_PARAMETERS="$(STAGE_PARAMETERS)" \
+  SYNTH_LIBS="$(STAGE_LIBS_SS)" \
+  SYNTH_LEFS="$(STAGE_LEFS)" \
+  SYNTH_DONT_USE="$(DONT_USE_CELLS)" \
+  SYNTH_SDC=$(STAGE_SDC) \
+  SYNTH_SDC_DIR=$(SIGNOFF_DIR) \
+  SIGNOFF_MODE=$(STAGE_SDC_MODE)
+
+STAGE_LAYOUT_ENV = \
+  FLOW_DIR=flow \
+  LAYOUT_DIR=$(STAGE_DIR) \
+  DESIGN=$(STAGE) \
+  SDC_FILE=$(STAGE_SDC) \
+  SIGNOFF_MODE=$(STAGE_SDC_MODE) \
+  LEF_FILES="$(STAGE_LEFS)" \
+  LIB_FILES="$(STAGE_LIBS_SS)" \
+  DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+  KIT_SITE=$(KIT_SITE) \
+  KIT_RC_TCL=$(KIT_RC_TCL) \
+  KIT_TRACKS_TCL=$(KIT_TRACKS_TCL) \
+  TAP_CELL=TAPCELL_ASAP7_75t_R \
+  BANK_RAM=$(BANK_RAM) \
+  SIGNAL_LAYERS=M2-M6 \
+  CLOCK_LAYERS=M2-M6
+
+.PHONY: synth-stage synth-stage-tables outline-stage floorplan-stage scan-stage grid-stage \
+  global-stage place-stage report-stage picture-stage stage-abstract equiv-stage \
+  equiv-stage-placed ci-stage signoff-early-stage clean-stage
+
+# Content stamps
+# A stamp holds the sums of a step's inputs and settings, and is rewritten
+# only when they change, so a step runs again on new content and never on a
+# new date alone. Each layout step stamps the database of the step before.
+$(STAGE_STAMPS)/synth: FORCE
+	@$(PYTHON) $(STAMPS_SCRIPT) $@ $(STAGE_RTL) $(STAGE_SDC) tools/synth.tcl \
+	  --value "env=$(call unquote,$(STAGE_SYNTH_ENV))"
+
+$(STAGE_STAMPS)/floorplan: $(STAGE_DIR)/synth.v FORCE
+	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< flow/stage/floorplan.tcl $(LAYOUT_COMMON) $(STAGE_SDC) \
+	  --value "env=$(call unquote,$(STAGE_LAYOUT_ENV))"
+
+$(STAGE_STAMPS)/scan: $(STAGE_DIR)/1_floorplan.odb FORCE
+	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< flow/stage/scan_swap.tcl $(LAYOUT_COMMON) \
+	  --value "env=$(call unquote,$(STAGE_LAYOUT_ENV))"
+
+$(STAGE_STAMPS)/grid: $(STAGE_DIR)/2_scan.odb FORCE
+	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< flow/stage/grid.tcl $(LAYOUT_COMMON) \
+	  --value "env=$(call unquote,$(STAGE_LAYOUT_ENV))"
+
+$(STAGE_STAMPS)/global: $(STAGE_DIR)/3_grid.odb FORCE
+	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< flow/stage/place_global.tcl $(LAYOUT_COMMON) $(STAGE_SDC) \
+	  --value "env=$(call unquote,$(STAGE_LAYOUT_ENV))" --value "density=$(STAGE_PLACE_DENSITY)"
+
+$(STAGE_STAMPS)/detail: $(STAGE_DIR)/4_global.odb FORCE
+	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< flow/stage/place_detail.tcl $(LAYOUT_COMMON) $(STAGE_SDC) \
+	  --value "env=$(call unquote,$(STAGE_LAYOUT_ENV))"
+
+# Synthesis
+$(STAGE_DIR)/synth.v: $(STAGE_STAMPS)/synth
+	$(call synthesize,$(STAGE_DIR)/synth,$(STAGE_SYNTH_ENV))
+	@cp $(STAGE_DIR)/synth/synth.v $@
+
+synth-stage: $(STAGE_DIR)/synth.v
+
+# Trial synthesis at each table count
+# The parameter is overridden for these runs alone; the package keeps the
+# count that the design uses.
+$(STAGE_DIR)/tables_%/synth.v: $(STAGE_STAMPS)/synth
+	$(call synthesize,$(STAGE_DIR)/tables_$*,$(STAGE_SYNTH_ENV) SYNTH_OUT=$(STAGE_DIR)/tables_$* SYNTH_PARAMETERS=TABLES=$*)
+
+synth-stage-tables: $(foreach tables,3 4 5,$(STAGE_DIR)/tables_$(tables)/synth.v)
+	@grep -H "^cells\|^area\|^worst" $(foreach tables,3 4 5,$(STAGE_DIR)/tables_$(tables)/synth_results.txt)
+
+# Outline from the cell area of synthesis
+outline-stage: $(STAGE_DIR)/synth.v
+	$(PYTHON) flow/stage/outline.py $(STAGE_DIR)/synth/synth_cells.txt $(STAGE_DIR)/outline.txt
+
+# Layout steps, each from the database of the step before
+$(STAGE_DIR)/1_floorplan.odb: $(STAGE_STAMPS)/floorplan
+	$(call layout_step,flow/stage/floorplan.tcl,$(STAGE_DIR)/logs/1_floorplan.log,$(STAGE_LAYOUT_ENV))
+
+$(STAGE_DIR)/2_scan.odb: $(STAGE_STAMPS)/scan
+	$(call layout_step,flow/stage/scan_swap.tcl,$(STAGE_DIR)/logs/2_scan.log,$(STAGE_LAYOUT_ENV))
+
+$(STAGE_DIR)/3_grid.odb: $(STAGE_STAMPS)/grid
+	$(call layout_step,flow/stage/grid.tcl,$(STAGE_DIR)/logs/3_grid.log,$(STAGE_LAYOUT_ENV))
+
+$(STAGE_DIR)/4_global.odb: $(STAGE_STAMPS)/global
+	$(call layout_step,flow/stage/place_global.tcl,$(STAGE_DIR)/logs/4_global.log,$(STAGE_LAYOUT_ENV) PLACE_DENSITY=$(STAGE_PLACE_DENSITY))
+
+$(STAGE_DIR)/5_place.odb: $(STAGE_STAMPS)/detail
+	$(call layout_step,flow/stage/place_detail.tcl,$(STAGE_DIR)/logs/5_place.log,$(STAGE_LAYOUT_ENV))
+
+floorplan-stage: $(STAGE_DIR)/1_floorplan.odb
+scan-stage: $(STAGE_DIR)/2_scan.odb
+grid-stage: $(STAGE_DIR)/3_grid.odb
+global-stage: $(STAGE_DIR)/4_global.odb
+place-stage: $(STAGE_DIR)/5_place.odb
+
+# Reports and checks of a layout step
+$(STAGE_DIR)/reports/%/layout.tsv: $(STAGE_DIR)/%.odb flow/stage/report.tcl
+	$(call layout_step,flow/stage/report.tcl,$(STAGE_DIR)/logs/report_$*.log,$(STAGE_LAYOUT_ENV) REPORT_STEP=$*)
+
+report-stage: $(STAGE_DIR)/reports/5_place/layout.tsv
+	$(PYTHON) flow/stage/check_layout.py $(STAGE_DIR)/reports/5_place --log $(STAGE_DIR)/logs/5_place.log
+
+# Picture of the placed stage, under 300 kB for the README
+STAGE_PICTURE = doc/images/$(STAGE)_placed.png
+
+picture-stage: $(STAGE_DIR)/5_place.odb
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(STAGE_LEFS)" PICTURE_DEF=$(STAGE_DIR)/5_place.def \
+	  PICTURE_FILE=$(CURDIR)/$(STAGE_PICTURE) PICTURE_WIDTH=330 \
+	  openroad -no_init -no_splash -exit flow/common/picture.tcl > $(STAGE_DIR)/logs/picture.log 2>&1
+	@size=$$(stat -c %s $(STAGE_PICTURE)); echo "picture: $(STAGE_PICTURE), $$size bytes"; \
+	  test $$size -lt 307200 || { echo "picture: over 300 kB"; exit 1; }
+
+# Timing and layout views for the top, one session a corner
+STAGE_ABSTRACT = $(foreach corner,SS TT FF,$(STAGE_DIR)/abstract/$(STAGE)_$(corner).lib)
+
+$(STAGE_DIR)/abstract/$(STAGE)_%.lib: $(STAGE_DIR)/5_place.odb flow/stage/abstract.tcl $(STAGE_VIEWS_SDC) $(STAGE_SDC)
+	@mkdir -p $(dir $@)
+	$(call layout_step,flow/stage/abstract.tcl,$(STAGE_DIR)/logs/abstract_$*.log,$(STAGE_LAYOUT_ENV) SDC_FILE=$(STAGE_VIEWS_SDC) ABSTRACT_CORNER=$* LIB_FILES="$(STAGE_LIBS_$*)")
+
+stage-abstract: $(STAGE_ABSTRACT)
+
+# Netlist of a layout step
+$(STAGE_DIR)/%.v: $(STAGE_DIR)/%.odb flow/stage/netlist.tcl
+	$(call layout_step,flow/stage/netlist.tcl,$(STAGE_DIR)/logs/netlist_$*.log,$(STAGE_LAYOUT_ENV) NETLIST_STEP=$*)
+
+# Equivalence with the RTL
+# Scan cells load D while scan_en is low, the only state that the RTL
+# describes, so the check holds scan_en at 0.
+STAGE_EQ_LIBS = $(STAGE_LIBS_SS)
+
+equiv-stage: $(STAGE_DIR)/synth.v
+	$(call equivalence,$(STAGE_DIR)/equiv/synth,$(STAGE),$(STAGE_RTL),$<,$(STAGE_DIR)/synth/stages,$(STAGE_EQ_LIBS),scan_en)
+
+equiv-stage-placed: $(STAGE_DIR)/5_place.v
+	$(call equivalence,$(STAGE_DIR)/equiv/placed,$(STAGE),$(STAGE_RTL),$<,$(STAGE_DIR)/synth/stages,$(STAGE_EQ_LIBS),scan_en)
+
+# Continuous integration, synthesis through global placement
+ci-stage: $(STAGE_DIR)/reports/4_global/layout.tsv $(STAGE_DIR)/4_global.v
+	$(PYTHON) flow/stage/check_layout.py $(STAGE_DIR)/reports/4_global --log $(STAGE_DIR)/logs/4_global.log
+	$(call equivalence,$(STAGE_DIR)/equiv/global,$(STAGE),$(STAGE_RTL),$(STAGE_DIR)/4_global.v,$(STAGE_DIR)/synth/stages,$(STAGE_EQ_LIBS),scan_en)
+
+# Early sign-off of the constraints and taps on the placed stage
+signoff-early-stage: $(STAGE_DIR)/4_global.odb
+	signoff run signoff/$(STAGE).toml --early $(STAGE_DIR)/4_global.def
+
+clean-stage:
+	rm -rf $(STAGE_DIR)
+
+# Function sign-off of both levels
+# The stage is tested where it stands, by the top's bench.
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+
+signoff-function:
+	signoff run signoff/$(STAGE).toml --only $(SIGNOFF_FUNCTION)
+	signoff run signoff/mau_top.toml --only $(SIGNOFF_FUNCTION)
+
+CI_TARGETS := signoff-function ci-stage signoff-early-stage signoff-early-top
+
+# Top level
+
+-include flow/top.mk
+
+ci: $(CI_TARGETS)
+
+# The README's test command
+test: ci

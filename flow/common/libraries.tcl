@@ -1,0 +1,5 @@
+# Timing libraries
+
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}

@@ -1,0 +1,20 @@
+# Stage abstract for the top
+
+source $::env(FLOW_DIR)/common/libraries.tcl
+read_db $::env(LAYOUT_DIR)/5_place.odb
+
+# Constraints of the views, without input drivers
+# The timing model would count the driver of the clock port into every arc,
+# so the views come from constraints without set_driving_cell.
+source $::env(FLOW_DIR)/common/constraints.tcl
+estimate_parasitics -placement
+
+# Timing view of this corner
+set corner $::env(ABSTRACT_CORNER)
+write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) \
+  $::env(LAYOUT_DIR)/abstract/$::env(DESIGN)_$corner.lib
+
+# Layout view, once
+if { $corner eq "SS" } {
+  write_abstract_lef -bloat_occupied_layers $::env(LAYOUT_DIR)/abstract/$::env(DESIGN).lef
+}
