@@ -44,28 +44,28 @@
  "bench": {
   "top": "mau_tb",
   "files": [
-   "tb/tv_monitor_env.sv",
    "tb/mau_tb_pkg.sv",
-   "models/tv_monitor.sv",
-   "models/fakeregfile_64x64.sv",
+   "tb/tv_monitor_env.sv",
    "tb/mau_tb.sv"
   ],
   "inc": [],
   "data": [
    "tests/cases"
   ],
-  "seconds": 40,
+  "seconds": 10,
   "plusargs": [
-   "+test=workload +seed=1",
+   "+test=workload",
    "+test=stalls +seed=1",
-   "+test=freeze +seed=1",
-   "+test=ranges +seed=1",
-   "+test=config_order +seed=1",
-   "+test=reset +seed=1",
-   "+test=monitor +seed=1",
-   "+test=resubmit +seed=1",
-   "+test=config +seed=1",
-   "+test=random +seed=2"
+   "+test=freeze +seed=2",
+   "+test=ranges +seed=3",
+   "+test=config_order +seed=4",
+   "+test=reset +seed=5",
+   "+test=monitor +seed=6",
+   "+test=resubmit +seed=7",
+   "+test=config +seed=8",
+   "+test=random +seed=9",
+   "+test=random +seed=10",
+   "+test=stalls +seed=11"
   ],
   "timescale": "1ns/1ps"
  },
