@@ -100,9 +100,11 @@ module mau_action_unit
   // Write data in table order, then the carried key of the lowest table
   always_comb begin
     data = in_vector[DATA_BITS-1:0];
-    for (int t = 0; t < TABLES; t++) begin
-      if (table_hits[t] & actions[t][ACTION_WRITE]) begin
-        data[16 * actions[t][ACTION_HALFWORD +: 4] +: 16] = in_table_datums[t];
+    for (int h = 0; h < DATA_BITS / 16; h++) begin
+      for (int t = 0; t < TABLES; t++) begin
+        if (table_hits[t] & actions[t][ACTION_WRITE] & (actions[t][ACTION_HALFWORD +: 4] == 4'(h))) begin
+          data[16 * h +: 16] = in_table_datums[t];
+        end
       end
     end
 
@@ -121,7 +123,7 @@ module mau_action_unit
     flags[FLAG_RESUBMIT] = flags[FLAG_RESUBMIT] | resubmit;
     flags[FLAG_DROP] = flags[FLAG_DROP] | drop;
     flags[FLAG_DONE] = flags[FLAG_DONE] | done;
-    flags[FLAG_HIT_BASE + 32'(stage_id)] = flags[FLAG_HIT_BASE + 32'(stage_id)] | any_hit;
+    flags[FLAG_HIT_BASE +: 4] = flags[FLAG_HIT_BASE +: 4] | ({3'b000, any_hit} << stage_id);
   end
 
   assign vector = {flags, in_vector[PASS_LSB +: PASS_BITS], data};

@@ -16,6 +16,7 @@ module mau_bank_crossbar
   input  logic [BANKS-1:0][TABLES-1:0]     in_bank_tables,
   input  logic [BANKS-1:0][1:0]            in_bank_sizes,
   input  logic [BANKS-1:0][1:0]            in_bank_bases,
+  input  logic [BANKS-1:0]                 in_bank_writes,
   output logic [BANKS-1:0]                 bank_enable,
   output logic [BANKS-1:0]                 bank_write,
   output logic [BANKS-1:0][ROW_BITS-1:0]   bank_address,
@@ -27,8 +28,6 @@ module mau_bank_crossbar
   output logic [TABLES-1:0][31:0]          out_table_keys
 );
 
-  logic [15:0]                             command;
-  logic [2:0]                              command_bank;
   logic [ROW_BITS-1:0]                     command_row;
   logic [KEY_BITS-1:0]                     command_value48;
   logic [15:0]                             command_value16;
@@ -43,14 +42,14 @@ module mau_bank_crossbar
   logic [BANKS-1:0][ROW_BITS-1:0]          shadow_address;
   logic                                    load;
 
-  // Decode entry commands
+  // Slice the entry command's fields
   mau_command_decode u_command (
     .vector(in_vector),
     .stage_id(stage_id),
-    .command(command),
+    .command(),
     .pass(),
     .table_number(),
-    .bank(command_bank),
+    .bank(),
     .row(command_row),
     .value48(command_value48),
     .value16(command_value16)
@@ -71,7 +70,7 @@ module mau_bank_crossbar
       end
 
       read[b] = lookup & (|in_bank_tables[b]);
-      write[b] = in_valid & command[OP_ENTRY] & (command_bank == 3'(b));
+      write[b] = in_valid & in_bank_writes[b];
       bank_lookups[b] = lookup ? in_bank_tables[b] : '0;
 
       case (in_bank_sizes[b])

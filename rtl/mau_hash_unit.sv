@@ -18,7 +18,8 @@ module mau_hash_unit
   output logic [TABLES-1:0][ROW_BITS-1:0]  out_hashes,
   output logic [BANKS-1:0][TABLES-1:0]     out_bank_tables,
   output logic [BANKS-1:0][1:0]            out_bank_sizes,
-  output logic [BANKS-1:0][1:0]            out_bank_bases
+  output logic [BANKS-1:0][1:0]            out_bank_bases,
+  output logic [BANKS-1:0]                 out_bank_writes
 );
 
   // Map entry {base, size, table}, reset to table 7 (unused)
@@ -39,6 +40,7 @@ module mau_hash_unit
   logic [BANKS-1:0][TABLES-1:0]            bank_tables;
   logic [BANKS-1:0][1:0]                   bank_sizes;
   logic [BANKS-1:0][1:0]                   bank_bases;
+  logic [BANKS-1:0]                        bank_writes;
   logic                                    load;
 
   // Decode seed and map commands
@@ -114,6 +116,15 @@ module mau_hash_unit
     end
   end
 
+  // Select the bank of an entry command one rank ahead of the crossbar
+  // The select then comes straight from a flip-flop, which keeps the stage
+  // and command compare off the path to the SRAM address pins.
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      bank_writes[b] = command[OP_ENTRY] & (command_bank == 3'(b));
+    end
+  end
+
   // Register rank 3
   assign load = advance & in_valid;
 
@@ -126,13 +137,13 @@ module mau_hash_unit
   end
 
   mau_gated_register #(
-    .WIDTH(VECTOR_BITS + TABLES * (KEY_BITS + ROW_BITS) + BANKS * (TABLES + 4))
+    .WIDTH(VECTOR_BITS + TABLES * (KEY_BITS + ROW_BITS) + BANKS * (TABLES + 5))
   ) u_rank (
     .clk(clk),
     .test_enable(test_enable),
     .load(load),
-    .data_in({in_vector, in_keys, hashes, bank_tables, bank_sizes, bank_bases}),
-    .data_out({out_vector, out_keys, out_hashes, out_bank_tables, out_bank_sizes, out_bank_bases})
+    .data_in({in_vector, in_keys, hashes, bank_tables, bank_sizes, bank_bases, bank_writes}),
+    .data_out({out_vector, out_keys, out_hashes, out_bank_tables, out_bank_sizes, out_bank_bases, out_bank_writes})
   );
 
 endmodule

@@ -29,9 +29,11 @@ module mau_hit_select
     for (int t = 0; t < TABLES; t++) begin
       table_hits[t] = 1'b0;
       table_datums[t] = '0;
-      for (int b = 0; b < BANKS; b++) begin
-        table_datums[t] = table_datums[t] | ({DATUM_BITS{in_bank_hits[b][t] & ~table_hits[t]}} & in_bank_datums[b]);
-        table_hits[t] = table_hits[t] | in_bank_hits[b][t];
+      for (int b = BANKS - 1; b >= 0; b--) begin
+        if (in_bank_hits[b][t]) begin
+          table_hits[t] = 1'b1;
+          table_datums[t] = in_bank_datums[b];
+        end
       end
     end
   end

@@ -46,6 +46,7 @@ module mau_stage
   logic [BANKS-1:0][TABLES-1:0]      rank3_bank_tables;
   logic [BANKS-1:0][1:0]             rank3_bank_sizes;
   logic [BANKS-1:0][1:0]             rank3_bank_bases;
+  logic [BANKS-1:0]                  rank3_bank_writes;
 
   logic [BANKS-1:0]                  bank_enable;
   logic [BANKS-1:0]                  bank_write;
@@ -142,7 +143,8 @@ module mau_stage
     .out_hashes(rank3_hashes),
     .out_bank_tables(rank3_bank_tables),
     .out_bank_sizes(rank3_bank_sizes),
-    .out_bank_bases(rank3_bank_bases)
+    .out_bank_bases(rank3_bank_bases),
+    .out_bank_writes(rank3_bank_writes)
   );
 
   // Drive the banks (rank 4)
@@ -161,6 +163,7 @@ module mau_stage
     .in_bank_tables(rank3_bank_tables),
     .in_bank_sizes(rank3_bank_sizes),
     .in_bank_bases(rank3_bank_bases),
+    .in_bank_writes(rank3_bank_writes),
     .bank_enable(bank_enable),
     .bank_write(bank_write),
     .bank_address(bank_address),
