@@ -78,8 +78,14 @@ set_false_path -hold -from [get_ports rst_n]
 
 # Monitor
 # done comes from the monitor's own oscillator and reaches only the first flip-flop of its synchronizer, so it is bounded to one period and its hold check is cut.
-set_max_delay -ignore_clock_latency 943 -from [get_pins u_monitor/done]
-set_false_path -hold -from [get_pins u_monitor/done]
+# Synthesis finds no start point on a black box's output pin, so the flow names the pin as a through point; sign-off starts the bound at the pin.
+if {$mau_mode eq "flow"} {
+  set done_bound -through
+} else {
+  set done_bound -from
+}
+set_max_delay -ignore_clock_latency 943 $done_bound [get_pins u_monitor/done]
+set_false_path -hold $done_bound [get_pins u_monitor/done]
 
 # Scan enable in the flow
 # Outside sign-off scan_en stays free, so that the flow also repairs hold on the shift paths.

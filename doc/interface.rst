@@ -113,8 +113,10 @@ which the top ties to 0 for ``u_stage1`` through 3 for ``u_stage4``.
 
 Every output port is driven by a flip-flop, through at most the reset gate
 of ``in_ready`` and ``out_valid``. Every input port feeds flip-flops through
-buffers only, except that ``out_ready`` also enters the pop of the output
-skid. The RTL ties ``scan_out`` low. Scan chains are stitched after
+buffers only, with three exceptions: ``out_ready`` also enters the pop of the
+output skid, ``in_data`` reaches the input skid's head register through a
+2:1 multiplexer, and ``in_valid`` enters the skid's load enables. ``scan_en``
+gates the SRAM enables directly. The RTL ties ``scan_out`` low. Scan chains are stitched after
 placement.
 
 Stage pipeline
@@ -250,9 +252,12 @@ Stalls
 ~~~~~~
 
 ``in_ready`` and the stage's advance signal are flip-flops. Each is loaded
-from the next state of the skid that it guards, so the input skid and output
-skid never overflow and a stage with ``out_ready`` high moves one vector per
-cycle. While advance is low the whole stage holds. Its pipeline registers are
+from the next state of the skid that it guards, high when that skid will hold
+at most one vector, so the input skid and output skid never overflow and a
+stage with ``out_ready`` high moves one vector per cycle. Advance is the
+output skid's ready flip-flop, so the whole stage holds while the output skid
+holds two vectors, even when rank 7 is empty. A vector that waits in the
+input skid's second entry spends 9 cycles in the stage, which is the bound. While advance is low the whole stage holds. Its pipeline registers are
 clock-gated by advance and by their valid bits. The SRAMs are clocked in
 every cycle. While the stage holds after a read, each bank repeats the read
 that it last took, so the read data stays that of the held vector. While it
@@ -328,7 +333,11 @@ configuration decoder checks each configuration vector before it enters stage
 table is ``TABLES`` or more (offset, seed and action), its offset is above
 26, or its map size is 3. A malformed vector gets ``error`` and is ignored by
 every stage. A well-formed command for stage ``s`` is carried out by the
-stage whose ``stage_id`` is ``s``, which sets ``done``. The decoder clears
+stage whose ``stage_id`` is ``s``, which sets ``done`` at rank 7 (opcodes 1
+to 5). The table check applies to opcodes 1, 2 and 4, the offset check to
+opcode 1 and the size check to opcode 3. The decoder writes ``done`` and the
+readings only into well-formed vectors. A reading that is not valid reads as
+zero, and a reply carries readings at least 2 cycles old. The decoder clears
 ``resubmit`` on every configuration vector, and configuration vectors never
 set it, so they never return.
 
@@ -361,11 +370,27 @@ The loop count is the number of vectors taken from the input skid less those
 that entered the output skid. It never exceeds 64, the queue's depth, so a
 returning vector always finds room. A vector that leaves the stage 4 output
 port for the return bus in cycle ``n`` is transferred into stage 1 by cycle
-``n+8``, extended by each cycle in which stage 1's ``in_ready`` is low. With
-an empty queue it takes 6 cycles. Returning vectors never wait behind
-vectors bound for the output.
+``n+8``, extended by each cycle in which stage 1's ``in_ready`` is low while
+this or an older returning vector is on its way. A backlog that builds up
+while stage 1 holds drains one vector per cycle, so it can delay later
+vectors even while stage 1 accepts. With an empty queue the return takes 6
+cycles: split register, channel register, queue write, queue read, prefetch
+register and the arbiter's skid. Returning vectors never wait behind vectors
+bound for the output.
 
-The queue is written and read in the same cycle when both are wanted. An
+A new vector taken from the input port in cycle ``n`` reaches stage 1 in
+cycle ``n+2`` at the earliest, and a vector leaving stage 4 in cycle ``n`` is
+presented at ``out_valid`` in cycle ``n+2``. The output skid has three
+entries, and stage 4's ``out_ready`` is a flip-flop loaded from the output
+skid's next occupancy plus the split register's next output-bound vector, so
+the split register never stalls. The loop count is lowered one cycle after a
+vector enters the output skid, because the exit pulse is registered midway
+across the block.
+
+The queue counts from 0 to 64 entries with 6-bit pointers. Its SRAMs' output
+register is a pipeline stage in front of the prefetch register, read when
+the queue is not empty and that register is free or moving on. The queue is
+written and read in the same cycle when both are wanted. An
 entry is never read in the cycle in which it is written. The queue SRAMs
 return old data for a read of the address being written, and the design does
 not rely on it.
@@ -383,8 +408,12 @@ Monitor control runs conversions without pause, thermal and voltage in turn.
 For each conversion it raises ``start`` for one cycle, waits for the
 synchronized ``done`` to fall (at most 64 cycles) and then to rise (at most
 2048 cycles), and captures ``code`` in the cycle after it sees ``done``
-high. The reading gets its valid bit. After a reset, and after either
-timeout, it runs one thermal conversion whose result it discards. The stub
+high. The reading gets its valid bit. A ``done`` that is already low counts
+as fallen, so a monitor that powers up with ``done`` low does not hang
+control. A timeout fires in the 64th or 2048th waiting cycle. After a reset,
+and after either timeout, it runs one thermal conversion whose result it
+discards, and the next conversion is thermal. A timeout keeps the valid bits
+of earlier readings. The stub
 states a fall within 40 ns and a conversion of at most 1,500 ns.
 
 Reset

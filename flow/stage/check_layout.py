@@ -5,13 +5,14 @@ import argparse
 import pathlib
 import re
 import sys
+import tomllib
 
 # Warnings of the timer that mean a constraint matched nothing
 UNMATCHED = re.compile(r"\b(STA-0349|STA-0350|STA-0351|STA-0352|STA-0366|STA-0471|STA-0138)\b|not found|does nothing")
 SLVT_SHARE = 0.25
 SITE = 0.054
 ROW = 0.27
-TOP_LAYER = 6
+PLAIN_FLOPS = re.compile(r"^(DFF|DHL|DLL|ASYNC_DFF)")
 
 
 def read_layout(path):
@@ -47,6 +48,11 @@ def main():
     parser.add_argument("reports", help="report folder of the step")
     parser.add_argument("--log", action="append", default=[], help="logs of steps that read the constraints")
     parser.add_argument("--macro-orientations", default="R0 MY", help="orientations of the west and east banks")
+    parser.add_argument("--limits", default="signoff/mau_stage.limits.toml", help="locked limits with the routing layers")
+    parser.add_argument("--signal-layers", default="M2-M6", help="signal layers the flow routes on")
+    parser.add_argument("--utilization", type=float, default=53.0, help="planned utilization in percent")
+    parser.add_argument("--tolerance", type=float, default=5.0, help="allowed distance from the plan in points")
+    parser.add_argument("--scan-chains", type=int, default=3, help="planned scan chains")
     args = parser.parse_args()
 
     reports = pathlib.Path(args.reports)
@@ -64,6 +70,14 @@ def main():
     for line in setup.splitlines():
         if line.strip():
             faults.append(f"check_setup: {line.strip()}")
+
+    # Routing layers of the flow against the limits
+    limits = tomllib.loads(pathlib.Path(args.limits).read_text())
+    top_layer = int(limits["routing"]["top_layer"].lstrip("M"))
+    flow_top = int(args.signal_layers.split("-")[-1].lstrip("M"))
+    print(f"  signal layers {args.signal_layers}, limit M{top_layer}")
+    if flow_top != top_layer:
+        faults.append(f"the flow routes signals up to M{flow_top}, the limit is M{top_layer}")
 
     layout = read_layout(reports / "layout.tsv")
     core, die = layout["core"], layout["die"]
@@ -114,8 +128,8 @@ def main():
         if side and not edges[side]:
             faults.append(f"pin {name} is not on the {side} edge")
         layer = int(pin["layer"].lstrip("M") or 0)
-        if layer > TOP_LAYER:
-            faults.append(f"pin {name} is on {pin['layer']}, above M{TOP_LAYER}")
+        if layer > top_layer:
+            faults.append(f"pin {name} is on {pin['layer']}, above M{top_layer}")
     clock = [pin for pin in layout["pins"] if pin["name"] == "clk"]
     if clock:
         x = (clock[0]["box"][0] + clock[0]["box"][2]) / 2
@@ -136,6 +150,20 @@ def main():
     print(f"  SLVT {slvt} cells, {100 * slvt / max(len(logic), 1):.1f}%")
     if slvt > SLVT_SHARE * len(logic):
         faults.append(f"SLVT takes {slvt} of {len(logic)} cells, over {SLVT_SHARE:.0%}")
+    utilization = 100 * (area(logic) + area(taps)) / rows_area
+    if abs(utilization - args.utilization) > args.tolerance:
+        faults.append(f"utilization {utilization:.1f}% is more than {args.tolerance} points from {args.utilization}%")
+
+    # Scan: every flip-flop scannable, one port pair a chain
+    plain = [inst["name"] for inst in logic if PLAIN_FLOPS.match(inst["master"])]
+    scan = sum(1 for inst in logic if inst["master"].startswith("SDF"))
+    print(f"  scan flip-flops {scan}, plain flip-flops {len(plain)}")
+    if plain:
+        faults.append(f"{len(plain)} flip-flops have no scan input, first {plain[0]}")
+    for side in ("scan_in", "scan_out"):
+        count = sum(1 for pin in layout["pins"] if re.fullmatch(side + r"(\[\d+\])?", pin["name"]))
+        if count != args.scan_chains:
+            faults.append(f"{count} {side} ports, planned {args.scan_chains}")
     slack = reports / "slack.txt"
     if slack.is_file():
         for line in slack.read_text().splitlines():

@@ -1,0 +1,153 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and again later from the plan alone. Each row
+gives the failing case they worked through, its severity, the fix now in the
+specification, and the test or run that covers it. Test names are the
+testbench runs (``+test=NAME``). Runs are recorded in ``runs/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - An advance flip-flop loaded from the output skid's present state
+       cannot see this cycle's ``out_ready``: it either stops every third
+       cycle (0.47 G packets/s) or lets a third vector into a two-entry skid.
+     - serious
+     - ``in_ready`` and advance are loaded from the next state of the skid
+       they guard, so ``out_ready`` enters their D input.
+     - ``stalls``, ``workload`` (``bench_packet_rate_gpps`` at least 0.70)
+   * - R2
+     - A stage that freezes while the crossbar drives the SRAM lets the SRAM
+       take the next vector's row while the compare still holds the waiting
+       vector's key.
+     - serious
+     - The crossbar drives the SRAM pins, shadow registers hold the last
+       operation, and a held stage repeats its last read.
+     - ``freeze``; the 9-cycle assertion in the stage
+   * - R3
+     - Two passes sharing a bank alias each other's rows, so a pass-1 key
+       hits a pass-0 entry.
+     - serious
+     - Each map entry gives a table and a row range (all, half, quarter).
+     - ``ranges``
+   * - R4
+     - Settings read at several ranks let vectors around a configuration
+       vector see half of the old and half of the new setting.
+     - serious
+     - Each setting is stored at the rank that reads it and written there by
+       the configuration vector.
+     - ``config_order``
+   * - R5
+     - A synchronous clear leaves ``in_ready`` high in the first reset cycle,
+       so a vector is taken and lost; between stages a vector moves while
+       both are in reset.
+     - serious
+     - ``rst_n`` is synchronized, and ``in_ready`` and ``out_valid`` of
+       every port are forced low by the reset behind them from its first
+       cycle.
+     - ``reset``; reset assertions at every stage port
+   * - R6
+     - A reset just after ``start`` makes monitor control take the monitor
+       as idle, so a voltage code is stored as temperature; ``done`` low at
+       power-up hangs control.
+     - serious
+     - Every conversion waits for ``done`` to fall and rise, with timeouts;
+       a discarded conversion follows reset and timeouts; readings carry a
+       valid bit.
+     - ``monitor``
+   * - R7
+     - Scan flip-flops alone take most of the planned stage area.
+     - serious
+     - Stage area recomputed with scan flip-flops, hold buffers and growth.
+     - first synthesis and placement (``runs/``)
+   * - R8
+     - One 12 um channel cannot carry the whole 272-bit return bus.
+     - serious
+     - 136 bits in the north channel and 136 in the south channel.
+     - top-level global and detailed routing (next step)
+   * - R9
+     - The 100 ps skew limit had no budget by contributor.
+     - serious
+     - Skew budget at SS and FF by contributor, monitor pin advance.
+     - insertion-delay and skew report (next step)
+   * - R10
+     - The top mesh with one source point per bump misses a 2.0% share.
+     - serious
+     - Sources on the straps under each bump; split 1.0% stage, 2.0% top.
+     - sign-off ``ir`` at both levels (next step)
+   * - R11
+     - A returning vector waits behind vectors bound for the output.
+     - minor
+     - The egress split sends returning vectors straight to the return bus.
+     - ``resubmit``; the return-bound assertion in the top
+   * - R12
+     - Maps reset to a live value let lookups hit stale entries.
+     - minor
+     - Every map entry resets to unused.
+     - ``config``
+   * - R13
+     - The planned-cell ceiling allowed three times the estimate.
+     - minor
+     - ``cells`` is 37,500 per stage and 20,000 at the top.
+     - sign-off ``size``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A table write followed by a stall repeats the write with a datum
+       taken from another slot, because the shadow registers hold no datum.
+     - serious
+     - A held stage repeats only reads; after a write the bank's enables
+       stay low until the stage advances.
+     - ``freeze``; the write-hold assertion in the stage
+   * - S2
+     - A legal tree can clock the port registers near 500 ps while the chip
+       balances the block at 595 ps, so ``in_ready`` is launched early
+       against the parser's capture clock.
+     - serious
+     - The plan sets a window of 560 to 595 ps at SS for the clock arrival
+       at every port register, so that budgets counted from the mean
+       arrival equal budgets counted from the chip's 595 ps.
+     - insertion-delay report by group (next step)
+   * - S3
+     - A cleared row holds key 0 and datum 0, so a vector whose key is 0
+       hits it.
+     - minor
+     - A row is empty when its key leads to another row. Software fills
+       every row of a range before mapping it.
+     - ``config``
+   * - S4
+     - A one-cycle reset misses the clock-gated valid bits of a frozen
+       stage; the old vectors then leave and wrap the loop count.
+     - serious
+     - Reset is part of the enable of every resettable register, so a reset
+       of one cycle empties a frozen stage.
+     - ``reset``
+   * - S5
+     - Stage 4's miss clears stage 1's resubmit request, or a request is
+       never cleared and the packet circulates until pass 3.
+     - serious
+     - Stages OR their requests; pass arbitration clears ``resubmit`` on
+       every vector that enters stage 1.
+     - ``resubmit``

@@ -1,0 +1,226 @@
+Kanjiroba-MAU implementation plan
+=================================
+
+Kanjiroba-MAU is the match-action cluster of one 400G port. It sits between
+the parser and the deparser, takes one 272-bit header vector per cycle at
+1.06 GHz, and runs it through four identical stage partitions. A vector
+whose actions ask for another pass returns to stage 1 through a resubmit
+queue, so the four stages run a program of sixteen logical stages. The block
+is built on ASAP7 as four hardened copies of ``mau_stage`` and a top level,
+``mau_top``. This plan gives the structure, floorplan, clocking, power and
+budgets. The behaviour at every port and register is in the interface
+specification.
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instance
+     - Contents
+   * - ``mau_top``
+     - block
+     - input skid, configuration decoder, pass arbitration and loop count,
+       resubmit queue (five ``fakeregfile_64x64`` behind
+       ``mau_queue_ram``), return bus, egress split, output skid, monitor
+       control, reset synchronizer and distribution
+   * - ``mau_stage``
+     - ``u_stage1`` to ``u_stage4``
+     - input skid, key extractor, hash units, bank crossbar with replay,
+       eight ``fakeram_256x64`` banks behind ``mau_bank_ram``, way compare,
+       hit select, action unit, output skid with the advance flip-flop
+   * - ``tv_monitor``
+     - ``u_monitor``
+     - thermal and voltage monitor, black box
+
+``TABLES`` sets the logical tables per stage per pass and is chosen by the
+first synthesis (see Size below).
+
+Pipeline and latency
+--------------------
+
+A stage has eight register ranks, so a vector spends 8 cycles from the
+stage's input port to its output port against a bound of 9. The SRAM's own
+input register is rank 4, and the 48-bit compare follows the SRAM read in
+the same cycle. A returning vector takes 6 cycles from the stage 4 output
+port to the stage 1 input port (split register, channel register, queue
+write, queue read, prefetch register, arbiter register) against a bound of
+8. At one vector per cycle and 1.5 passes per packet the block delivers
+1.06 / 1.5 = 0.707 G packets/s against the 0.70 required.
+
+Floorplan
+---------
+
+The block is one row: the west region, stage 1, a channel, stage 2, the
+monitor gap, stage 3, a channel, stage 4, and the east region, with a
+channel along the north and the south edges. Vectors enter on the west edge
+and leave on the east edge, and every stage takes them in on its west edge
+and passes them out on its east edge, so the stage-to-stage links are short
+and straight. The return bus runs back from east to west in the north and
+south channels, 136 bits in each, so that neither channel uses more than
+half of its M4 and M6 tracks. The monitor stands in the gap between stages 2
+and 3, where the banks run hottest, with its 6 um keep-out clear of the
+vector links and of both channels.
+
+Inside a stage the eight banks form two columns of four in the middle. The
+west column faces its pins west toward the strip that holds the input skid,
+key extractor, hashes and crossbar. The east column is mirrored (MY) and
+faces its pins east toward the strip that holds hit select, the action unit
+and the output skid. Keys, rows and the vector cross over the SRAMs on M6.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Plan
+     - First synthesis
+   * - cells per stage
+     - 28,000
+     - 19,231 (6,050 registers)
+   * - cells at the top
+     - 15,000
+     - 7,682 (2,833 registers)
+   * - ``TABLES``
+     - 4 (3 to 5)
+     - 5
+
+``TABLES`` of 3, 4 and 5 gave 14,870, 17,057 and 19,436 cells per stage in
+trial synthesis, so ``TABLES`` is 5, the value nearest the estimate of
+28,000. The estimate of 28,000 counted about 15% of growth through layout
+and more logic per table than the RTL needs. The sign-off size check allows
+1.5 times the planned 37,500 cells per stage and 20,000 at the top.
+
+The stage outline follows from the synthesized area:
+
+.. list-table:: Stage outline
+   :header-rows: 1
+
+   * - Step
+     - Figure
+   * - standard cells after synthesis
+     - 3,119 um2
+   * - scan flip-flops in place of plain ones
+     - +441 um2
+   * - growth through the clock tree, hold buffers and repair, 15%
+     - 4,094 um2
+   * - rows at 53% utilization
+     - 7,724 um2
+   * - two bank columns with their halos, 35.6 x 173.8 um
+     - 6,186 um2
+   * - core
+     - 13,910 um2
+   * - die, snapped to sites and row pairs with 1.08 um margins
+     - 80.352 x 180.360 um
+
+The four stacked banks (4 x 42 um and their halos) fix the stage height at
+about 180 um, so the 53% utilization sets the width. Four stages, two 12 um
+channels and the 40 um monitor gap take 364 um, and the west and east regions
+are widened to 42.4 and 21.2 um so that the block is 449.6 x 204.1 um, 2.20
+to 1. The west region holds the queue column and the units that the parser's
+vectors meet first, so it gets the larger share. Beside each bank column a
+3.24 um strip of every row is kept free in global placement for the hold
+buffers of the SRAM inputs (about five buffers for each of 74 inputs).
+
+Clocking
+--------
+
+The single clock ``clk`` enters near the middle of the south edge. A
+balanced trunk in the south channel feeds each stage's clock pin and the
+top's own sinks. The chip balances all sixteen clusters at 595 ps at SS, so
+the block's tree is built to that figure from below rather than merely
+within it.
+
+.. list-table:: Insertion delay at SS
+   :header-rows: 1
+
+   * - Segment or group
+     - Target
+   * - ``clk`` pin to a stage's clock pin
+     - 270 to 295 ps
+   * - stage clock pin to its flip-flops
+     - 275 to 300 ps
+   * - every flip-flop of the block
+     - 545 to 595 ps
+   * - port registers of the block
+     - 560 to 595 ps
+   * - SRAM clock pins
+     - at most 20 ps ahead of the flip-flops, hold at the SRAM inputs met
+       with buffers
+   * - monitor internal clock (pin plus 110 ps)
+     - within 30 ps of the flip-flops' mean at SS and at FF
+
+The port-register window follows from the chip's balance point. Port
+budgets are counted from the mean arrival at the registers, so a port
+register clocked 95 ps before the chip's 595 ps would take that time out of
+the neighbour's hold margin on ``in_ready`` and out of the setup window of
+``out_ready``. Holding the port registers at 560 to 595 ps keeps that error
+within 35 ps.
+
+The monitor's 110 ps does not scale with the corner while the tree does. Its
+pin is clocked earlier than the flip-flops' mean less 110 ps, by an advance
+chosen so that the error at SS and the error at FF are equal and opposite.
+
+Power
+-----
+
+The core grid is fed from flip-chip bumps, ``VDD`` and ``VSS`` on a 50 um
+grid, modelled in sign-off as source points on the straps under each bump.
+M8 and M9 carry the mesh, M7 straps reach the stages' M6 supply pins, and
+each stage has M5 straps over its SRAMs and M6 straps. ``VDDA`` comes from
+two bumps in the monitor gap on straps of its own, and the core mesh stops
+around them. The 3% static IR limit is split as 1.0% inside a stage and
+2.0% at the top, and ``VDDA`` is held to 2%.
+
+Budgets
+-------
+
+Every port delay counts from the mean clock arrival at the registers of its
+level. The top's budgets are the specification's. A stage gives 60% of the
+period to the outside of each of its ports, 565.8 ps of 943 ps, and keeps
+349.2 ps inside after the 28 ps of uncertainty. Between two stages the wire
+then gets 565.8 - 349.2 = 216.6 ps, less up to 50 ps of difference between
+the stages' mean clock arrivals, so 166 ps remain. A 40 um link costs about
+15 ps at SS, and the detour of the stage 2 to 3 link around the monitor about
+30 ps.
+
+.. list-table:: Stage port budgets
+   :header-rows: 1
+
+   * - Ports
+     - Outside, func
+     - Outside, shift
+     - Hold
+     - Load
+   * - ``in_*``, ``out_*``
+     - 565.8 ps
+     - 2,400 ps
+     - inputs 0, outputs -50 ps
+     - 8 fF
+   * - ``rst_n``, ``stage_id``, ``scan_*``
+     - 565.8 ps
+     - 2,400 ps
+     - 0
+     - 8 fF
+
+Outputs hold their value 50 ps past the stage's mean clock, so that a
+neighbour clocked up to 50 ps later needs only its own hold margin. Every
+stage input is driven by a BUFx4_ASAP7_75t_R. The 8 fF load is 40 um of wire
+at 0.173 fF/um and one buffer input.
+
+At the top, ``rst_n`` and the monitor's ``done`` are asynchronous. Each is
+bounded to one period into the first flip-flop of its synchronizer, with the
+hold check cut. In ``func`` the scan ports keep the quarter period that they
+have in ``shift``, and in ``shift`` the vector ports keep their functional
+budgets.
+
+Modes
+-----
+
+``func`` runs at 943 ps with ``scan_en`` low. ``shift`` runs at 4.0 ns with
+``scan_en`` high. Both use 28 ps of setup and 8 ps of hold uncertainty, 5%
+on-chip variation, and the SS and FF corners with maximum and minimum RC.

@@ -1,0 +1,55 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Figures are at SS
+with 5% on-chip variation and 28 ps of setup uncertainty, with ideal clocks
+until a clock tree exists. A record of each run stands beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - `r01 <r01_trial_synthesis.rst>`_
+     - stage
+     - synthesis, ``TABLES`` 3 to 5
+     - met by estimate
+     - 0
+     - not run
+     - not run
+     - not run
+     - 3,119 (``TABLES`` 5)
+   * - `r02 <r02_stage_placement.rst>`_ first
+     - stage
+     - detailed placement
+     - -44.4
+     - -60.6
+     - not run
+     - not run
+     - not run
+     - 3,793
+   * - `r02 <r02_stage_placement.rst>`_ second
+     - stage
+     - detailed placement
+     - +11.0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 3,728
+   * - `r03 <r03_top_placement.rst>`_
+     - top
+     - detailed placement
+     - +114.4
+     - 0
+     - not run
+     - not run
+     - not run
+     - 1,926
