@@ -17,6 +17,23 @@ name = "shift"
 sdc = ["constraints/mau_stage.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
+# Stage port budgets: 60% of the period outside each port
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.5658]
+output_ns = [0.0, 0.5658]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.4]
+output_ns = [0.0, 2.4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8.0
+
 [[macro]]
 name = "fakeram_256x64"
 
