@@ -66,7 +66,7 @@
    "+test=resubmit +seed=7",
    "+test=config +seed=8",
    "+test=random +seed=9",
-   "+test=random +seed=10",
+   "+test=settings +seed=10",
    "+test=stalls +seed=11"
   ],
   "timescale": "1ns/1ps",

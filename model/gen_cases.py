@@ -15,6 +15,7 @@ ID_HALFWORD = 8
 ID_LIMIT = 1 << 16
 FREE_HALFWORDS = [h for h in range(16) if h != ID_HALFWORD]
 KEY_OFFSETS = list(range(0, 11))
+COVER_OFFSETS = [0, 6, 12, 18, 20, 26]
 
 # Stimulus commands
 OP_END = 0
@@ -34,6 +35,8 @@ OP_WAIT_CYCLES = 13
 OP_PRINT = 14
 OP_FILL = 15
 OP_TABLES = 16
+OP_STREAM = 17
+OP_ALIAS = 18
 
 # out_ready patterns
 READY_HIGH = 0
@@ -54,7 +57,6 @@ MASK_VOLTAGE_CODE = 2
 MASK_THERMAL_VALID = 4
 MASK_VOLTAGE_VALID = 8
 MASK_READINGS = 15
-MASK_CODES = MASK_THERMAL_CODE | MASK_VOLTAGE_CODE
 
 KIND_EXPECTED = 1
 KIND_SINGLE_PASS = 2
@@ -129,6 +131,7 @@ class Program:
         self.multi_pass_pending = False
         self.entry_pending = False
         self.row_owner = {}
+        self.aliases = set()
         self.monitor_mask = MASK_READINGS
         self.saved_settings = None
         self.record(OP_TABLES, m.TABLES)
@@ -169,6 +172,12 @@ class Program:
     def watchdog(self, cycles):
         self.record(OP_WATCHDOG, cycles)
 
+    def stream(self, on):
+        """Check that the block takes every vector offered, for single-pass vectors with out_ready high."""
+        if on:
+            self.barrier()
+        self.record(OP_STREAM, int(on))
+
     def monitor_setup(self, thermal, voltage, fall_ns, conversion_ns, done_at_power_up=1):
         payload = (thermal & 0xFFF) | ((voltage & 0xFFF) << 16)
         payload |= int(round(fall_ns * 1000)) << 32
@@ -176,16 +185,21 @@ class Program:
         payload |= done_at_power_up << 96
         self.record(OP_MONITOR, payload)
 
-    def wait_start(self, sel, cycles):
-        self.record(OP_WAIT_START, (sel & 1) | (cycles << 16))
+    def wait_start(self, sel, cycles, next_only=False):
+        """Wait for a conversion with this sel; with next_only the next conversion must have it."""
+        self.record(OP_WAIT_START, (sel & 1) | (int(next_only) << 1) | (cycles << 16))
 
-    def reset(self, edges, immediate=False):
+    def reset(self, edges, immediate=False, delay=0):
+        """Reset for some edges, at once or a delay after the last vector has been taken."""
         assert not self.entry_pending, "an entry write may be in flight at reset"
-        self.record(OP_RESET, edges | (int(immediate) << 16))
+        assert not (immediate and delay)
+        self.record(OP_RESET, edges | (int(immediate) << 16) | (delay << 24))
         self.saved_settings = copy.deepcopy(self.model.stages)
         self.model.reset()
         self.multi_pass_pending = False
-        self.monitor_mask = MASK_CODES
+
+        # Readings lose their valid bits, and a reading that is not valid reads as zero
+        self.monitor_mask = 0
 
         # The reset may catch the next two vectors at the input, so they carry nothing
         for _ in range(2):
@@ -224,7 +238,15 @@ class Program:
             identifier = self.new_id()
         vector.set_halfword(ID_HALFWORD, identifier)
         out, passes = model.process(vector)
-        assert out.halfword(ID_HALFWORD) == identifier, "an action wrote the ID halfword"
+
+        # A datum written into the ID halfword is a fresh ID, which the bench maps back
+        alias = out.halfword(ID_HALFWORD)
+        if alias != identifier:
+            assert self.block is None and model is self.model, "the ID halfword written in a block"
+            assert alias not in self.aliases and alias not in self.expected and alias < self.next_id, \
+                "an alias must be a fresh ID"
+            self.aliases.add(alias)
+            self.record(OP_ALIAS, alias | (identifier << 16))
         if self.block is not None:
             self.check_id_free(vector, out)
         if passes > 1:
@@ -360,6 +382,9 @@ class Program:
             row = settings.row_of(pass_index, bank, key)
             if self.row_owner.get((stage_id, bank, row)) != "real":
                 datum = self.rng.getrandbits(16)
+                action = settings.actions[pass_index][table]
+                if action & m.ACTION_WRITE and (action >> 4) & 0xF == ID_HALFWORD:
+                    datum = self.new_id()
                 self.entry(stage_id, bank, row, key, datum)
                 return datum
         return None
@@ -909,7 +934,9 @@ def test_reset():
         traffic(8)
         program.barrier()
         program.say("settings again, entries kept")
+        program.stream(True)
         reapply_settings(program)
+        program.stream(False)
         program.call(block, 1)
         program.barrier()
 
@@ -925,7 +952,9 @@ def test_reset():
         program.reset(edges, immediate=True)
         program.barrier()
         program.say("loop after reset")
+        program.stream(True)
         reapply_settings(program)
+        program.stream(False)
         program.ready(READY_RANDOM, 40)
         program.call(block, 3)
         program.ready(READY_HIGH)
@@ -941,6 +970,28 @@ def test_reset():
     program.wait_cycles(100)
     program.reset(4, immediate=True)
     program.barrier()
+
+    # Sweep short resets across a stream of returning vectors. Nothing caught on the return bus
+    # or in the queue may come out later, and admission must resume in full.
+    program.say("short resets while vectors return")
+    program.action(0, 0, 0, action_word(resubmit_miss=True))
+    program.begin_block()
+    for _ in range(24):
+        program.send(packet(rng, data=flow_data(rng, 32)))
+    returning = program.end_block()
+    for delay in range(2, 70, 4):
+        program.call(returning, 1)
+        program.reset(1 if delay % 3 else 2, delay=delay)
+        program.stream(True)
+        program.action(0, 0, 0, action_word(resubmit_miss=True))
+        program.stream(False)
+
+    program.say("stream after the last reset")
+    program.action(0, 0, 0, 0)
+    program.stream(True)
+    for _ in range(32):
+        program.send(packet(rng, data=flow_data(rng, 32)))
+    program.stream(False)
     program.finish()
     return program
 
@@ -967,12 +1018,13 @@ def test_monitor():
     program = Program("monitor", 707)
     program.watchdog(40000)
     codes = iter([(0x123, 0x9A7), (0x3C5, 0x5A1), (0x7E2, 0x1B4), (0x0F0, 0xF0F), (0x456, 0x654),
-                  (0x111, 0xEEE), (0x2D2, 0xD2D), (0x640, 0x046), (0xACE, 0x0DE), (0x5F3, 0xA0C)])
+                  (0x111, 0xEEE), (0x2D2, 0xD2D), (0x640, 0x046), (0xACE, 0x0DE), (0x5F3, 0xA0C),
+                  (0x9C3, 0x3C9)])
 
     def expect(thermal, voltage):
         program.model.monitor.thermal = thermal
         program.model.monitor.voltage = voltage
-        program.monitor_mask = 0 if thermal is not None else MASK_CODES
+        program.monitor_mask = 0
 
     def settle(thermal, voltage, ns=1200):
         program.wait_ns(ns)
@@ -1036,6 +1088,20 @@ def test_monitor():
     expect(thermal, voltage)
     program.monitor_request()
     program.barrier()
+
+    # Hold reset past any conversion, so that the monitor takes the discarded conversion's start.
+    # Both first conversions are thermal, and the readings stay invalid until the second one ends.
+    program.say("discarded conversion after reset")
+    thermal, voltage = next(codes)
+    program.monitor_setup(thermal, voltage, 10, 100)
+    program.wait_ns(300)
+    program.reset(160)
+    program.wait_start(0, 2, next_only=True)
+    program.wait_start(0, 2, next_only=True)
+    expect(None, None)
+    program.monitor_request()
+    program.barrier()
+    settle(thermal, voltage, 1300)
 
     program.say("requests with traffic")
     rng = program.rng
@@ -1408,6 +1474,104 @@ def test_random():
     return program
 
 
+def settings_round(program, values, order):
+    """Write every setting of every stage, pass and column in the given order."""
+    for kind, stage, pass_index, column in order:
+        value = values[(kind, stage, pass_index, column)]
+        if kind == "map":
+            program.map_bank(stage, pass_index, column, *value)
+        elif kind == "offset":
+            program.offset(stage, pass_index, column, value)
+        elif kind == "seed":
+            program.seed(stage, pass_index, column, value)
+        else:
+            program.action(stage, pass_index, column, value)
+
+
+def test_settings():
+    program = Program("settings", 1111)
+    rng = program.rng
+    program.watchdog(25000)
+    rounds = 4
+    slots = rounds * m.PASSES
+
+    # Spread offsets and halfwords so that each table covers every byte and every halfword over
+    # the rounds, and the tables of one pass differ in both
+    offsets = {}
+    halfwords = {}
+    for stage in range(4):
+        cover = COVER_OFFSETS + rng.sample([o for o in range(1, 27) if o not in COVER_OFFSETS],
+                                           slots - len(COVER_OFFSETS))
+        written = list(range(16))
+        rng.shuffle(cover)
+        rng.shuffle(written)
+        for slot in range(slots):
+            for table in range(m.TABLES):
+                offsets[(slot, stage, table)] = cover[(slot + table) % slots]
+                halfwords[(slot, stage, table)] = written[(slot + 3 * table) % slots]
+
+    # Give every table a bank in every pass, with ranges of any size that may overlap.
+    # The second round's seeds are the complement of the first round's.
+    values = [{} for _ in range(rounds)]
+    for round_index in range(rounds):
+        for stage in range(4):
+            for pass_index in range(m.PASSES):
+                slot = round_index * m.PASSES + pass_index
+                tables = list(range(m.TABLES)) + [rng.randrange(8) for _ in range(m.BANKS - m.TABLES)]
+                rng.shuffle(tables)
+                for bank in range(m.BANKS):
+                    size = rng.choice([m.RANGE_ALL, m.RANGE_HALF, m.RANGE_QUARTER])
+                    values[round_index][("map", stage, pass_index, bank)] = (tables[bank], size, rng.randrange(4))
+                for table in range(m.TABLES):
+                    values[round_index][("offset", stage, pass_index, table)] = offsets[(slot, stage, table)]
+                    if round_index == 1:
+                        seed = values[0][("seed", stage, pass_index, table)] ^ m.KEY_MASK
+                    else:
+                        seed = random_key(rng)
+                    values[round_index][("seed", stage, pass_index, table)] = seed
+                    # The ID halfword is written too, and the bench follows the vector by its alias
+                    write = m.ACTION_WRITE | (halfwords[(slot, stage, table)] << 4)
+                    values[round_index][("action", stage, pass_index, table)] = write | action_word(
+                        carry=rng.random() < 0.4, resubmit_hit=rng.random() < 0.12,
+                        resubmit_miss=rng.random() < 0.03, drop_hit=rng.random() < 0.06,
+                        drop_miss=rng.random() < 0.02)
+
+    # Write alternate rounds in reverse order, so that every column is followed by another one's
+    # write. Maps and seeds stand from the second round on.
+    order = list(values[0])
+    for round_index in range(rounds):
+        if round_index % 2 == 0:
+            rng.shuffle(order)
+        else:
+            order.reverse()
+        if round_index == 2:
+            order = [key for key in order if key[0] in ("offset", "action")]
+        program.say(f"settings, round {round_index}")
+        program.stream(True)
+        settings_round(program, values[round_index], order)
+        program.stream(False)
+
+        # Give the flows their IDs first, so that keys over the ID halfword can hit too
+        flows = [packet(rng, pass_index=pass_index, data=flow_data(rng, 32))
+                 for pass_index in range(m.PASSES) for _ in range(6)]
+        rng.shuffle(flows)
+        identifiers = [program.new_id() for _ in flows]
+        for identifier, flow in zip(identifiers, flows):
+            flow.set_halfword(ID_HALFWORD, identifier)
+
+        program.plan_hits(flows, lambda *_: rng.random() < 0.5)
+        program.barrier()
+
+        program.say(f"lookups, round {round_index}")
+        if round_index % 2:
+            program.ready(READY_RANDOM, 60)
+        for identifier, flow in zip(identifiers, flows):
+            program.send(flow, identifier=identifier)
+        program.ready(READY_HIGH)
+    program.finish()
+    return program
+
+
 TESTS = {
     "workload": test_workload,
     "stalls": test_stalls,
@@ -1419,6 +1583,7 @@ TESTS = {
     "resubmit": test_resubmit,
     "config": test_config,
     "random": test_random,
+    "settings": test_settings,
 }
 
 

@@ -49,6 +49,8 @@ module mau_tb;
   // Vector bookkeeping by ID
   byte state_of [0:ID_COUNT-1];
   logic [15:0] base_of [0:ID_COUNT-1];
+  bit aliased [0:ID_COUNT-1];
+  logic [15:0] entry_of [0:ID_COUNT-1];
   logic [271:0] send_queue [$];
   logic [15:0] order_queue [$];
   int sent_count;
@@ -83,6 +85,7 @@ module mau_tb;
   int valid_mode;
   int valid_percent;
   logic offering;
+  logic streaming;
   logic [31:0] random_state;
 
   // Input values chosen at the rising edge, driven at the falling edge
@@ -156,7 +159,9 @@ module mau_tb;
     logic [271:0] care;
     logic [3:0] mask;
 
+    // Map an alias, which a table wrote into the ID halfword, back to its vector
     id = id_of(vector);
+    if (aliased[id]) id = entry_of[id];
     case (state_of[id])
       STATE_INSIDE: begin
       end
@@ -185,7 +190,7 @@ module mau_tb;
       return;
     end
     wanted = record[RECORD_BITS-1:8];
-    wanted[16 + ID_LOW +: 16] = id;
+    if (wanted[16 + ID_LOW +: 16] == base) wanted[16 + ID_LOW +: 16] = id;
     mask = record[7:4];
     care = '1;
     if (mask[MASK_THERMAL_CODE]) care[16 + 96 +: 12] = '0;
@@ -285,6 +290,11 @@ module mau_tb;
         end else begin
           $display("[%0d] vector taken in the first cycle after reset", cycle);
         end
+      end
+
+      // Check that a stream of single-pass vectors with out_ready high is taken whole once the stages are out of reset
+      if (streaming && in_valid && !in_ready && reset_high_edge >= 0 && cycle > reset_high_edge + 6) begin
+        fail("in_ready low during a stream of single-pass vectors");
       end
 
       // Output held while valid and not ready
@@ -486,6 +496,7 @@ module mau_tb;
     valid_mode = VALID_ALWAYS;
     valid_percent = 100;
     offering = 1'b0;
+    streaming = 1'b0;
     drive_valid = 1'b0;
     drive_vector = '0;
     drive_ready = 1'b1;
@@ -498,6 +509,8 @@ module mau_tb;
     for (int i = 0; i < ID_COUNT; i++) begin
       state_of[i] = STATE_NONE;
       base_of[i] = '0;
+      aliased[i] = 1'b0;
+      entry_of[i] = '0;
     end
     for (int i = 0; i < STIMULUS_DEPTH; i++) stimulus[i] = '0;
     for (int i = 0; i < EXPECTED_DEPTH; i++) expected[i] = '0;
@@ -576,6 +589,7 @@ module mau_tb;
         CMD_RESET: begin
           if (!payload[16]) begin
             while (send_queue.size() > 0 || offering) @(negedge clk);
+            repeat (int'(payload[39:24])) @(negedge clk);
           end
           $display("[%0d] reset for %0d edges", cycle, payload[15:0]);
           rst_n = 1'b0;
@@ -592,6 +606,11 @@ module mau_tb;
             @(posedge clk);
             if (tv_monitor_env::starts != starts_before) begin
               if (tv_monitor_env::last_sel == payload[0]) break;
+              if (payload[1]) begin
+                fail($sformatf("monitor conversion with sel %b where sel %b comes next", tv_monitor_env::last_sel,
+                               payload[0]));
+                break;
+              end
               starts_before = tv_monitor_env::starts;
             end
           end
@@ -641,6 +660,11 @@ module mau_tb;
           measure_last = received_count + int'(payload[63:32]);
         end
         CMD_WATCHDOG: watchdog_limit = longint'(payload[31:0]);
+        CMD_STREAM: streaming = payload[0];
+        CMD_ALIAS: begin
+          aliased[payload[15:0]] = 1'b1;
+          entry_of[payload[15:0]] = payload[31:16];
+        end
         CMD_PRINT: $display("[%0d] %0s", cycle, payload[255:0]);
         CMD_END: begin
           wait_drained();

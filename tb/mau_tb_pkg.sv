@@ -26,6 +26,8 @@ package mau_tb_pkg;
   localparam logic [7:0] CMD_PRINT = 8'd14;
   localparam logic [7:0] CMD_FILL = 8'd15;
   localparam logic [7:0] CMD_TABLES = 8'd16;
+  localparam logic [7:0] CMD_STREAM = 8'd17;
+  localparam logic [7:0] CMD_ALIAS = 8'd18;
 
   // out_ready patterns
   localparam int READY_HIGH = 0;
