@@ -466,6 +466,9 @@ module mau_tb;
     logic [15:0] id;
 
     // Initial state
+    // The design's assertions stay off until the power-up reset has reached
+    // every unit, because registers start at random values in gate-level runs.
+    $assertoff;
     rst_n = 1'b0;
     rst_sampled = 1'b0;
     in_valid = 1'b0;
@@ -550,7 +553,9 @@ module mau_tb;
     // Power-up reset, eight edges
     fork
       begin
-        repeat (8) @(posedge clk);
+        repeat (7) @(posedge clk);
+        $asserton;
+        @(posedge clk);
         @(negedge clk);
         rst_n = 1'b1;
         run_start_cycle = cycle;
