@@ -25,6 +25,27 @@ unquote = $(subst ",,$(1))
 all: place-stage
 FORCE:
 
+# Layout picture
+# $(1) DEF, $(2) picture, $(3) LEF files, $(4) width in pixels, $(5) layers drawn, $(6) log
+define picture
+	@mkdir -p $(dir $(6))
+	@QT_QPA_PLATFORM=offscreen LEF_FILES="$(3)" PICTURE_DEF=$(1) PICTURE_FILE=$(CURDIR)/$(2) PICTURE_WIDTH=$(4) \
+	  PICTURE_LAYERS="$(5)" openroad -no_init -no_splash -exit flow/common/picture.tcl > $(6) 2>&1 || { tail -20 $(6); exit 1; }
+	@size=$$(stat -c %s $(2)); echo "picture: $(2), $$size bytes"; \
+	  test $$size -lt 307200 || { echo "picture: over 300 kB"; exit 1; }
+endef
+
+# GDS from a DEF, with the kit's cell layouts as instances
+# $(1) DEF, $(2) GDS, $(3) LEF files, $(4) cell layouts, $(5) cells left empty (a pattern), $(6) log
+define stream_gds
+	@mkdir -p $(dir $(6))
+	@echo "gds: $(2)"
+	@klayout -zz -r flow/common/def_to_gds.py -rd def_file=$(1) -rd gds_file=$(2) -rd tech=$(KIT_LYT) \
+	  -rd lefs="$(abspath $(3))" -rd cell_layouts="$(abspath $(4))" -rd empty_cells="$(5)" > $(6) 2>&1 \
+	  || { tail -20 $(6); exit 1; }
+	@grep "def_to_gds: black\|def_to_gds: wrote" $(6)
+endef
+
 # Stage partition
 
 STAGE := mau_stage
@@ -36,6 +57,7 @@ STAGE_VIEWS_SDC ?= constraints/$(STAGE)_views.sdc
 STAGE_DEFINES ?=
 STAGE_PARAMETERS ?=
 STAGE_PLACE_DENSITY ?= 0.62
+STAGE_SCAN_BUFFER ?= BUFx2_ASAP7_75t_R
 
 # The flow times scan_en as a free input, so that its tree is buffered and
 # shift paths are repaired; sign-off holds it in each of its modes.
@@ -77,9 +99,18 @@ STAGE_LAYOUT_ENV = \
   SIGNAL_LAYERS=M2-M6 \
   CLOCK_LAYERS=M2-M6
 
-.PHONY: synth-stage synth-stage-tables outline-stage floorplan-stage scan-stage grid-stage \
-  global-stage place-stage report-stage picture-stage stage-abstract equiv-stage \
-  equiv-stage-placed ci-stage signoff-early-stage clean-stage
+# Steps from the clock tree on time the slow and the fast corner together.
+STAGE_CORNERS_SCRIPTS = flow/stage/corners.tcl flow/stage/timing_report.tcl flow/stage/clock_report.tcl $(LAYOUT_ESTIMATES_HOOK)
+STAGE_CORNERS_ENV = \
+  $(STAGE_LAYOUT_ENV) \
+  LIB_FILES_FF="$(STAGE_LIBS_FF)" \
+  KIT_RCX_RULES=$(KIT_RCX_RULES) \
+  ESTIMATES_HOOK=$(LAYOUT_ESTIMATES_HOOK)
+
+.PHONY: synth-stage synth-stage-tables outline-stage floorplan-stage swap-stage grid-stage \
+  global-stage scan-stage place-stage cts-stage global-route-stage route-stage eco-stage gds-stage \
+  report-stage picture-stage stage-abstract equiv-stage equiv-stage-placed equiv-stage-final \
+  scan-sim-stage ci-stage signoff-early-stage signoff-stage clean-stage
 
 # Content stamps
 # A stamp holds the sums of a step's inputs and settings, and is rewritten
@@ -105,9 +136,29 @@ $(STAGE_STAMPS)/global: $(STAGE_DIR)/3_grid.odb FORCE
 	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< flow/stage/place_global.tcl $(LAYOUT_COMMON) $(STAGE_SDC) \
 	  --value "env=$(call unquote,$(STAGE_LAYOUT_ENV))" --value "density=$(STAGE_PLACE_DENSITY)"
 
-$(STAGE_STAMPS)/detail: $(STAGE_DIR)/4_global.odb FORCE
+$(STAGE_STAMPS)/stitch: $(STAGE_DIR)/4_global.odb FORCE
+	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< flow/stage/scan_stitch.tcl $(LAYOUT_COMMON) \
+	  --value "env=$(call unquote,$(STAGE_LAYOUT_ENV))" --value "buffer=$(STAGE_SCAN_BUFFER)"
+
+$(STAGE_STAMPS)/detail: $(STAGE_DIR)/5_stitch.odb FORCE
 	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< flow/stage/place_detail.tcl $(LAYOUT_COMMON) $(STAGE_SDC) \
 	  --value "env=$(call unquote,$(STAGE_LAYOUT_ENV))"
+
+$(STAGE_STAMPS)/cts: $(STAGE_DIR)/6_place.odb FORCE
+	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< flow/stage/cts.tcl $(STAGE_CORNERS_SCRIPTS) $(LAYOUT_COMMON) $(STAGE_SDC) \
+	  --value "env=$(call unquote,$(STAGE_CORNERS_ENV))"
+
+$(STAGE_STAMPS)/global_route: $(STAGE_DIR)/7_cts.odb FORCE
+	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< flow/stage/route_global.tcl $(STAGE_CORNERS_SCRIPTS) $(LAYOUT_COMMON) $(STAGE_SDC) \
+	  --value "env=$(call unquote,$(STAGE_CORNERS_ENV))"
+
+$(STAGE_STAMPS)/route: $(STAGE_DIR)/8_global_route.odb FORCE
+	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< flow/stage/route_detail.tcl $(STAGE_CORNERS_SCRIPTS) $(LAYOUT_COMMON) $(STAGE_SDC) \
+	  --value "env=$(call unquote,$(STAGE_CORNERS_ENV))"
+
+$(STAGE_STAMPS)/eco: $(STAGE_DIR)/9_route.odb FORCE
+	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< flow/stage/eco.tcl $(STAGE_CORNERS_SCRIPTS) $(LAYOUT_COMMON) $(STAGE_SDC) \
+	  --value "env=$(call unquote,$(STAGE_CORNERS_ENV))"
 
 # Synthesis
 $(STAGE_DIR)/synth.v: $(STAGE_STAMPS)/synth
@@ -142,38 +193,81 @@ $(STAGE_DIR)/3_grid.odb: $(STAGE_STAMPS)/grid
 $(STAGE_DIR)/4_global.odb: $(STAGE_STAMPS)/global
 	$(call layout_step,flow/stage/place_global.tcl,$(STAGE_DIR)/logs/4_global.log,$(STAGE_LAYOUT_ENV) PLACE_DENSITY=$(STAGE_PLACE_DENSITY))
 
-$(STAGE_DIR)/5_place.odb: $(STAGE_STAMPS)/detail
-	$(call layout_step,flow/stage/place_detail.tcl,$(STAGE_DIR)/logs/5_place.log,$(STAGE_LAYOUT_ENV))
+# The stitch also writes the chains, one line each: ports, length and the
+# flip-flops from scan_in to scan_out.
+$(STAGE_DIR)/5_stitch.odb: $(STAGE_STAMPS)/stitch
+	$(call layout_step,flow/stage/scan_stitch.tcl,$(STAGE_DIR)/logs/5_stitch.log,$(STAGE_LAYOUT_ENV) SCAN_PORT_BUFFER=$(STAGE_SCAN_BUFFER))
+
+$(STAGE_DIR)/scan_chains.txt: $(STAGE_DIR)/5_stitch.odb ;
+
+$(STAGE_DIR)/6_place.odb: $(STAGE_STAMPS)/detail
+	$(call layout_step,flow/stage/place_detail.tcl,$(STAGE_DIR)/logs/6_place.log,$(STAGE_LAYOUT_ENV))
+
+$(STAGE_DIR)/7_cts.odb: $(STAGE_STAMPS)/cts
+	$(call layout_step,flow/stage/cts.tcl,$(STAGE_DIR)/logs/7_cts.log,$(STAGE_CORNERS_ENV))
+
+$(STAGE_DIR)/8_global_route.odb: $(STAGE_STAMPS)/global_route
+	$(call layout_step,flow/stage/route_global.tcl,$(STAGE_DIR)/logs/8_global_route.log,$(STAGE_CORNERS_ENV))
+
+$(STAGE_DIR)/9_route.odb: $(STAGE_STAMPS)/route
+	$(call layout_step,flow/stage/route_detail.tcl,$(STAGE_DIR)/logs/9_route.log,$(STAGE_CORNERS_ENV))
+
+$(STAGE_DIR)/10_eco.odb: $(STAGE_STAMPS)/eco
+	$(call layout_step,flow/stage/eco.tcl,$(STAGE_DIR)/logs/10_eco.log,$(STAGE_CORNERS_ENV))
 
 floorplan-stage: $(STAGE_DIR)/1_floorplan.odb
-scan-stage: $(STAGE_DIR)/2_scan.odb
+swap-stage: $(STAGE_DIR)/2_scan.odb
 grid-stage: $(STAGE_DIR)/3_grid.odb
 global-stage: $(STAGE_DIR)/4_global.odb
-place-stage: $(STAGE_DIR)/5_place.odb
+scan-stage: $(STAGE_DIR)/5_stitch.odb
+place-stage: $(STAGE_DIR)/6_place.odb
+cts-stage: $(STAGE_DIR)/7_cts.odb
+global-route-stage: $(STAGE_DIR)/8_global_route.odb
+route-stage: $(STAGE_DIR)/9_route.odb
+eco-stage: $(STAGE_DIR)/10_eco.odb
+
+# Final layout as DEF and GDS
+# Cells stay instances of the kit's layouts, and the banks, which have no
+# layout, are left empty for the checks to take as black boxes.
+STAGE_FINAL_STEP ?= 10_eco
+STAGE_GDS_CELLS = $(foreach vt,$(KIT_VTS),$(KIT_DIR)/gds/asap7sc7p5t_28_$(call kit_vt_tag,$(vt))_220121a.gds)
+
+$(STAGE_DIR)/final.def: $(STAGE_DIR)/$(STAGE_FINAL_STEP).odb
+	@cp $(STAGE_DIR)/$(STAGE_FINAL_STEP).def $@
+	@echo "final: $@ from $(STAGE_FINAL_STEP)"
+
+$(STAGE_DIR)/final.gds: $(STAGE_DIR)/final.def flow/common/def_to_gds.py
+	$(call stream_gds,$<,$@,$(STAGE_LEFS),$(STAGE_GDS_CELLS),fake.*,$(STAGE_DIR)/logs/final_gds.log)
+
+gds-stage: $(STAGE_DIR)/final.gds
 
 # Reports and checks of a layout step
 $(STAGE_DIR)/reports/%/layout.tsv: $(STAGE_DIR)/%.odb flow/stage/report.tcl
 	$(call layout_step,flow/stage/report.tcl,$(STAGE_DIR)/logs/report_$*.log,$(STAGE_LAYOUT_ENV) REPORT_STEP=$*)
 
-report-stage: $(STAGE_DIR)/reports/5_place/layout.tsv
-	$(PYTHON) flow/stage/check_layout.py $(STAGE_DIR)/reports/5_place --log $(STAGE_DIR)/logs/5_place.log
+report-stage: $(STAGE_DIR)/reports/6_place/layout.tsv
+	$(PYTHON) flow/stage/check_layout.py $(STAGE_DIR)/reports/6_place --log $(STAGE_DIR)/logs/6_place.log
 
-# Picture of the placed stage, under 300 kB for the README
-STAGE_PICTURE = doc/images/$(STAGE)_placed.png
+# Pictures of the placed and the routed stage, under 300 kB for the README
+STAGE_PICTURES = doc/images/$(STAGE)_placed.png doc/images/$(STAGE)_routed.png
 
-picture-stage: $(STAGE_DIR)/5_place.odb
-	QT_QPA_PLATFORM=offscreen LEF_FILES="$(STAGE_LEFS)" PICTURE_DEF=$(STAGE_DIR)/5_place.def \
-	  PICTURE_FILE=$(CURDIR)/$(STAGE_PICTURE) PICTURE_WIDTH=330 \
-	  openroad -no_init -no_splash -exit flow/common/picture.tcl > $(STAGE_DIR)/logs/picture.log 2>&1
-	@size=$$(stat -c %s $(STAGE_PICTURE)); echo "picture: $(STAGE_PICTURE), $$size bytes"; \
-	  test $$size -lt 307200 || { echo "picture: over 300 kB"; exit 1; }
+doc/images/$(STAGE)_placed.png: $(STAGE_DIR)/6_place.odb flow/common/picture.tcl
+	$(call picture,$(STAGE_DIR)/6_place.def,$@,$(STAGE_LEFS),330,,$(STAGE_DIR)/logs/picture_placed.log)
+
+doc/images/$(STAGE)_routed.png: $(STAGE_DIR)/final.def flow/common/picture.tcl
+	$(call picture,$(STAGE_DIR)/final.def,$@,$(STAGE_LEFS),330,M2 M3 M4 M5 M6,$(STAGE_DIR)/logs/picture_routed.log)
+
+picture-stage: $(STAGE_PICTURES)
 
 # Timing and layout views for the top, one session a corner
+# The views come from the final layout with its extracted wires and the
+# built clock tree, so the top sees the stage's own insertion delay.
 STAGE_ABSTRACT = $(foreach corner,SS TT FF,$(STAGE_DIR)/abstract/$(STAGE)_$(corner).lib)
 
-$(STAGE_DIR)/abstract/$(STAGE)_%.lib: $(STAGE_DIR)/5_place.odb flow/stage/abstract.tcl $(STAGE_VIEWS_SDC) $(STAGE_SDC)
+$(STAGE_DIR)/abstract/$(STAGE)_%.lib: $(STAGE_DIR)/$(STAGE_FINAL_STEP).odb flow/stage/abstract.tcl $(STAGE_VIEWS_SDC) $(STAGE_SDC)
 	@mkdir -p $(dir $@)
-	$(call layout_step,flow/stage/abstract.tcl,$(STAGE_DIR)/logs/abstract_$*.log,$(STAGE_LAYOUT_ENV) SDC_FILE=$(STAGE_VIEWS_SDC) ABSTRACT_CORNER=$* LIB_FILES="$(STAGE_LIBS_$*)")
+	$(call layout_step,flow/stage/abstract.tcl,$(STAGE_DIR)/logs/abstract_$*.log,$(STAGE_LAYOUT_ENV) SDC_FILE=$(STAGE_VIEWS_SDC) \
+	  ABSTRACT_STEP=$(STAGE_FINAL_STEP) ABSTRACT_CORNER=$* LIB_FILES="$(STAGE_LIBS_$*)" KIT_RCX_RULES=$(KIT_RCX_RULES))
 
 stage-abstract: $(STAGE_ABSTRACT)
 
@@ -183,14 +277,30 @@ $(STAGE_DIR)/%.v: $(STAGE_DIR)/%.odb flow/stage/netlist.tcl
 
 # Equivalence with the RTL
 # Scan cells load D while scan_en is low, the only state that the RTL
-# describes, so the check holds scan_en at 0.
+# describes, so the check holds scan_en at 0. Once the chains are stitched,
+# scan_out is taken off both sides, since the RTL ties it low.
 STAGE_EQ_LIBS = $(STAGE_LIBS_SS)
 
 equiv-stage: $(STAGE_DIR)/synth.v
 	$(call equivalence,$(STAGE_DIR)/equiv/synth,$(STAGE),$(STAGE_RTL),$<,$(STAGE_DIR)/synth/stages,$(STAGE_EQ_LIBS),scan_en)
 
-equiv-stage-placed: $(STAGE_DIR)/5_place.v
-	$(call equivalence,$(STAGE_DIR)/equiv/placed,$(STAGE),$(STAGE_RTL),$<,$(STAGE_DIR)/synth/stages,$(STAGE_EQ_LIBS),scan_en)
+equiv-stage-placed: $(STAGE_DIR)/6_place.v
+	$(call equivalence,$(STAGE_DIR)/equiv/placed,$(STAGE),$(STAGE_RTL),$<,$(STAGE_DIR)/synth/stages,$(STAGE_EQ_LIBS),scan_en,scan_out)
+
+equiv-stage-final: $(STAGE_DIR)/$(STAGE_FINAL_STEP).v
+	$(call equivalence,$(STAGE_DIR)/equiv/final,$(STAGE),$(STAGE_RTL),$<,$(STAGE_DIR)/synth/stages,$(STAGE_EQ_LIBS),scan_en,scan_out)
+
+# Scan shift through every chain of a netlist
+# The simulation shifts a pattern through each chain with scan_en high and
+# checks each chain's length and the pattern at its scan_out.
+STAGE_SCAN_STEP ?= $(STAGE_FINAL_STEP)
+STAGE_SCAN_DIR = $(STAGE_DIR)/scan_sim
+
+scan-sim-stage: $(STAGE_DIR)/$(STAGE_SCAN_STEP).v $(STAGE_DIR)/scan_chains.txt flow/common/scan_shift.py
+	$(PYTHON) flow/common/scan_shift.py bench --top $(STAGE) --netlist $< --chains $(STAGE_DIR)/scan_chains.txt \
+	  --cells $(KIT_CELL_MODELS) --macros $(BANK_RAM_MODEL) --out $(STAGE_SCAN_DIR)
+	$(call simulate,$(STAGE_SCAN_DIR),scan_shift_tb)
+	$(PYTHON) flow/common/scan_shift.py check --chains $(STAGE_DIR)/scan_chains.txt --log $(STAGE_SCAN_DIR)/sim.log
 
 # Continuous integration, synthesis through global placement
 ci-stage: $(STAGE_DIR)/reports/4_global/layout.tsv $(STAGE_DIR)/4_global.v
@@ -200,6 +310,11 @@ ci-stage: $(STAGE_DIR)/reports/4_global/layout.tsv $(STAGE_DIR)/4_global.v
 # Early sign-off of the constraints and taps on the placed stage
 signoff-early-stage: $(STAGE_DIR)/4_global.odb
 	signoff run signoff/$(STAGE).toml --early $(STAGE_DIR)/4_global.def
+
+# Whole sign-off of the routed stage, in the background of a session
+# It reads final.def and final.gds and takes many minutes.
+signoff-stage: $(STAGE_DIR)/final.gds $(STAGE_DIR)/final.def
+	signoff run signoff/$(STAGE).toml
 
 clean-stage:
 	rm -rf $(STAGE_DIR)

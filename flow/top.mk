@@ -9,7 +9,7 @@ TOP_SDC_MODE ?= flow
 TOP_THREADS ?= 4
 TOP_PLACE_DENSITY ?= 0.55
 
-# Hardened stage, from its placed abstract
+# Hardened stage, from its abstract and timing views
 TOP_STAGE_LEF ?= $(STAGE_DIR)/abstract/$(STAGE).lef
 TOP_STAGE_LIB ?= $(STAGE_DIR)/abstract/$(STAGE)_SS.lib
 
@@ -25,6 +25,12 @@ MONITOR_LIB_SS = views/tv_monitor_ss.lib
 
 TOP_MACRO_LIBS_SS = $(QUEUE_RAM_LIB) $(MONITOR_LIB_SS) $(TOP_STAGE_LIB)
 TOP_LIBS_SS = $(call kit_cell_libs,SS,$(KIT_VTS)) $(TOP_MACRO_LIBS_SS)
+
+# Fast corner, from the clock tree on
+MONITOR_LIB_FF = views/tv_monitor_ff.lib
+TOP_STAGE_LIB_FF ?= $(STAGE_DIR)/abstract/$(STAGE)_FF.lib
+TOP_MACRO_LIBS_FF = $(QUEUE_RAM_LIB) $(MONITOR_LIB_FF) $(TOP_STAGE_LIB_FF)
+TOP_LIBS_FF = $(call kit_cell_libs,FF,$(KIT_VTS)) $(TOP_MACRO_LIBS_FF)
 TOP_LEFS = $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(QUEUE_RAM_LEF) $(MONITOR_LEF) $(TOP_STAGE_LEF)
 
 TOP_SYNTH_ENV = \
@@ -58,12 +64,22 @@ TOP_LAYOUT_ENV = \
   SIGNAL_LAYERS=M2-M7 \
   CLOCK_LAYERS=M2-M7
 
+# Steps from the clock tree on time the slow and the fast corner together.
+TOP_CORNERS_ENV = \
+  $(TOP_LAYOUT_ENV) \
+  LIB_FILES_FF="$(TOP_LIBS_FF)" \
+  STAGE_VIEW_SS=$(TOP_STAGE_LIB) \
+  STAGE_VIEW_FF=$(TOP_STAGE_LIB_FF) \
+  STAGE_CHAINS=$(STAGE_DIR)/scan_chains.txt \
+  RCX_RULES=$(KIT_RCX_RULES)
+
 # The top runs beside the stage, on fewer cores
 $(TOP_DIR)/%: THREADS = $(TOP_THREADS)
 equiv-top equiv-top-placed: THREADS = $(TOP_THREADS)
 
-.PHONY: synth-top floorplan-top scan-top grid-top global-top place-top report-top picture-top \
-  equiv-top equiv-top-placed clean-top
+.PHONY: synth-top floorplan-top swap-top grid-top global-top scan-top place-top cts-top \
+  global-route-top route-top eco-top gds-top report-top picture-top equiv-top equiv-top-placed \
+  scan-sim-top signoff-top power-sources-top check-power-sources-top drop-top clean-top
 
 # Content stamps
 # The macros' views are stamped too, since a new stage abstract changes the
@@ -88,9 +104,30 @@ $(TOP_STAMPS)/global: $(TOP_DIR)/3_grid.odb FORCE
 	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< flow/top/place_global.tcl $(LAYOUT_COMMON) $(TOP_SDC) \
 	  --value "env=$(call unquote,$(TOP_LAYOUT_ENV))" --value "density=$(TOP_PLACE_DENSITY)"
 
-$(TOP_STAMPS)/detail: $(TOP_DIR)/4_global.odb FORCE
+$(TOP_STAMPS)/stitch: $(TOP_DIR)/4_global.odb FORCE
+	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< flow/top/scan_stitch.tcl $(LAYOUT_COMMON) $(TOP_SDC) \
+	  --value "env=$(call unquote,$(TOP_LAYOUT_ENV))"
+
+$(TOP_STAMPS)/detail: $(TOP_DIR)/5_stitch.odb FORCE
 	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< flow/top/place_detail.tcl $(LAYOUT_COMMON) $(TOP_SDC) \
 	  --value "env=$(call unquote,$(TOP_LAYOUT_ENV))"
+
+$(TOP_STAMPS)/cts: $(TOP_DIR)/6_place.odb $(TOP_MACRO_LIBS_FF) $(STAGE_DIR)/scan_chains.txt FORCE
+	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< flow/top/cts.tcl flow/top/corners.tcl flow/top/clock_groups.tcl \
+	  $(LAYOUT_COMMON) $(TOP_SDC) $(TOP_MACRO_LIBS_FF) $(STAGE_DIR)/scan_chains.txt \
+	  --value "env=$(call unquote,$(TOP_CORNERS_ENV))"
+
+$(TOP_STAMPS)/global_route: $(TOP_DIR)/7_cts.odb FORCE
+	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< flow/top/route_global.tcl flow/top/corners.tcl flow/top/summary.tcl $(LAYOUT_COMMON) $(TOP_SDC) \
+	  --value "env=$(call unquote,$(TOP_CORNERS_ENV))"
+
+$(TOP_STAMPS)/route: $(TOP_DIR)/8_global_route.odb FORCE
+	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< flow/top/route_detail.tcl flow/top/corners.tcl flow/top/summary.tcl $(LAYOUT_COMMON) $(TOP_SDC) \
+	  --value "env=$(call unquote,$(TOP_CORNERS_ENV))"
+
+$(TOP_STAMPS)/eco: $(TOP_DIR)/9_route.odb FORCE
+	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< flow/top/eco.tcl flow/top/corners.tcl flow/top/summary.tcl $(LAYOUT_COMMON) $(TOP_SDC) \
+	  --value "env=$(call unquote,$(TOP_CORNERS_ENV))"
 
 # Synthesis, with the stages, queue SRAMs and monitor as library cells
 $(TOP_DIR)/synth.v: $(TOP_STAMPS)/synth
@@ -112,20 +149,40 @@ $(TOP_DIR)/3_grid.odb: $(TOP_STAMPS)/grid
 $(TOP_DIR)/4_global.odb: $(TOP_STAMPS)/global
 	$(call layout_step,flow/top/place_global.tcl,$(TOP_DIR)/logs/4_global.log,$(TOP_LAYOUT_ENV) PLACE_DENSITY=$(TOP_PLACE_DENSITY))
 
-$(TOP_DIR)/5_place.odb: $(TOP_STAMPS)/detail
-	$(call layout_step,flow/top/place_detail.tcl,$(TOP_DIR)/logs/5_place.log,$(TOP_LAYOUT_ENV))
+$(TOP_DIR)/5_stitch.odb: $(TOP_STAMPS)/stitch
+	$(call layout_step,flow/top/scan_stitch.tcl,$(TOP_DIR)/logs/5_stitch.log,$(TOP_LAYOUT_ENV))
+
+$(TOP_DIR)/6_place.odb: $(TOP_STAMPS)/detail
+	$(call layout_step,flow/top/place_detail.tcl,$(TOP_DIR)/logs/6_place.log,$(TOP_LAYOUT_ENV))
+
+$(TOP_DIR)/7_cts.odb: $(TOP_STAMPS)/cts
+	$(call layout_step,flow/top/cts.tcl,$(TOP_DIR)/logs/7_cts.log,$(TOP_CORNERS_ENV))
+
+$(TOP_DIR)/8_global_route.odb: $(TOP_STAMPS)/global_route
+	$(call layout_step,flow/top/route_global.tcl,$(TOP_DIR)/logs/8_global_route.log,$(TOP_CORNERS_ENV))
+
+$(TOP_DIR)/9_route.odb: $(TOP_STAMPS)/route
+	$(call layout_step,flow/top/route_detail.tcl,$(TOP_DIR)/logs/9_route.log,$(TOP_CORNERS_ENV))
+
+$(TOP_DIR)/10_eco.odb: $(TOP_STAMPS)/eco
+	$(call layout_step,flow/top/eco.tcl,$(TOP_DIR)/logs/10_eco.log,$(TOP_CORNERS_ENV))
 
 floorplan-top: $(TOP_DIR)/1_floorplan.odb
-scan-top: $(TOP_DIR)/2_scan.odb
+swap-top: $(TOP_DIR)/2_scan.odb
 grid-top: $(TOP_DIR)/3_grid.odb
 global-top: $(TOP_DIR)/4_global.odb
-place-top: $(TOP_DIR)/5_place.odb
+scan-top: $(TOP_DIR)/5_stitch.odb
+place-top: $(TOP_DIR)/6_place.odb
+cts-top: $(TOP_DIR)/7_cts.odb
+global-route-top: $(TOP_DIR)/8_global_route.odb
+route-top: $(TOP_DIR)/9_route.odb
+eco-top: $(TOP_DIR)/10_eco.odb
 
 # Reports of a layout step, timed in the functional mode
 $(TOP_DIR)/reports/%/figures.txt: $(TOP_DIR)/%.odb flow/top/report.tcl
 	$(call layout_step,flow/top/report.tcl,$(TOP_DIR)/logs/report_$*.log,$(TOP_LAYOUT_ENV) SIGNOFF_MODE=func REPORT_STEP=$*)
 
-report-top: $(TOP_DIR)/reports/5_place/figures.txt
+report-top: $(TOP_DIR)/reports/6_place/figures.txt
 	@cat $<
 
 # Netlist of a layout step
@@ -141,12 +198,12 @@ TOP_EQ_LIBS = $(abspath $(TOP_LIBS_SS))
 equiv-top: $(TOP_DIR)/synth.v
 	$(call equivalence,$(TOP_DIR)/equiv/synth,$(TOP),$(TOP_RTL),$<,$(TOP_DIR)/synth/stages,$(TOP_EQ_LIBS),scan_en)
 
-equiv-top-placed: $(TOP_DIR)/5_place.v
+equiv-top-placed: $(TOP_DIR)/6_place.v
 	$(call equivalence,$(TOP_DIR)/equiv/placed,$(TOP),$(TOP_RTL),$<,$(TOP_DIR)/synth/stages,$(TOP_EQ_LIBS),scan_en)
 
 # Picture of the placed top
-picture-top: $(TOP_DIR)/5_place.odb
-	QT_QPA_PLATFORM=offscreen LEF_FILES="$(TOP_LEFS)" PICTURE_DEF=$(TOP_DIR)/5_place.def \
+picture-top: $(TOP_DIR)/6_place.odb
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(TOP_LEFS)" PICTURE_DEF=$(TOP_DIR)/6_place.def \
 	  PICTURE_FILE=$(CURDIR)/doc/images/$(TOP)_placed.png PICTURE_WIDTH=640 \
 	  openroad -no_init -no_splash -exit flow/top/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1
 
@@ -154,5 +211,76 @@ clean-top:
 	rm -rf $(TOP_DIR)
 
 # Early sign-off of the top's constraints on its synthesized netlist
-signoff-early-top: $(TOP_DIR)/synth.v
+# Sign-off links the stage by its timing views of all three corners.
+signoff-early-top: $(TOP_DIR)/synth.v $(STAGE_ABSTRACT)
 	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/synth.v
+
+# Final layout as DEF and GDS
+# The stages are the stage's own GDS, and the queue SRAMs and the monitor,
+# which have no layout, stay empty for the checks to take as black boxes.
+TOP_FINAL_STEP ?= 10_eco
+TOP_GDS_CELLS = $(foreach vt,$(KIT_VTS),$(KIT_DIR)/gds/asap7sc7p5t_28_$(call kit_vt_tag,$(vt))_220121a.gds) \
+  $(STAGE_DIR)/final.gds
+
+$(TOP_DIR)/final.def: $(TOP_DIR)/$(TOP_FINAL_STEP).odb
+	@cp $(TOP_DIR)/$(TOP_FINAL_STEP).def $@
+	@echo "final: $@ from $(TOP_FINAL_STEP)"
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(STAGE_DIR)/final.gds flow/common/def_to_gds.py
+	$(call stream_gds,$<,$@,$(TOP_LEFS),$(TOP_GDS_CELLS),fake.*|tv_monitor,$(TOP_DIR)/logs/final_gds.log)
+
+gds-top: $(TOP_DIR)/final.gds
+
+# The routed picture leaves out the supply mesh, which covers the whole block.
+doc/images/$(TOP)_routed.png: $(TOP_DIR)/final.def flow/top/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(TOP_LEFS)" PICTURE_DEF=$(TOP_DIR)/final.def \
+	  PICTURE_FILE=$(CURDIR)/$@ PICTURE_WIDTH=640 \
+	  openroad -no_init -no_splash -exit flow/top/picture.tcl > $(TOP_DIR)/logs/picture_routed.log 2>&1
+	@size=$$(stat -c %s $@); echo "picture: $@, $$size bytes"; \
+	  test $$size -lt 307200 || { echo "picture: over 300 kB"; exit 1; }
+
+# Power sources for sign-off
+# The grid step writes a feed point on each strap under every bump, and the
+# committed copy must match it.
+TOP_POWER_SOURCES = signoff/$(TOP).power.toml
+
+power-sources-top: $(TOP_DIR)/3_grid.odb
+	cp $(TOP_DIR)/power_sources.toml $(TOP_POWER_SOURCES)
+
+check-power-sources-top: $(TOP_DIR)/3_grid.odb
+	@cmp -s $(TOP_DIR)/power_sources.toml $(TOP_POWER_SOURCES) \
+	  || { echo "power sources: $(TOP_POWER_SOURCES) differs from the grid's, run make power-sources-top"; exit 1; }
+	@echo "power sources: $(TOP_POWER_SOURCES) matches the grid"
+
+# Scan shift through all sixteen chains of the block
+# The stages run as their final netlists, so the twelve stage chains are
+# shifted from the block's ports along with the top's four.
+TOP_SCAN_DIR = $(TOP_DIR)/scan_sim
+TOP_SCAN_STAGE_NETLIST ?= $(STAGE_DIR)/$(STAGE_FINAL_STEP).v
+TOP_SCAN_MODELS = models/fakeregfile_64x64.sv tb/tv_monitor_env.sv models/tv_monitor.sv $(BANK_RAM_MODEL) $(TOP_SCAN_STAGE_NETLIST)
+
+scan-sim-top: $(TOP_DIR)/$(TOP_FINAL_STEP).v $(TOP_SCAN_STAGE_NETLIST) $(STAGE_DIR)/scan_chains.txt \
+  flow/common/scan_shift.py flow/top/scan_chains.py
+	@mkdir -p $(TOP_SCAN_DIR)
+	$(PYTHON) flow/top/scan_chains.py --top $(TOP_DIR)/scan_chains.txt --stage $(STAGE_DIR)/scan_chains.txt \
+	  --rtl rtl/$(TOP).sv --out $(TOP_SCAN_DIR)/chains.txt
+	$(PYTHON) flow/common/scan_shift.py bench --top $(TOP) --netlist $< --chains $(TOP_SCAN_DIR)/chains.txt \
+	  --cells $(KIT_CELL_MODELS) --macros $(TOP_SCAN_MODELS) --out $(TOP_SCAN_DIR)
+	$(call simulate,$(TOP_SCAN_DIR),scan_shift_tb)
+	$(PYTHON) flow/common/scan_shift.py check --chains $(TOP_SCAN_DIR)/chains.txt --log $(TOP_SCAN_DIR)/sim.log
+
+# Whole sign-off of the routed top, long enough to run in the background
+signoff-top: $(TOP_DIR)/final.gds $(TOP_DIR)/final.def check-power-sources-top
+	signoff run signoff/$(TOP).toml
+
+# The stitch also writes the chains, one line each: ports, length and the
+# flip-flops from scan_in to scan_out.
+$(TOP_DIR)/scan_chains.txt: $(TOP_DIR)/5_stitch.odb ;
+
+# Static drop of the final layout, the flow's own estimate
+TOP_DROP_STEP ?= $(TOP_FINAL_STEP)
+
+drop-top: $(TOP_DIR)/$(TOP_DROP_STEP).odb flow/top/drop.tcl
+	$(call layout_step,flow/top/drop.tcl,$(TOP_DIR)/logs/drop.log,$(TOP_LAYOUT_ENV) SIGNOFF_MODE=func \
+	  DROP_STEP=$(TOP_DROP_STEP) STAGE_REPORT=build/signoff/$(STAGE)/report.json)
+	@cat $(TOP_DIR)/reports/$(TOP_DROP_STEP)/drop.txt

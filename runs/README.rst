@@ -53,3 +53,21 @@ until a clock tree exists. A record of each run stands beside this table.
      - not run
      - not run
      - 1,926
+   * - `r04 <r04_stage_clock_tree.rst>`_, `r05 <r05_stage_route.rst>`_
+     - stage
+     - ECO on the routed stage
+     - +33.1 (FF +182.1)
+     - 0
+     - +31.8 (FF +12.3)
+     - 0
+     - 0
+     - 4,201
+   * - `r06 <r06_top_route.rst>`_
+     - top
+     - ECO on the routed top
+     - +34.6 (FF +218.7)
+     - 0
+     - +39.0 (FF +8.7)
+     - 0
+     - 0
+     - not taken

@@ -1,5 +1,5 @@
 # Block top level: implementation
-include = "signoff/mau_top.limits.toml"
+include = ["signoff/mau_top.limits.toml", "signoff/mau_top.power.toml"]
 design = "design.json"
 patience = 3
 
@@ -18,6 +18,46 @@ name = "shift"
 sdc = ["constraints/mau_top.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
+# Vector ports keep their budgets in shift, scan ports get a quarter period in func
+[[timing.port]]
+name = "in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_pct = [0, 25]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_pct = [0, 25]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pin into the two-flop synchronizer u_reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_monitor/done"]
+modes = ["func"]
+reason = "done comes from the monitor's own oscillator"
+
+[[allow]]
+what = "unread_input"
+names = ["in_flags[1]", "in_flags[8]", "in_flags[9]", "in_flags[10]", "in_flags[11]"]
+reason = "pass arbitration clears resubmit (flag 1) and the four hit flags (8 to 11) of every vector that it sends to stage 1, so these inputs are never read"
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
@@ -29,7 +69,7 @@ name = "fakeram_256x64"
 name = "tv_monitor"
 lef = "views/tv_monitor.lef"
 lib = { slow = "views/tv_monitor_ss.lib", typical = "views/tv_monitor_tt.lib", fast = "views/tv_monitor_ff.lib" }
-model = ["models/tv_monitor.sv"]
+model = ["tb/tv_monitor_env.sv", "models/tv_monitor.sv"]
 
 [[macro]]
 name = "mau_stage"

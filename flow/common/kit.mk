@@ -20,6 +20,8 @@ kit_vt_tag = $(patsubst %VT,%,$(1))
 KIT_TECH_LEF = $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef
 KIT_CELL_LEFS = $(foreach vt,$(KIT_VTS),$(KIT_LEF_DIR)/asap7sc7p5t_28_$(call kit_vt_tag,$(vt))_1x_220121a.lef)
 KIT_RC_TCL = $(KIT_DIR)/setRC.tcl
+KIT_RCX_RULES = $(KIT_DIR)/rcx_patterns.rules
+KIT_LYT = $(KIT_DIR)/KLayout/asap7.lyt
 KIT_TRACKS_TCL = $(KIT_DIR)/openRoad/make_tracks.tcl
 KIT_SITE = asap7sc7p5t
 
@@ -28,3 +30,7 @@ BANK_RAM = fakeram_256x64
 BANK_RAM_LEF = $(KIT_LEF_DIR)/$(BANK_RAM).lef
 BANK_RAM_LIB = $(KIT_LIB_DIR)/$(BANK_RAM).lib
 BANK_RAM_MODEL = $(KIT_DIR)/verilog/$(BANK_RAM).v
+
+# Cell models for simulation, in the kit's one flavour
+KIT_CELL_MODELS = $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020,\
+  $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_$(group).v) $(KIT_DIR)/verilog/stdcell/empty.v

@@ -1,13 +1,15 @@
 # Stage abstract for the top
 
 source $::env(FLOW_DIR)/common/libraries.tcl
-read_db $::env(LAYOUT_DIR)/5_place.odb
+read_db $::env(LAYOUT_DIR)/$::env(ABSTRACT_STEP).odb
 
 # Constraints of the views, without input drivers
 # The timing model would count the driver of the clock port into every arc,
-# so the views come from constraints without set_driving_cell.
+# so the views come from constraints without set_driving_cell. The built
+# tree is propagated, and the port budgets count from its mean arrival.
+set ::clock_tree_built 1
 source $::env(FLOW_DIR)/common/constraints.tcl
-estimate_parasitics -placement
+read_spef $::env(LAYOUT_DIR)/$::env(ABSTRACT_STEP).spef
 
 # Timing view of this corner
 set corner $::env(ABSTRACT_CORNER)

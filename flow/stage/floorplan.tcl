@@ -42,7 +42,12 @@ set bank_gap 1.08
 set bank_step [expr {ceil(($bank_height + $bank_gap) / $row_step) * $row_step}]
 set column_height [expr {3 * $bank_step + $bank_height}]
 set middle_x [expr {round($die_width / 2.0 / $site) * $site}]
-set west_x [expr {floor(($middle_x - $bank_width) / $site) * $site}]
+
+# Keep the columns 0.072 um apart at least
+# The banks' M4 obstruction is wide metal, which needs that spacing, and the
+# columns cannot abut because a bank is no whole number of sites wide.
+set column_spacing 0.072
+set west_x [expr {floor(($middle_x - $bank_width - $column_spacing) / $site) * $site}]
 set column_y [expr {round(($die_height - $column_height) / 2.0 / $row_step) * $row_step}]
 foreach name $banks position {0 1 2 3 4 5 6 7} {
   set y [expr {$column_y + ($position % 4) * $bank_step}]

@@ -1,7 +1,7 @@
 # Top detailed placement
 
 source $::env(FLOW_DIR)/common/libraries.tcl
-read_db $::env(LAYOUT_DIR)/4_global.odb
+read_db $::env(LAYOUT_DIR)/5_stitch.odb
 source $::env(FLOW_DIR)/common/constraints.tcl
 
 # Repair slew, capacitance and fan-out on placed wires
@@ -15,5 +15,5 @@ repair_timing -setup
 detailed_placement
 check_placement -verbose
 
-write_db $::env(LAYOUT_DIR)/5_place.odb
-write_def $::env(LAYOUT_DIR)/5_place.def
+write_db $::env(LAYOUT_DIR)/6_place.odb
+write_def $::env(LAYOUT_DIR)/6_place.def

@@ -1,0 +1,485 @@
+# Top clock tree
+
+source $::env(FLOW_DIR)/top/corners.tcl
+read_db $::env(LAYOUT_DIR)/6_place.odb
+source $::env(FLOW_DIR)/common/constraints.tcl
+source $::env(FLOW_DIR)/top/clock_groups.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set port [$block findBTerm clk]
+set port_net [$port getNet]
+set port_box [$port getBBox]
+set clock_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+set south_middle [$block findRegion south_middle]
+
+# Targets at SS
+# Every flip-flop of the block is clocked at 545 to 595 ps and the port
+# registers at 560 to 595 ps, so the top's flip-flops aim at 570 ps. A stage's
+# pin aims at that less the stage's own tree, as its view gives it.
+set flop_target 570.0
+set stage_tree [clock_tree_path $::env(STAGE_VIEW_SS)]
+set stage_target [expr {$flop_target - $stage_tree}]
+puts [format "cts: flip-flops at %.1f ps, stage pins at %.1f ps behind a stage tree of %.1f ps" \
+  $flop_target $stage_target $stage_tree]
+
+# Take the macros' clock pins off the net
+# The tree builder would put the SRAMs and stages on a tree of their own,
+# balanced poorly against the flip-flops, so they are hung on by script.
+set stage_pins {}
+set ram_pins {}
+foreach iterm [$port_net getITerms] {
+  set inst [$iterm getInst]
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  switch [[$inst getMaster] getName] {
+    mau_stage { lappend stage_pins $iterm }
+    tv_monitor { set monitor_pin $iterm }
+    default { lappend ram_pins $iterm }
+  }
+  $iterm disconnect
+}
+puts "cts: [llength $stage_pins] stage pins, [llength $ram_pins] SRAM pins and the monitor held back"
+
+# Build the flip-flops' tree
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -max_skew 25
+
+# Bring the gated branches level with the rest
+# The builder hangs each clock gate on a leaf of the tree, so the registers
+# behind it come a few cells late. A gate whose registers are late by more
+# than half a cell moves up the tree, one level at a time.
+estimate_parasitics -placement
+set gated {}
+foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
+  set sinks {}
+  foreach pin [get_fanout -from [get_pins -of_objects $gate -filter "direction == output"] -endpoints_only -flat] {
+    if { [string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]] } {
+      lappend sinks $pin
+    }
+  }
+  dict set gated [get_full_name $gate] $sinks
+}
+set gated_pins [concat {*}[dict values $gated]]
+set free_pins {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == CLK"] {
+  if { [lsearch -exact $gated_pins $pin] < 0 } {
+    lappend free_pins $pin
+  }
+}
+proc mean_arrival { pins corner } {
+  set times [lmap pin $pins { clock_arrival $pin $corner }]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+set free_mean [mean_arrival $free_pins ss]
+dict for { gate sinks } $gated {
+  set clock_pin [[$block findInst $gate] findITerm CLK]
+  for { set level 0 } { $level < 4 } { incr level } {
+    set late [expr {[mean_arrival $sinks ss] - $free_mean}]
+    set driver ""
+    foreach iterm [[$clock_pin getNet] getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "" || ![string match BUF* [[$driver getMaster] getName]] } {
+      break
+    }
+    set step [expr {[clock_arrival [get_pins [$driver getName]/Y] ss] - [clock_arrival [get_pins [$driver getName]/A] ss]}]
+    if { $late < $step / 2 } {
+      break
+    }
+    $clock_pin disconnect
+    $clock_pin connect [[$driver findITerm A] getNet]
+    estimate_parasitics -placement
+  }
+  puts [format "cts: %s moved up %d levels, its %d registers %+.1f ps from the rest" $gate $level [llength $sinks] \
+    [expr {[mean_arrival $sinks ss] - $free_mean}]]
+}
+
+# Feed the flip-flops' tree through a tap buffer
+# Every branch meets the delay line through a small buffer, so that moving a
+# tap hardly changes the line's own delays.
+set tap_x [expr {$clock_x + 3.0}]
+set flop_tap_buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$port_net getName] \
+  -buffer_name clock_tap_flops -net_name flop_tree_feed -location [list $tap_x 2.0]]
+set tree_roots [list [list $flop_tap_buffer A]]
+
+# Place a buffer of the hand-built tree
+proc clock_buffer { name master x y input output { region NULL } } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  if { $region ne "NULL" } {
+    $region addInst $inst
+  }
+  return $inst
+}
+
+proc new_net { name } {
+  return [odb::dbNet_create [ord::get_db_block] $name]
+}
+
+# Delay line from the clock pin
+# Each branch taps the line where its own delay brings it to its target. The
+# line stands beside the pin in the south middle fence, with the reset
+# synchronizer.
+set line_cell BUFx4_ASAP7_75t_L
+set line_length 24
+set line_nets [list $port_net]
+for { set index 1 } { $index <= $line_length } { incr index } {
+  set net [new_net clock_line_$index]
+  set x [expr {$clock_x + ($index % 2 == 0 ? 1.5 : -1.5)}]
+  set y [expr {1.0 + 0.54 * (($index - 1) / 2)}]
+  clock_buffer clock_delay_$index $line_cell $x $y [lindex $line_nets end] $net $south_middle
+  lappend line_nets $net
+}
+
+# Stage trunk
+# The stages' clock pins stand on their south edges, symmetric about the gap,
+# so a root beside the clock pin, one branch between stages 1 and 2 and one
+# between 3 and 4, and a leaf under each pin give equal wires.
+set stage_pins [lsort -real -index 0 [lmap iterm $stage_pins {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMin] / double($dbu)}] $iterm
+}]]
+set stage_bottom [lindex $stage_pins 0 1]
+set trunk_y [expr {$stage_bottom - 6.0}]
+set trunk [new_net stage_trunk]
+set stage_tap_net [new_net stage_feed]
+set stage_root [clock_buffer clock_tap_stages BUFx4_ASAP7_75t_L [expr {$clock_x - 3.0}] 2.0 $port_net $stage_tap_net $south_middle]
+clock_buffer stage_trunk_root BUFx12f_ASAP7_75t_L $clock_x [expr {$trunk_y + 2.0}] $stage_tap_net $trunk $south_middle
+foreach side { west east } first { 0 2 } {
+  set branch [new_net stage_trunk_$side]
+  set x [expr {([lindex $stage_pins $first 0] + [lindex $stage_pins [expr {$first + 1}] 0]) / 2}]
+  clock_buffer stage_branch_$side BUFx12f_ASAP7_75t_L $x $trunk_y $trunk $branch
+  foreach pin [lrange $stage_pins $first [expr {$first + 1}]] {
+    lassign $pin x y iterm
+    set stage [[$iterm getInst] getName]
+    set leaf [new_net stage_clock_$stage]
+    clock_buffer stage_leaf_$stage BUFx16f_ASAP7_75t_L $x [expr {$y - 2.0}] $branch $leaf
+    $iterm connect $leaf
+  }
+}
+
+# Monitor branch
+# The monitor's 110 ps behind its pin does not scale with the corner, while the
+# tree does. A run of slow buffers, which scale more than the line, lets its
+# pin's advance be chosen so that the errors at SS and FF are equal and
+# opposite.
+set pad_cell BUFx2_ASAP7_75t_R
+set pad_length 14
+set monitor_box [[$monitor_pin getInst] getBBox]
+set pad_x [expr {[$monitor_box xMin] / double($dbu) + 2.0}]
+set pad_nets [list $port_net]
+for { set index 1 } { $index <= $pad_length } { incr index } {
+  set net [new_net monitor_clock_$index]
+  set y [expr {1.0 + 0.54 * (($index - 1) / 2)}]
+  set x [expr {$pad_x + ($index % 2 == 0 ? 1.0 : 0.0)}]
+  clock_buffer monitor_delay_$index $pad_cell $x $y [lindex $pad_nets end] $net $south_middle
+  lappend pad_nets $net
+}
+set monitor_net [new_net monitor_clock]
+set monitor_drive [clock_buffer monitor_clock_drive BUFx4_ASAP7_75t_L [expr {$pad_x + 2.0}] 4.0 \
+  [lindex $pad_nets end] $monitor_net $south_middle]
+$monitor_pin connect $monitor_net
+
+# Give the long clock wires double width and spacing
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net { stage_trunk stage_trunk_west stage_trunk_east monitor_clock } {
+  assign_ndr -ndr clock_trunk -net $net
+}
+
+# Hang the SRAMs on the flip-flops' tree
+# The five SRAMs stand in one column. A feed buffer beside the column takes
+# the clock from the tree where the nearest ungated leaf is fed, and drives a
+# leaf of each SRAM, so the SRAMs cost the tree one load. A leaf behind a clock
+# gate would stop the SRAMs with its registers, so it never counts.
+proc driver_of { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+proc ungated { net } {
+  while { [set driver [driver_of $net]] ne "" } {
+    if { ![string match BUF* [[$driver getMaster] getName]] } {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 1
+}
+set rams {}
+foreach iterm $ram_pins {
+  dict lappend rams [$iterm getInst] $iterm
+}
+set ram_boxes [lmap iterm $ram_pins { $iterm getBBox }]
+set ram_x [expr {[tcl::mathfunc::min {*}[lmap box $ram_boxes { $box xMin }]] / double($dbu)}]
+set ram_y [expr {([tcl::mathfunc::min {*}[lmap box $ram_boxes { $box yMin }]] + [tcl::mathfunc::max {*}[lmap box $ram_boxes { $box yMax }]]) / 2.0 / $dbu}]
+set best ""
+foreach pin $free_pins {
+  set net [[[$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm CLK] getNet]
+  set leaf [driver_of $net]
+  if { $leaf eq "" || ![ungated $net] } {
+    continue
+  }
+  set box [$leaf getBBox]
+  set gap [expr {abs([$box xMin] / double($dbu) - $ram_x) + abs([$box yMin] / double($dbu) - $ram_y)}]
+  if { $best eq "" || $gap < [lindex $best 0] } {
+    set best [list $gap $leaf]
+  }
+}
+set ram_feed_net [new_net ram_feed]
+set ram_feed [clock_buffer ram_feed_buffer BUFx8_ASAP7_75t_L [expr {$ram_x - 4.0}] $ram_y \
+  [[[lindex $best 1] findITerm A] getNet] $ram_feed_net]
+dict for { ram iterms } $rams {
+  set box [[lindex $iterms 0] getBBox]
+  set name [regsub -all {[^A-Za-z0-9_]+} [$ram getName] _]
+  set net [new_net ram_clock_$name]
+  clock_buffer ram_leaf_$name BUFx8_ASAP7_75t_L [expr {[$box xMin] / double($dbu) - 2.0}] \
+    [expr {[$box yMin] / double($dbu)}] $ram_feed_net $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+}
+puts "cts: [dict size $rams] SRAMs fed from [[[[lindex $best 1] findITerm A] getNet] getName]"
+
+# Measure the line and the monitor branch
+estimate_parasitics -placement
+set corners { ss ff }
+set flops [dict get [clock_sinks] flops]
+set stage_sinks [get_pins u_stage*/clk]
+foreach corner $corners {
+  set line_step($corner) [expr {[clock_arrival [get_pins clock_delay_$line_length/Y] $corner] / $line_length}]
+  set pad_step($corner) [expr {[clock_arrival [get_pins monitor_delay_$pad_length/Y] $corner] / $pad_length}]
+  puts [format "cts: at %s a line cell takes %.1f ps and a monitor buffer %.1f ps" $corner $line_step($corner) $pad_step($corner)]
+}
+
+# Move a branch's connection to a net of the line
+proc connect_tap { iterms net } {
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+set flop_pin [$flop_tap_buffer findITerm A]
+set stage_pin [$stage_root findITerm A]
+set pad_pin [[$block findInst monitor_delay_1] findITerm A]
+set flop_tap 0
+set stage_tap 0
+set monitor_tap 0
+set monitor_pads $pad_length
+
+# Set the flip-flops' and the stages' taps
+# A tap's delay depends on what the branches load it with, so each tap moves
+# until its branch lies within half a line cell of its target, and the best
+# pair seen is kept.
+proc settle_taps { last } {
+  global flop_tap stage_tap flop_target stage_target flops stage_sinks line_step line_nets flop_pin stage_pin
+  set best ""
+  for { set round 1 } { $round <= 6 } { incr round } {
+    estimate_parasitics -placement
+    set flop_mean [mean_arrival $flops ss]
+    set stage_mean [mean_arrival $stage_sinks ss]
+    puts [format "cts: flip-flops at %.1f ps from tap %d, stage pins at %.1f ps from tap %d" \
+      $flop_mean $flop_tap $stage_mean $stage_tap]
+    set miss [expr {abs($flop_target - $flop_mean) + abs($stage_target - $stage_mean)}]
+    if { $best eq "" || $miss < [lindex $best 0] } {
+      set best [list $miss $flop_tap $stage_tap]
+    }
+    set flop_move [expr {round(($flop_target - $flop_mean) / $line_step(ss))}]
+    set stage_move [expr {round(($stage_target - $stage_mean) / $line_step(ss))}]
+    set flop_tap [expr {min(max($flop_tap + $flop_move, 0), $last)}]
+    set stage_tap [expr {min(max($stage_tap + $stage_move, 0), $last)}]
+    if { $flop_tap == [lindex $best 1] && $stage_tap == [lindex $best 2] && $round > 1 } {
+      break
+    }
+    connect_tap [list $flop_pin] [lindex $line_nets $flop_tap]
+    connect_tap [list $stage_pin] [lindex $line_nets $stage_tap]
+  }
+  lassign $best miss flop_tap stage_tap
+  connect_tap [list $flop_pin] [lindex $line_nets $flop_tap]
+  connect_tap [list $stage_pin] [lindex $line_nets $stage_tap]
+}
+
+# Set the monitor's tap and buffers
+# The monitor's internal clock is held to the mean of every flip-flop of the
+# block, the stages' included. A step along the line and one more buffer move
+# the errors at SS and FF by different amounts, so the pair that leaves the
+# smaller error wins.
+proc settle_monitor { last_tap last_pad } {
+  global monitor_tap monitor_pads flops line_step pad_step line_nets pad_nets pad_pin monitor_drive corners
+  set kept ""
+  for { set round 1 } { $round <= 6 } { incr round } {
+    estimate_parasitics -placement
+    set errors {}
+    foreach corner $corners {
+      lappend errors [expr {[clock_arrival [get_pins u_monitor/clk] $corner] + 110.0 - [block_flop_mean $corner]}]
+    }
+    lassign $errors monitor_ss monitor_ff
+    puts [format "cts: monitor from tap %d through %d buffers, %+.1f ps at SS and %+.1f ps at FF" \
+      $monitor_tap $monitor_pads $monitor_ss $monitor_ff]
+    set worst [expr {max(abs($monitor_ss), abs($monitor_ff))}]
+    if { $kept eq "" || $worst < [lindex $kept 0] } {
+      set kept [list $worst $monitor_tap $monitor_pads]
+    }
+    set best [list $worst 0 0]
+    for { set tap_move -4 } { $tap_move <= 4 } { incr tap_move } {
+      for { set pad_move -4 } { $pad_move <= 4 } { incr pad_move } {
+        set tap [expr {$monitor_tap + $tap_move}]
+        set pads [expr {$monitor_pads + $pad_move}]
+        if { $tap < 0 || $tap > $last_tap || $pads < 0 || $pads > $last_pad } {
+          continue
+        }
+        set ss [expr {$monitor_ss + $tap_move * $line_step(ss) + $pad_move * $pad_step(ss)}]
+        set ff [expr {$monitor_ff + $tap_move * $line_step(ff) + $pad_move * $pad_step(ff)}]
+        set worst [expr {max(abs($ss), abs($ff))}]
+        if { $worst < [lindex $best 0] - 1.0 } {
+          set best [list $worst $tap_move $pad_move]
+        }
+      }
+    }
+    lassign $best worst tap_move pad_move
+    if { $tap_move == 0 && $pad_move == 0 } {
+      break
+    }
+    incr monitor_tap $tap_move
+    incr monitor_pads $pad_move
+    connect_tap [list $pad_pin] [lindex $line_nets $monitor_tap]
+    connect_tap [list [$monitor_drive findITerm A]] [lindex $pad_nets $monitor_pads]
+  }
+  lassign $kept worst monitor_tap monitor_pads
+  connect_tap [list $pad_pin] [lindex $line_nets $monitor_tap]
+  connect_tap [list [$monitor_drive findITerm A]] [lindex $pad_nets $monitor_pads]
+}
+
+# Remove the unused ends of the line and the monitor branch
+proc trim { prefix from to } {
+  set block [ord::get_db_block]
+  for { set index $from } { $index > $to } { incr index -1 } {
+    set inst [$block findInst $prefix$index]
+    if { $inst ne "NULL" } {
+      set output [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+    }
+  }
+}
+
+# Settle, trim and settle again on the final loads
+settle_taps [expr {$line_length - 1}]
+settle_monitor [expr {$line_length - 1}] $pad_length
+set line_used [tcl::mathfunc::max $flop_tap $stage_tap $monitor_tap]
+trim clock_delay_ $line_length $line_used
+trim monitor_delay_ $pad_length $monitor_pads
+settle_taps $line_used
+settle_monitor $line_used $monitor_pads
+trim clock_delay_ $line_used [tcl::mathfunc::max $flop_tap $stage_tap $monitor_tap]
+trim monitor_delay_ $pad_length $monitor_pads
+puts [format "cts: taps %d for the flip-flops, %d for the stages, %d with %d buffers for the monitor" \
+  $flop_tap $stage_tap $monitor_tap $monitor_pads]
+
+# Feed the SRAMs from the level of the tree that brings their pins nearest
+# the flip-flops' mean
+set ram_sinks [get_pins -of_objects [get_cells -filter "ref_name == fakeregfile_64x64" *] -filter "name =~ *clk"]
+set feed_pin [$ram_feed findITerm A]
+set best ""
+for { set level 0 } { $level < 8 } { incr level } {
+  estimate_parasitics -placement
+  set miss [expr {[mean_arrival $ram_sinks ss] - [mean_arrival $flops ss]}]
+  puts [format "cts: SRAMs from %s, %+.1f ps from the flip-flops' mean" [[$feed_pin getNet] getName] $miss]
+  if { $best eq "" || abs($miss) < abs([lindex $best 0]) } {
+    set best [list $miss [$feed_pin getNet]]
+  }
+  set driver [driver_of [$feed_pin getNet]]
+  if { $driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [regexp {^clock_(delay|tap)} [$driver getName]] } {
+    break
+  }
+  connect_tap [list $feed_pin] [[$driver findITerm A] getNet]
+}
+connect_tap [list $feed_pin] [lindex $best 1]
+puts [format "cts: SRAMs fed from %s, %+.1f ps from the flip-flops' mean" [[lindex $best 1] getName] [lindex $best 0]]
+
+# Size a tap buffer to bring its branch nearest its target
+# A line cell moves a branch by about 26 ps at SS, and the tap buffer's size
+# on this tap or the next covers the steps in between.
+proc size_tap { inst pins target } {
+  set best ""
+  foreach size { BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f } {
+    $inst swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
+    estimate_parasitics -placement
+    set miss [expr {abs([mean_arrival $pins ss] - $target)}]
+    if { $best eq "" || $miss < [lindex $best 0] } {
+      set best [list $miss $size]
+    }
+  }
+  return $best
+}
+foreach { buffer pins target tap_name } [list $flop_tap_buffer $flops $flop_target flop_tap \
+                                             $stage_root $stage_sinks $stage_target stage_tap] {
+  set kept ""
+  set tap [set $tap_name]
+  foreach candidate [list $tap [expr {$tap + 1}] [expr {$tap - 1}]] {
+    if { $candidate < 0 || $candidate > $line_used } {
+      continue
+    }
+    connect_tap [list [$buffer findITerm A]] [lindex $line_nets $candidate]
+    set result [size_tap $buffer $pins $target]
+    if { $kept eq "" || [lindex $result 0] < [lindex $kept 0] } {
+      set kept [list {*}$result $candidate]
+    }
+  }
+  lassign $kept miss size tap
+  connect_tap [list [$buffer findITerm A]] [lindex $line_nets $tap]
+  $buffer swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
+  set $tap_name $tap
+  puts [format "cts: %s on tap %d, sized %s, %.1f ps from its target" [$buffer getName] $tap $size $miss]
+}
+settle_monitor $line_used $monitor_pads
+
+# Keep the hand-built tree as it is
+set hand_built [concat [get_cells clock_delay_*] [get_cells clock_tap_*] [get_cells stage_trunk_*] [get_cells stage_branch_*] \
+  [get_cells stage_leaf_*] [get_cells monitor_delay_*] [get_cells monitor_clock_drive] [get_cells ram_*]]
+set_dont_touch $hand_built
+foreach inst $hand_built {
+  set_dont_touch [get_nets -of_objects [get_pins [get_full_name $inst]/Y]]
+}
+
+# Report the tree
+estimate_parasitics -placement
+set reports $::env(LAYOUT_DIR)/reports/7_cts
+file mkdir $reports
+set table [clock_table [clock_figures [clock_sinks] $corners]]
+set out [open $reports/clock_groups.txt w]
+puts $out $table
+close $out
+puts $table
+
+# Time with the tree and repair at both corners
+# The port budgets count from the mean arrival at the registers once the tree
+# is built, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+write_db $::env(LAYOUT_DIR)/7_cts.odb
+write_def $::env(LAYOUT_DIR)/7_cts.def
