@@ -75,7 +75,9 @@ First review
      - One 12 um channel cannot carry the whole 272-bit return bus.
      - serious
      - 136 bits in the north channel and 136 in the south channel.
-     - top-level global and detailed routing (next step)
+     - top-level routing (r06): no global-route overflow, no router
+       violations, at most 62 of 329 M2 tracks used by the bus at any cut
+       of the north channel; channels 11.856 to 12.000 um (r03)
    * - R9
      - The 100 ps skew limit had no budget by contributor.
      - serious
@@ -85,7 +87,9 @@ First review
      - The top mesh with one source point per bump misses a 2.0% share.
      - serious
      - Sources on the straps under each bump; split 1.0% stage, 2.0% top.
-     - sign-off ``ir`` at both levels (next step)
+     - sign-off ``ir`` at both levels (r07): stage 0.68% on ``VDD`` and
+       0.81% on ``VSS``, top 1.10% and 1.68%, ``VDDA`` 0.19%; sums 1.78%
+       and 2.49% against 3%
    * - R11
      - A returning vector waits behind vectors bound for the output.
      - minor
