@@ -71,7 +71,9 @@ TOP_CORNERS_ENV = \
   STAGE_VIEW_SS=$(TOP_STAGE_LIB) \
   STAGE_VIEW_FF=$(TOP_STAGE_LIB_FF) \
   STAGE_CHAINS=$(STAGE_DIR)/scan_chains.txt \
-  RCX_RULES=$(KIT_RCX_RULES)
+  RCX_RULES=$(KIT_RCX_RULES) \
+  KIT_RCX_RULES=$(KIT_RCX_RULES) \
+  ESTIMATES_HOOK=$(LAYOUT_ESTIMATES_HOOK)
 
 # The top runs beside the stage, on fewer cores
 $(TOP_DIR)/%: THREADS = $(TOP_THREADS)
@@ -114,19 +116,19 @@ $(TOP_STAMPS)/detail: $(TOP_DIR)/5_stitch.odb FORCE
 
 $(TOP_STAMPS)/cts: $(TOP_DIR)/6_place.odb $(TOP_MACRO_LIBS_FF) $(STAGE_DIR)/scan_chains.txt FORCE
 	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< flow/top/cts.tcl flow/top/corners.tcl flow/top/clock_groups.tcl \
-	  $(LAYOUT_COMMON) $(TOP_SDC) $(TOP_MACRO_LIBS_FF) $(STAGE_DIR)/scan_chains.txt \
+	  $(LAYOUT_ESTIMATES_HOOK) $(LAYOUT_COMMON) $(TOP_SDC) $(TOP_MACRO_LIBS_FF) $(STAGE_DIR)/scan_chains.txt \
 	  --value "env=$(call unquote,$(TOP_CORNERS_ENV))"
 
 $(TOP_STAMPS)/global_route: $(TOP_DIR)/7_cts.odb FORCE
-	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< flow/top/route_global.tcl flow/top/corners.tcl flow/top/summary.tcl $(LAYOUT_COMMON) $(TOP_SDC) \
+	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< flow/top/route_global.tcl flow/top/corners.tcl flow/top/summary.tcl $(LAYOUT_ESTIMATES_HOOK) $(LAYOUT_COMMON) $(TOP_SDC) \
 	  --value "env=$(call unquote,$(TOP_CORNERS_ENV))"
 
 $(TOP_STAMPS)/route: $(TOP_DIR)/8_global_route.odb FORCE
-	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< flow/top/route_detail.tcl flow/top/corners.tcl flow/top/summary.tcl $(LAYOUT_COMMON) $(TOP_SDC) \
+	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< flow/top/route_detail.tcl flow/top/corners.tcl flow/top/summary.tcl $(LAYOUT_ESTIMATES_HOOK) $(LAYOUT_COMMON) $(TOP_SDC) \
 	  --value "env=$(call unquote,$(TOP_CORNERS_ENV))"
 
 $(TOP_STAMPS)/eco: $(TOP_DIR)/9_route.odb FORCE
-	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< flow/top/eco.tcl flow/top/corners.tcl flow/top/summary.tcl $(LAYOUT_COMMON) $(TOP_SDC) \
+	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< flow/top/eco.tcl flow/top/corners.tcl flow/top/summary.tcl $(LAYOUT_ESTIMATES_HOOK) $(LAYOUT_COMMON) $(TOP_SDC) \
 	  --value "env=$(call unquote,$(TOP_CORNERS_ENV))"
 
 # Synthesis, with the stages, queue SRAMs and monitor as library cells

@@ -71,3 +71,21 @@ until a clock tree exists. A record of each run stands beside this table.
      - 0
      - 0
      - not taken
+   * - `r07 <r07_signoff.rst>`_
+     - both
+     - whole sign-off of r05 and r06
+     - stage +45.1, top +35.3
+     - 0
+     - stage +11.7, top +9.7 (FF)
+     - 0
+     - 0 judged
+     - stage 4,216, top 2,554
+   * - `r08 <r08_top_clock.rst>`_
+     - top
+     - tree on extraction-based estimates, whole sign-off
+     - +72.3
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0 judged
+     - 2,389

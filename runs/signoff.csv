@@ -15,16 +15,16 @@ mau_stage,timed_endpoints,26182
 mau_stage,wire_length_um,254172
 mau_top,bench_cycles,10008
 mau_top,bench_packet_rate_gpps,0.7072
-mau_top,cell_area_um2,2553.88
+mau_top,cell_area_um2,2389.44
 mau_top,core_area_um2,91068.3
 mau_top,die_area_um2,91773.2
 mau_top,excepted_endpoints,8
 mau_top,exceptions,6
-mau_top,hold_slack_ns,0.009669
+mau_top,hold_slack_ns,0.009719
 mau_top,max_delays_ns,0.943
 mau_top,period_ns,0.943
-mau_top,power_mw,301.106
-mau_top,setup_slack_ns,0.035305
+mau_top,power_mw,300.496
+mau_top,setup_slack_ns,0.072299
 mau_top,synth_cells,7669
 mau_top,timed_endpoints,14814
-mau_top,wire_length_um,266067
+mau_top,wire_length_um,264139

@@ -15,9 +15,12 @@ set south_middle [$block findRegion south_middle]
 
 # Targets at SS
 # Every flip-flop of the block is clocked at 545 to 595 ps and the port
-# registers at 560 to 595 ps, so the top's flip-flops aim at 570 ps. A stage's
-# pin aims at that less the stage's own tree, as its view gives it.
-set flop_target 570.0
+# registers at 560 to 595 ps. With an aim of 568 ps for the top's flip-flops,
+# sign-off's extraction puts them at 569 to 592 ps, the stages' at 557 to
+# 576 ps and the port registers at 575 to 591 ps (r08). An aim of 564 ps took
+# stage flip-flops below 545 ps. A stage's pin aims at the top's aim less the
+# stage's own tree, as its view gives it.
+set flop_target 568.0
 set stage_tree [clock_tree_path $::env(STAGE_VIEW_SS)]
 set stage_target [expr {$flop_target - $stage_tree}]
 puts [format "cts: flip-flops at %.1f ps, stage pins at %.1f ps behind a stage tree of %.1f ps" \
