@@ -333,6 +333,21 @@ CI_TARGETS := signoff-function ci-stage signoff-early-stage signoff-early-top
 
 -include flow/top.mk
 
+# Own checks of the hand-off, which use the top's settings
+include scripts/checks.mk
+
+# Whole sign-off of both levels, from a clean checkout
+# Each step is a make call of its own, so that the two sign-off runs never go
+# side by side, even under -j. The top's run takes most of the machine's
+# memory, and its check of the levels reads the stage's finished run.
+.PHONY: signoff
+signoff:
+	$(MAKE) gds-stage stage-abstract gds-top
+	$(MAKE) signoff-stage
+	$(MAKE) signoff-top
+	$(MAKE) scan-sim-stage scan-sim-top
+	$(MAKE) own-checks
+
 ci: $(CI_TARGETS)
 
 # The README's test command

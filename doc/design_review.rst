@@ -82,7 +82,11 @@ First review
      - The 100 ps skew limit had no budget by contributor.
      - serious
      - Skew budget at SS and FF by contributor, monitor pin advance.
-     - insertion-delay and skew report (next step)
+     - flat insertion-delay report by group (``make clock-report``, r08):
+       every sink 557.0 to 592.3 ps at SS (skew 35.3 ps) and 329.1 to
+       353.3 ps at FF (24.2 ps); stage flip-flops 17.3 and 12.5 ps of
+       spread; SRAM pins at most 17.8 ps ahead of their flip-flops; the
+       monitor's internal clock 4.2 ps before the flip-flops' mean at SS
    * - R10
      - The top mesh with one source point per bump misses a 2.0% share.
      - serious
@@ -133,7 +137,12 @@ Second review
      - The plan sets a window of 560 to 595 ps at SS for the clock arrival
        at every port register, so that budgets counted from the mean
        arrival equal budgets counted from the chip's 595 ps.
-     - insertion-delay report by group (next step)
+     - flat insertion-delay report (r08): port registers at 575.0 to
+       591.4 ps at SS. The first tree put them at 533 to 548 ps (r07),
+       which the report failed, and the top's tree was rebuilt (r08).
+       Flat timing in mode ``chip`` times the vector links against a clock
+       at 595 ps (SS), 444 ps (TT) and 358 ps (FF): worst setup +91.8 ps,
+       worst hold +22.0 ps.
    * - S3
      - A cleared row holds key 0 and datum 0, so a vector whose key is 0
        hits it.

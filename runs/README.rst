@@ -89,3 +89,12 @@ until a clock tree exists. A record of each run stands beside this table.
      - 0
      - 0 judged
      - 2,389
+   * - `r09 <r09_handoff_checks.rst>`_
+     - both, flat
+     - hand-off checks on r07 and r08
+     - flat +76.5 (chip clock +91.8)
+     - 0
+     - flat +8.8 (FF)
+     - not run
+     - not run
+     - not taken
