@@ -320,8 +320,9 @@ clean-stage:
 	rm -rf $(STAGE_DIR)
 
 # Function sign-off of both levels
-# The stage is tested where it stands, by the top's bench.
-SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+# The stage is tested where it stands, by the top's bench. Coverage runs in
+# CI from the RTL freeze on.
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants,coverage
 
 signoff-function:
 	signoff run signoff/$(STAGE).toml --only $(SIGNOFF_FUNCTION)
