@@ -13,7 +13,14 @@ Clock and reset
 ``clk`` enters near the middle of the south edge. The chip's clock plan
 balances the block at an insertion delay of 595 ps at SS, and the block's
 tree puts its port registers between 560 and 595 ps at SS so that the port
-budgets below hold against that latency. ``rst_n`` is asynchronous at the
+budgets below hold against that latency. By sign-off's extraction of the
+routed block, every flip-flop, SRAM clock pin and the monitor's internal
+clock lie at 557.0 to 592.3 ps at SS (skew 35.3 ps), 415.4 to 441.4 ps at
+TT and 329.1 to 353.3 ps at FF, and the port registers at 575.0 to
+591.4 ps at SS. The vector links were also timed against a clock at 595 ps
+(SS), 444 ps (TT) and 358 ps (FF) and meet setup by 91.8 ps and hold by
+22.0 ps. If your tree reaches the block at another latency at TT or FF,
+time the links again with ``make flat-timing``. ``rst_n`` is asynchronous at the
 pin and is synchronized inside the block. The block is in reset two cycles
 after ``rst_n`` is sampled low and leaves reset two cycles after it is
 sampled high, and the stages follow two cycles later.
@@ -86,4 +93,10 @@ Scan
 ----
 
 The block has sixteen scan chains. ``scan_en`` high shifts every chain at up
-to 250 MHz, opens every clock gate and holds every SRAM disabled.
+to 250 MHz, opens every clock gate and holds every SRAM disabled. Chains 0
+to 3 run through the top level (707 to 710 flip-flops each), and chains 4
+to 15 through the stages, three a stage, of 2,016 or 2,017 flip-flops.
+The scan flip-flops drive their inverted output into the next, so a chain
+inverts the shifted data once for each flip-flop it holds, and a chain of
+odd length (chain 3, and every stage chain of 2,017) delivers the complement of
+what entered.
