@@ -127,3 +127,19 @@ Monitor interface, IR split, bounds, reset and floorplan
 
 Not checked here: the bounds and the four-state reset ran on the RTL only,
 and the latest sink at SS is 2.7 ps inside its 595 ps cap.
+
+From a clean checkout
+---------------------
+
+``make signoff`` was run on a fresh clone of commit 37f8f7a with an empty
+home folder and a new build folder. It rebuilt both levels to GDS, signed
+off the stage and then the top, ran both scan shift simulations and every
+own check, and ended with exit 0 after 56.5 minutes. Both sign-off runs
+passed with their ``record`` check within 2% of ``runs/signoff.csv``, and
+every figure above came out the same::
+
+    SIGNOFF PASS mau_stage: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS mau_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    scan_shift: PASS, 3 chains
+    scan_shift: PASS, 16 chains
+    own checks: all passed

@@ -25,7 +25,9 @@ The layouts come from the flow of commit 4cce1b8 (the stage's layout is
 unchanged since 99cd325). The stage's sign-off figures are from run r07 and
 the top's from r08, both recorded in [runs/](runs/README.rst) and in
 [runs/signoff.csv](runs/signoff.csv). The hand-off check figures are from
-`make own-checks` on those two sign-off runs.
+`make own-checks` on those two sign-off runs. A `make signoff` from a clean
+checkout of commit 37f8f7a rebuilt both levels and gave the same figures,
+with both sign-off runs passing (r09).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -78,6 +80,11 @@ Open, with the reason:
   deck. The SRAMs and the monitor are black boxes.
 - The bank and queue SRAMs have typical views only, timed with 10% derates
   at every corner, and one set of extraction rules serves every corner.
+- The block's own abstract (LEF) and timing views for the chip are not
+  written yet. The chip can take the final DEF, GDS, netlist and sign-off
+  parasitics of `mau_top` from a `make signoff` build, and the stage's LEF
+  and views from `build/mau_stage/abstract/`.
+
 
 No sign-off check is waived or pending, so there is no `signoff/pending`.
 
@@ -92,7 +99,7 @@ Verilator and Python 3.11. The ASAP7 platform is read from
 | Command | What it does |
 |---|---|
 | `make test` | the continuous-integration checks (below); the test command of this repository |
-| `make signoff` | both levels from a clean checkout to GDS, the whole sign-off of each, the scan shift simulations and every own check (about an hour) |
+| `make signoff` | both levels from a clean checkout to GDS, the whole sign-off of each, the scan shift simulations and every own check (57 minutes, r09) |
 | `make gds-stage`, `make gds-top` | each level through routing, ECO and GDS |
 | `make stage-abstract` | the stage's LEF and timing views for SS, TT and FF |
 | `make signoff-stage`, `make signoff-top` | the whole sign-off of one level |
