@@ -85,7 +85,6 @@ Open, with the reason:
   parasitics of `mau_top` from a `make signoff` build, and the stage's LEF
   and views from `build/mau_stage/abstract/`.
 
-
 No sign-off check is waived or pending, so there is no `signoff/pending`.
 
 ## Using it
