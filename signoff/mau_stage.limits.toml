@@ -25,3 +25,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 4.0
 uncertainty_ns = [0.008, 0.028]
+
+# outline at RTL freeze: the rows at 53% utilization beside the two bank columns
+[[goal]]
+figure = "die_area_um2"
+max = 15000

@@ -66,3 +66,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_packet_rate_gpps"
 min = 0.70
+
+# outline at RTL freeze: four stages at 53% utilization, 12 um channels, 2.2 to 1
+[[goal]]
+figure = "die_area_um2"
+max = 93000
