@@ -65,7 +65,7 @@
    "+test=config +seed=8",
    "+test=random +seed=9",
    "+test=settings +seed=10",
-   "+test=stalls +seed=11"
+   "+test=queue_limit +seed=12"
   ],
   "timescale": "1ns/1ps"
  },

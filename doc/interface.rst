@@ -395,6 +395,21 @@ entry is never read in the cycle in which it is written. The queue SRAMs
 return old data for a read of the address being written, and the design does
 not rely on it.
 
+In operation the loop never reaches the limit of 64, and the queue stays far
+from full. A new vector is taken only while the queue's prefetch register is
+empty, so the loop fills only while no returning vector waits. It holds the
+most vectors, 42, when the output is held until everything in front of the
+output skid stops: 10 in each stage (two in each skid and one in each of the
+six ranks between them) and 2 in the arbiter's skid. The return path and the
+queue are empty then, because a hold stops the returns at stage 4 before it
+reaches stage 1, and stage 1 takes the queued vectors first. When the output
+moves again, the same 42 vectors circulate and no new one is taken until some
+leave. The moving stages hold 8 vectors each, and the arbiter's skid, the
+split register and the channel register 1 each, so the queue holds at most 7
+(5 in its SRAMs and 2 in its read and prefetch registers). With the output
+skid's 3 entries and the input skid's 2, at most 47 vectors are inside the
+block as seen at its ports.
+
 Monitor
 -------
 

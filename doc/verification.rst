@@ -24,7 +24,7 @@ with ``signoff run signoff/mau_top.toml --only bench``.
    * - ``workload``
      - one vector per cycle with 1.5 passes per packet; prints
        ``FIGURE packet_rate_gpps``
-   * - ``stalls`` (seeds 1 and 11)
+   * - ``stalls`` (seed 1, and seed 11 in the stage's runs)
      - random ``in_valid`` and ``out_ready`` patterns
    * - ``freeze``
      - lookups and table writes while the output is held, so stages hold
@@ -48,6 +48,11 @@ with ``signoff run signoff/mau_top.toml --only bench``.
      - a random mix of all of the above
    * - ``settings``
      - key offsets, seeds and actions across their ranges
+   * - ``queue_limit``
+     - every vector makes four passes and ``in_valid`` stays high, while
+       ``out_ready`` is held low for 14 of every 21 cycles, then 40 of 43,
+       then 4 of 5, so that stage 4 and then stage 1 hold while returning
+       vectors are in flight
 
 Assertions in the RTL check the 9-cycle stage bound, the 8-cycle return
 bound, the queue's pointers and the loop count. They are held off until the
@@ -91,6 +96,43 @@ into a full skid, and the skid's ready flip-flop is low whenever the skid
 holds two vectors, so the branch cannot be reached. It is listed here and
 not excluded.
 
+Loop and queue occupancy
+------------------------
+
+The ``queue_limit`` run drives the worst case that the ports allow for the
+resubmit loop. Its hold pattern is the worst of those tried: regular holds
+of 1 to 40 cycles with releases of 1 to 40 cycles, and random sequences of
+holds and releases searched for the largest figures. None of them went
+beyond the figures below, which match those that the interface
+specification derives (Passes and the resubmit loop). That derivation is a
+count of places, not a proof. The latency bounds check
+(Hand-off checks) reads the loop count and the queue occupancy from probes
+in the RTL in every run, and fails a run in which a new vector is taken
+while 64 or more are inside the loop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``queue_limit``
+     - limit
+   * - vectors inside the block, seen at the ports
+     - 47
+     - 74 (the testbench's own check)
+   * - loop count
+     - 42
+     - 64
+   * - queue entries (with the read and prefetch registers)
+     - 5 (7)
+     - 64
+
+The ``stalls``, ``ranges``, ``reset`` and ``resubmit`` runs reach the same
+loop count, and ``resubmit`` reaches the same queue occupancy. Because the loop never
+holds more than 42 vectors, the admission limit and the queue's
+``no_overflow`` assertion cannot be exercised at 64 from the ports, and no
+run does so. The probe's admission check was seen to fail with its limit set
+to 40 and to 41, below the figure reached.
+
 Mutants that survive
 --------------------
 
@@ -105,14 +147,10 @@ were judged unobservable by reasoning, not by a proof.
   vector writes both halves there before any read.
 - ``write_south`` held high. The south SRAMs are then written in every
   cycle, always at the write pointer, which addresses a free entry unless
-  the queue holds 64 vectors. The queue only grows while stage 1 holds, and
-  stage 1 holds only while stage 4 holds, which stops the returns. The
-  queue therefore never reaches 64 entries in operation, and no run of the
-  bench can fill it. In shift mode the extra writes change SRAM contents
-  that a reset makes unreachable.
-
-The queue-full case is not reached by any run, so the ``no_overflow``
-assertion of the queue is not exercised at its limit. That stays open.
+  the queue holds 64 vectors. The loop holds at most 42 vectors, so the
+  queue never reaches 64 entries in operation, and the ``queue_limit`` run,
+  with the worst hold pattern found, reaches 5. In shift mode the extra
+  writes change SRAM contents that a reset makes unreachable.
 
 Equivalent mutants that sign-off proved equal to the RTL are not counted
 (one at the stage, in the way compare's datum load).

@@ -1474,6 +1474,47 @@ def test_random():
     return program
 
 
+def test_queue_limit():
+    program = Program("queue_limit", 1212)
+    rng = program.rng
+    program.watchdog(12000)
+    program.say("configuration")
+
+    # Ask again in every stage 1 miss of passes 0 to 2, so each vector makes four passes
+    # Stage 1 maps no bank, so table 0 always misses. The other stages write
+    # their hits into the vector and never ask for a pass or a drop.
+    for pass_index in range(3):
+        program.action(0, pass_index, 0, action_word(resubmit_miss=True))
+    random_settings(program, (1, 2, 3), range(4))
+    flows = [packet(rng) for _ in range(32)]
+    program.plan_hits(flows, lambda *_: rng.random() < 0.4)
+    program.barrier()
+
+    # Queue every vector at once, so in_valid stays high
+    # Send them outside a block, because a block of fills alone stands after
+    # the end record, and the command thread runs on into it after the finish.
+    program.say("four passes, input full")
+    for _ in range(12):
+        for flow in flows:
+            _, passes = program.send(flow, fill=True)
+            assert passes == 4
+
+    # Hold the output in phases, each released while returns are in flight
+    phases = [
+        ("held 14 of 21 cycles", 14, 7, 8),
+        ("held 40 of 43 cycles", 40, 3, 4),
+        ("held 4 of 5 cycles", 4, 1, 30),
+    ]
+    for label, low, high, count in phases:
+        program.say(label)
+        for _ in range(count):
+            program.ready(READY_HELD, low)
+            program.wait_cycles(low + high)
+    program.ready(READY_HIGH)
+    program.finish()
+    return program
+
+
 def settings_round(program, values, order):
     """Write every setting of every stage, pass and column in the given order."""
     for kind, stage, pass_index, column in order:
@@ -1584,6 +1625,7 @@ TESTS = {
     "config": test_config,
     "random": test_random,
     "settings": test_settings,
+    "queue_limit": test_queue_limit,
 }
 
 

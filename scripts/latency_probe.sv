@@ -1,4 +1,4 @@
-// Latency probes of the stage and the return path
+// Latency and occupancy probes of the stage and the loop
 
 // Stage latency, input port to output port
 module mau_stage_latency_probe (
@@ -154,6 +154,91 @@ module mau_return_latency_probe (
 
 endmodule
 
+// Loop count and admission at the limit
+module mau_loop_probe (
+  input logic       clk,
+  input logic       reset,
+  input logic       enter,
+  input logic       leave,
+  input logic [6:0] count
+);
+
+  int limit;
+  int vectors;
+  int largest_vectors;
+  int largest_count;
+  int cycles_full;
+  int taken_full;
+
+  initial begin
+    if (!$value$plusargs("loop_limit=%d", limit)) limit = mau_pkg::QUEUE_DEPTH;
+    vectors = 0;
+    largest_vectors = 0;
+    largest_count = 0;
+    cycles_full = 0;
+    taken_full = 0;
+  end
+
+  // Count vectors inside the loop as the specification defines them
+  // Take them from the ports of the count unit rather than its register, so
+  // that a wrong count cannot hide a vector taken at the limit. The register
+  // falls one cycle after a vector leaves and never reads below this count.
+  always @(posedge clk) begin
+    if (reset !== 1'b0) begin
+      vectors = 0;
+    end else begin
+      if (vectors >= limit) begin
+        cycles_full++;
+        if (enter === 1'b1) begin
+          taken_full++;
+          $display("LOOP %m: a vector was taken with %0d inside the loop, limit %0d", vectors, limit);
+        end
+      end
+      if (enter === 1'b1) vectors++;
+      if (leave === 1'b1) vectors--;
+      if (vectors > largest_vectors) largest_vectors = vectors;
+      if (!$isunknown(count) && int'(count) > largest_count) largest_count = int'(count);
+    end
+  end
+
+  final begin
+    $display("LOOP count %m largest %0d vectors %0d limit %0d full %0d taken %0d",
+             largest_count, largest_vectors, limit, cycles_full, taken_full);
+  end
+
+endmodule
+
+// Resubmit queue occupancy
+module mau_queue_probe (
+  input logic       clk,
+  input logic       reset,
+  input logic [6:0] count,
+  input logic       fetch_valid,
+  input logic       head_valid
+);
+
+  int largest_entries;
+  int largest_held;
+
+  initial begin
+    largest_entries = 0;
+    largest_held = 0;
+  end
+
+  // Count the SRAM's entries alone and with the two read registers
+  always @(posedge clk) begin
+    if (reset === 1'b0 && !$isunknown({count, fetch_valid, head_valid})) begin
+      if (int'(count) > largest_entries) largest_entries = int'(count);
+      if (int'(count) + fetch_valid + head_valid > largest_held) largest_held = int'(count) + fetch_valid + head_valid;
+    end
+  end
+
+  final begin
+    $display("LOOP queue %m entries %0d held %0d", largest_entries, largest_held);
+  end
+
+endmodule
+
 // Attach the probes
 bind mau_stage mau_stage_latency_probe u_latency_probe (
   .clk(clk),
@@ -173,4 +258,20 @@ bind mau_top mau_return_latency_probe u_latency_probe (
   .input_pop(input_pop),
   .stage1_valid(link_valid[0]),
   .stage1_ready(link_ready[0])
+);
+
+bind mau_loop_count mau_loop_probe u_loop_probe (
+  .clk(clk),
+  .reset(reset),
+  .enter(enter),
+  .leave(leave),
+  .count(count)
+);
+
+bind mau_resubmit_queue mau_queue_probe u_queue_probe (
+  .clk(clk),
+  .reset(reset),
+  .count(count),
+  .fetch_valid(fetch_valid),
+  .head_valid(head_valid)
 );
