@@ -109,7 +109,7 @@ STAGE_CORNERS_ENV = \
 
 .PHONY: synth-stage synth-stage-tables outline-stage floorplan-stage swap-stage grid-stage \
   global-stage scan-stage place-stage cts-stage global-route-stage route-stage eco-stage gds-stage \
-  report-stage picture-stage stage-abstract equiv-stage equiv-stage-placed equiv-stage-final \
+  report-stage report-stage-final picture-stage stage-abstract equiv-stage equiv-stage-placed equiv-stage-final \
   scan-sim-stage ci-stage signoff-early-stage signoff-stage clean-stage
 
 # Content stamps
@@ -245,8 +245,17 @@ gds-stage: $(STAGE_DIR)/final.gds
 $(STAGE_DIR)/reports/%/layout.tsv: $(STAGE_DIR)/%.odb flow/stage/report.tcl
 	$(call layout_step,flow/stage/report.tcl,$(STAGE_DIR)/logs/report_$*.log,$(STAGE_LAYOUT_ENV) REPORT_STEP=$*)
 
+# The placed rows stand at 47%, and the clock tree, hold buffers and repair
+# take them to the planned 53% once routed (implementation plan, section Size).
+STAGE_PLACED_UTILIZATION = 47.0
+STAGE_ROUTED_UTILIZATION = 53.0
+
 report-stage: $(STAGE_DIR)/reports/6_place/layout.tsv
-	$(PYTHON) flow/stage/check_layout.py $(STAGE_DIR)/reports/6_place --log $(STAGE_DIR)/logs/6_place.log
+	$(PYTHON) flow/stage/check_layout.py $(STAGE_DIR)/reports/6_place --log $(STAGE_DIR)/logs/6_place.log \
+	  --utilization $(STAGE_PLACED_UTILIZATION)
+
+report-stage-final: $(STAGE_DIR)/reports/$(STAGE_FINAL_STEP)/layout.tsv
+	$(PYTHON) flow/stage/check_layout.py $(STAGE_DIR)/reports/$(STAGE_FINAL_STEP) --utilization $(STAGE_ROUTED_UTILIZATION)
 
 # Pictures of the placed and the routed stage, under 300 kB for the README
 STAGE_PICTURES = doc/images/$(STAGE)_placed.png doc/images/$(STAGE)_routed.png
@@ -264,9 +273,9 @@ picture-stage: $(STAGE_PICTURES)
 # built clock tree, so the top sees the stage's own insertion delay.
 STAGE_ABSTRACT = $(foreach corner,SS TT FF,$(STAGE_DIR)/abstract/$(STAGE)_$(corner).lib)
 
-$(STAGE_DIR)/abstract/$(STAGE)_%.lib: $(STAGE_DIR)/$(STAGE_FINAL_STEP).odb flow/stage/abstract.tcl $(STAGE_VIEWS_SDC) $(STAGE_SDC)
+$(STAGE_DIR)/abstract/$(STAGE)_%.lib: $(STAGE_DIR)/$(STAGE_FINAL_STEP).odb flow/common/abstract.tcl $(STAGE_VIEWS_SDC) $(STAGE_SDC)
 	@mkdir -p $(dir $@)
-	$(call layout_step,flow/stage/abstract.tcl,$(STAGE_DIR)/logs/abstract_$*.log,$(STAGE_LAYOUT_ENV) SDC_FILE=$(STAGE_VIEWS_SDC) \
+	$(call layout_step,flow/common/abstract.tcl,$(STAGE_DIR)/logs/abstract_$*.log,$(STAGE_LAYOUT_ENV) SDC_FILE=$(STAGE_VIEWS_SDC) \
 	  ABSTRACT_STEP=$(STAGE_FINAL_STEP) ABSTRACT_CORNER=$* LIB_FILES="$(STAGE_LIBS_$*)" KIT_RCX_RULES=$(KIT_RCX_RULES))
 
 stage-abstract: $(STAGE_ABSTRACT)
@@ -304,7 +313,8 @@ scan-sim-stage: $(STAGE_DIR)/$(STAGE_SCAN_STEP).v $(STAGE_DIR)/scan_chains.txt f
 
 # Continuous integration, synthesis through global placement
 ci-stage: $(STAGE_DIR)/reports/4_global/layout.tsv $(STAGE_DIR)/4_global.v
-	$(PYTHON) flow/stage/check_layout.py $(STAGE_DIR)/reports/4_global --log $(STAGE_DIR)/logs/4_global.log
+	$(PYTHON) flow/stage/check_layout.py $(STAGE_DIR)/reports/4_global --log $(STAGE_DIR)/logs/4_global.log \
+	  --utilization $(STAGE_PLACED_UTILIZATION)
 	$(call equivalence,$(STAGE_DIR)/equiv/global,$(STAGE),$(STAGE_RTL),$(STAGE_DIR)/4_global.v,$(STAGE_DIR)/synth/stages,$(STAGE_EQ_LIBS),scan_en)
 
 # Early sign-off of the constraints and taps on the placed stage
@@ -333,6 +343,7 @@ CI_TARGETS := signoff-function ci-stage signoff-early-stage signoff-early-top
 # Top level
 
 -include flow/top.mk
+-include flow/handoff.mk
 
 # Own checks of the hand-off, which use the top's settings
 include scripts/checks.mk

@@ -38,7 +38,9 @@ if {$mau_mode eq "func"} {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+if {![info exists mau_port_drivers] || $mau_port_drivers} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 8 [get_ports {out_valid out_data* out_pass* out_flags*}]
 # in_ready takes 4 fF, not the parser's 2 fF, because shift mode holds every port outside the vector links to 4 fF.
 set_load 4 [get_ports {in_ready scan_out*}]

@@ -293,7 +293,7 @@ def main():
     parser.add_argument("--keepout-below", default="M5", help="lowest layer that may cross the keep-out")
     parser.add_argument("--slvt", type=float, default=25.0, help="largest SLVT share of cells in percent")
     parser.add_argument("--utilization", type=float, default=53.0, help="planned stage utilization in percent")
-    parser.add_argument("--tolerance", type=float, default=5.0, help="allowed distance from the plan in points")
+    parser.add_argument("--tolerance", type=float, default=1.0, help="allowed distance from the plan in points")
     parser.add_argument("--placed", action="store_true", help="the DEFs are placed, not routed")
     args = parser.parse_args()
 

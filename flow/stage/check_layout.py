@@ -51,7 +51,7 @@ def main():
     parser.add_argument("--limits", default="signoff/mau_stage.limits.toml", help="locked limits with the routing layers")
     parser.add_argument("--signal-layers", default="M2-M6", help="signal layers the flow routes on")
     parser.add_argument("--utilization", type=float, default=53.0, help="planned utilization in percent")
-    parser.add_argument("--tolerance", type=float, default=5.0, help="allowed distance from the plan in points")
+    parser.add_argument("--tolerance", type=float, default=1.0, help="allowed distance from the plan in points")
     parser.add_argument("--scan-chains", type=int, default=3, help="planned scan chains")
     args = parser.parse_args()
 
@@ -137,7 +137,8 @@ def main():
             faults.append("clk is not near the middle of the south edge")
 
     # Figures
-    cells = [inst for inst in layout["insts"] if inst["type"].startswith("CORE")]
+    # Leave out fill, which only the routed steps hold
+    cells = [inst for inst in layout["insts"] if inst["type"].startswith("CORE") and inst["type"] != "CORE_SPACER"]
     taps = [inst for inst in cells if inst["type"] == "CORE_WELLTAP" or inst["master"].startswith("TAPCELL")]
     logic = [inst for inst in cells if inst not in taps]
     area = lambda insts: sum((i["box"][2] - i["box"][0]) * (i["box"][3] - i["box"][1]) for i in insts)

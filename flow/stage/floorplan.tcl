@@ -9,9 +9,10 @@ link_design $::env(DESIGN)
 
 # Outline
 # Derived by make outline-stage: the cells of synthesis with their scan twins
-# and 15% growth fill 53% of the rows, at the least height that holds the
-# bank columns with rows above and below.
-set die_width 80.352
+# and the 18.5% growth measured on the routed stage fill 53% of the rows with
+# the taps, at the least height that holds the bank columns with rows above
+# and below.
+set die_width 82.080
 set die_height 180.36
 set margin 1.08
 initialize_floorplan -site $::env(KIT_SITE) \

@@ -7,8 +7,9 @@ import pathlib
 import re
 
 # Figures of the floorplan
-UTILIZATION = 0.53          # standard cells over the rows, which leave out the banks and their halos
-GROWTH = 0.15               # hold buffers, repair and clock tree through layout
+UTILIZATION = 0.53          # cells and taps over the rows, which leave out the banks and their halos
+GROWTH = 0.185              # hold buffers, repair and clock tree through layout, measured on the routed stage
+TAPS = 0.010                # tap cells, a share of the rows
 SCAN_DELTA = {"DFFHQNx1": 0.3645 - 0.2916, "DFFHQNx2": 0.37908 - 0.30618, "DFFHQNx3": 0.39366 - 0.32076}
 BANK = (16.72, 42.0)        # fakeram_256x64, width and height in um
 BANK_STEP = 43.2            # bank pitch in a column: 42 um and a gap, in steps of 2.16 um
@@ -61,7 +62,7 @@ def main():
             raise SystemExit(f"outline: {cell} has no scan twin")
 
     placed_area = (logic_area + scan_delta) * (1 + GROWTH)
-    rows_area = placed_area / UTILIZATION
+    rows_area = placed_area / (UTILIZATION - TAPS)
     column_width = 2 * BANK[0] + 2 * HALO
     column_height = 3 * BANK_STEP + BANK[1] + 2 * HALO
     core_area = rows_area + column_width * column_height
@@ -88,7 +89,7 @@ def main():
 Synthesis: {cells} standard cells, {flops} flip-flops, {logic_area:.1f} um2
 Scan swap: +{scan_delta:.1f} um2 (DFFHQN to SDFH)
 Placed and routed cells: ({logic_area:.1f} + {scan_delta:.1f}) x {1 + GROWTH:.2f} = {placed_area:.1f} um2
-Rows at {UTILIZATION:.0%} utilization: {rows_area:.1f} um2
+Rows at {UTILIZATION:.0%} utilization with taps of {TAPS:.1%}: {rows_area:.1f} um2
 Bank columns with halos: {column_width:.2f} x {column_height:.2f} = {column_width * column_height:.1f} um2
 Core: {core_area:.1f} um2
 Aspect: (4 W + {wide:.0f}) / (H + {high:.0f}) = {ASPECT}, with H at least {column_height + 2 * ROWS_BESIDE:.2f} um for rows above and below, so core {core_width:.2f} x {core_height:.2f} um

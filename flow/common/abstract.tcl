@@ -1,4 +1,4 @@
-# Stage abstract for the top
+# Partition abstract and timing view
 
 source $::env(FLOW_DIR)/common/libraries.tcl
 read_db $::env(LAYOUT_DIR)/$::env(ABSTRACT_STEP).odb
