@@ -14,15 +14,18 @@ set clock_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
 set south_middle [$block findRegion south_middle]
 
 # Targets at SS
-# Every flip-flop of the block is clocked at 545 to 595 ps and the port
-# registers at 560 to 595 ps. With an aim of 568 ps for the top's flip-flops,
-# sign-off's extraction puts them at 569 to 592 ps, the stages' at 557 to
-# 576 ps and the port registers at 575 to 591 ps (r08). An aim of 564 ps took
-# stage flip-flops below 545 ps. A stage's pin aims at the top's aim less the
+# Every flip-flop of the block is clocked at 545 to 595 ps, at most 590 ps
+# to leave margin under the chip's cap, and the port registers at 560 to
+# 595 ps. Sign-off's extraction puts the top's own flip-flops about 13 ps
+# later than the estimate and the flow's extraction do, with the latest on
+# the long branch to the queue in the west region, while the stage pins'
+# hand-built branch lands on its aim (r08). So the top's flip-flops aim at
+# 562 ps and the stages at 568 ps. A stage's pin aims at that less the
 # stage's own tree, as its view gives it.
-set flop_target 568.0
+set flop_target 562.0
+set stage_aim 568.0
 set stage_tree [clock_tree_path $::env(STAGE_VIEW_SS)]
-set stage_target [expr {$flop_target - $stage_tree}]
+set stage_target [expr {$stage_aim - $stage_tree}]
 puts [format "cts: flip-flops at %.1f ps, stage pins at %.1f ps behind a stage tree of %.1f ps" \
   $flop_target $stage_target $stage_tree]
 
@@ -414,15 +417,19 @@ puts [format "cts: SRAMs fed from %s, %+.1f ps from the flip-flops' mean" [[lind
 
 # Size a tap buffer to bring its branch nearest its target
 # A line cell moves a branch by about 26 ps at SS, and the tap buffer's size
-# on this tap or the next covers the steps in between.
+# and Vt on this tap or the next cover the steps in between.
+# The regular-Vt cells are slower and fill the steps between the low-Vt sizes.
 proc size_tap { inst pins target } {
   set best ""
   foreach size { BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f } {
-    $inst swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
-    estimate_parasitics -placement
-    set miss [expr {abs([mean_arrival $pins ss] - $target)}]
-    if { $best eq "" || $miss < [lindex $best 0] } {
-      set best [list $miss $size]
+    foreach flavour { L R } {
+      set master ${size}_ASAP7_75t_$flavour
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      estimate_parasitics -placement
+      set miss [expr {abs([mean_arrival $pins ss] - $target)}]
+      if { $best eq "" || $miss < [lindex $best 0] } {
+        set best [list $miss $master]
+      }
     }
   }
   return $best
@@ -443,7 +450,7 @@ foreach { buffer pins target tap_name } [list $flop_tap_buffer $flops $flop_targ
   }
   lassign $kept miss size tap
   connect_tap [list [$buffer findITerm A]] [lindex $line_nets $tap]
-  $buffer swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
+  $buffer swapMaster [[ord::get_db] findMaster $size]
   set $tap_name $tap
   puts [format "cts: %s on tap %d, sized %s, %.1f ps from its target" [$buffer getName] $tap $size $miss]
 }
@@ -475,7 +482,12 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design
+# The flow leaves scan_en free so that hold repair covers the shift paths,
+# which also times scan_en into the stages at the functional period. No mode
+# does that, so setup is repaired with scan_en held low, as in func.
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 10
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose

@@ -32,6 +32,7 @@ set electrical [file size $reports/electrical_before.txt]
 puts "eco: $misses corner checks missed, [expr {$electrical > 0 ? {limits broken} : {limits met}}]"
 
 # Repair what the route left
+# Setup is repaired with scan_en held low, as in func (see the global route step).
 # Fillers make way for the new cells. Every cell that is new, moved or
 # resized loses the wires of its nets, which are routed again afterwards.
 if { $misses > 0 || $electrical > 0 } {
@@ -42,7 +43,9 @@ if { $misses > 0 || $electrical > 0 } {
   remove_fillers
   global_route -start_incremental
   repair_design
+  set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin 2
+  unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin 2
   detailed_placement
   set touched [dict create]

@@ -9,7 +9,12 @@ estimate_parasitics -placement
 repair_design
 
 # Repair setup on placed wires
+# The flow leaves scan_en free so that hold repair covers the shift paths,
+# which also times scan_en into the stages at the functional period. No mode
+# does that, so setup is repaired with scan_en held low, as in func.
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
+unset_case_analysis [get_ports scan_en]
 
 # Legalize
 detailed_placement

@@ -22,7 +22,12 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
+# The flow leaves scan_en free so that hold repair covers the shift paths,
+# which also times scan_en into the stages at the functional period. No mode
+# does that, so setup is repaired with scan_en held low, as in func.
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 5
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
