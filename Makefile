@@ -354,11 +354,12 @@ include scripts/checks.mk
 # memory, and its check of the levels reads the stage's finished run.
 .PHONY: signoff
 signoff:
-	$(MAKE) gds-stage stage-abstract gds-top
+	$(MAKE) gds-stage stage-abstract gds-top handoff-views
 	$(MAKE) signoff-stage
 	$(MAKE) signoff-top
 	$(MAKE) scan-sim-stage scan-sim-top
 	$(MAKE) own-checks
+	$(MAKE) handoff
 
 ci: $(CI_TARGETS)
 

@@ -95,7 +95,11 @@ trial synthesis, so ``TABLES`` is 5, the value nearest the estimate of
 and more logic per table than the RTL needs. The sign-off size check allows
 1.5 times the planned 37,500 cells per stage and 20,000 at the top.
 
-The stage outline follows from the synthesized area:
+The stage outline follows from the synthesized area and from the growth
+measured on the routed stage. The first outline assumed 15% of growth from
+synthesis to the routed stage. The routed stage grew by 20.1% at 80.352 um
+wide, to 55.6% of its rows, and by 18.6% once widened to 82.080 um, because
+repair needs fewer buffers where the rows have room. The outline takes 18.5%.
 
 .. list-table:: Stage outline
    :header-rows: 1
@@ -103,28 +107,35 @@ The stage outline follows from the synthesized area:
    * - Step
      - Figure
    * - standard cells after synthesis
-     - 3,119 um2
+     - 3,071 um2
    * - scan flip-flops in place of plain ones
      - +441 um2
-   * - growth through the clock tree, hold buffers and repair, 15%
-     - 4,094 um2
-   * - rows at 53% utilization
-     - 7,724 um2
+   * - growth through the clock tree, hold buffers and repair, 18.5%
+     - 4,161 um2
+   * - rows at 53% utilization, with taps taking 1% of the rows
+     - 8,003 um2
    * - two bank columns with their halos, 35.6 x 173.8 um
      - 6,186 um2
    * - core
-     - 13,910 um2
+     - 14,188 um2
    * - die, snapped to sites and row pairs with 1.08 um margins
-     - 80.352 x 180.360 um
+     - 82.080 x 180.360 um, 14,804 um2 (goal at most 15,000 um2)
 
 The four stacked banks (4 x 42 um and their halos) fix the stage height at
-about 180 um, so the 53% utilization sets the width. Four stages, two 12 um
-channels and the 40 um monitor gap take 364 um, and the west and east regions
-are widened to 42.4 and 21.2 um so that the block is 449.6 x 204.1 um, 2.20
-to 1. The west region holds the queue column and the units that the parser's
-vectors meet first, so it gets the larger share. Beside each bank column a
-3.24 um strip of every row is kept free in global placement for the hold
-buffers of the SRAM inputs (about five buffers for each of 74 inputs).
+about 180 um, so the 53% utilization sets the width. The routed stage holds
+its cells and taps in 52.8% of its rows. Global placement puts 47% of the
+rows to use, before the clock tree, the hold buffers and repair, and the
+placed check holds the layout to that figure.
+
+The block is 2.2 times as wide as it is tall. Its height is the stage's and
+two channels of at most 12 um, 204.120 um, so it is 449.604 um wide and
+91,773 um2 (goal at most 93,000 um2). Four stages, two 12 um channels and the
+40 um monitor gap take 392.3 um, and the west and east regions share the
+remaining 57 um two to one, at 37.8 and 18.9 um. The west region holds the
+queue column and the units that the parser's vectors meet first, so it gets
+the larger share. Beside each bank column a 3.24 um strip of every row is
+kept free in global placement for the hold buffers of the SRAM inputs (about
+five buffers for each of 74 inputs).
 
 Clocking
 --------

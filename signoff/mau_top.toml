@@ -82,3 +82,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties the top's scan_out bits low"
+
+# The block's views for the chip, written by make handoff
+[[rebuilt]]
+committed = "views/mau_top.lef"
+built = "build/handoff/mau_top.lef"
+
+[[rebuilt]]
+committed = "views/mau_top_*.lib"
+built = "build/handoff/mau_top_*.lib"

@@ -12,7 +12,8 @@ LIBERTY = """/*
  * The view was written with scan_en free and without port drivers. The arcs
  * of in_*, out_* and rst_n are those of the func mode (scan_en low), and the
  * arcs of scan_in*, scan_out* and scan_en those of the shift mode.
- * Early (hold) times stand in the timing groups that carry an sdf_cond.
+ * The minimum clock-to-output delays stand in the timing groups that carry an
+ * sdf_cond.
  * Arcs through the bank and queue SRAMs rest on their typical-only views with
  * 10% derates, so they are estimates.
  */
