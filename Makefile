@@ -321,10 +321,13 @@ ci-stage: $(STAGE_DIR)/reports/4_global/layout.tsv $(STAGE_DIR)/4_global.v
 signoff-early-stage: $(STAGE_DIR)/4_global.odb
 	signoff run signoff/$(STAGE).toml --early $(STAGE_DIR)/4_global.def
 
+# Options of the whole sign-off runs, such as --release for the release bars
+SIGNOFF_ARGS ?=
+
 # Whole sign-off of the routed stage, in the background of a session
 # It reads final.def and final.gds and takes many minutes.
 signoff-stage: $(STAGE_DIR)/final.gds $(STAGE_DIR)/final.def
-	signoff run signoff/$(STAGE).toml
+	signoff run signoff/$(STAGE).toml $(SIGNOFF_ARGS)
 
 clean-stage:
 	rm -rf $(STAGE_DIR)

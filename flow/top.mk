@@ -273,7 +273,7 @@ scan-sim-top: $(TOP_DIR)/$(TOP_FINAL_STEP).v $(TOP_SCAN_STAGE_NETLIST) $(STAGE_D
 
 # Whole sign-off of the routed top, long enough to run in the background
 signoff-top: $(TOP_DIR)/final.gds $(TOP_DIR)/final.def check-power-sources-top
-	signoff run signoff/$(TOP).toml
+	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS)
 
 # The stitch also writes the chains, one line each: ports, length and the
 # flip-flops from scan_in to scan_out.

@@ -1,30 +1,30 @@
 name,figure,value
 mau_stage,bench_cycles,10008
 mau_stage,bench_packet_rate_gpps,0.7072
-mau_stage,cell_area_um2,4216.45
-mau_stage,core_area_um2,13933.8
-mau_stage,die_area_um2,14492.3
+mau_stage,cell_area_um2,4166.4
+mau_stage,core_area_um2,14241.7
+mau_stage,die_area_um2,14803.9
 mau_stage,excepted_endpoints,0
 mau_stage,exceptions,2
-mau_stage,hold_slack_ns,0.011722
+mau_stage,hold_slack_ns,0.013071
 mau_stage,period_ns,0.943
-mau_stage,power_mw,63.8137
-mau_stage,setup_slack_ns,0.04509
+mau_stage,power_mw,63.4097
+mau_stage,setup_slack_ns,0.050802
 mau_stage,synth_cells,19223
 mau_stage,timed_endpoints,26182
-mau_stage,wire_length_um,254172
+mau_stage,wire_length_um,251552
 mau_top,bench_cycles,10008
 mau_top,bench_packet_rate_gpps,0.7072
-mau_top,cell_area_um2,2389.44
+mau_top,cell_area_um2,2388.1
 mau_top,core_area_um2,91068.3
 mau_top,die_area_um2,91773.2
 mau_top,excepted_endpoints,8
 mau_top,exceptions,6
-mau_top,hold_slack_ns,0.009719
+mau_top,hold_slack_ns,0.010069
 mau_top,max_delays_ns,0.943
 mau_top,period_ns,0.943
-mau_top,power_mw,300.496
-mau_top,setup_slack_ns,0.072299
-mau_top,synth_cells,7669
+mau_top,power_mw,299.182
+mau_top,setup_slack_ns,0.017401
+mau_top,synth_cells,7671
 mau_top,timed_endpoints,14814
-mau_top,wire_length_um,264139
+mau_top,wire_length_um,264986
