@@ -20,11 +20,14 @@ IR_SPLIT_OPTIONS ?=
 BOUNDS_OPTIONS ?=
 FOURSTATE_OPTIONS ?=
 CHECKS_LAYOUT_OPTIONS ?=
+TIMING_MODEL_OPTIONS ?=
+MONITOR_VIEWS_OPTIONS ?=
+PORT_BUDGETS_OPTIONS ?=
 
 FLAT_ARGS = --stage $(CHECKS_STAGE_RUN) --top $(CHECKS_TOP_RUN) --sdc $(TOP_SDC) --jobs $(CHECKS_JOBS)
 layout_layers = $(patsubst $(1)=%,%,$(filter $(1)=%,$(TOP_LAYOUT_ENV)))
 
-OWN_CHECKS := flat-timing clock-report monitor-report ir-split bounds fourstate check-top-layout
+OWN_CHECKS := flat-timing clock-report monitor-report ir-split bounds fourstate check-top-layout timing-model monitor-views port-budgets
 
 .PHONY: own-checks $(OWN_CHECKS) placed-views
 
@@ -65,6 +68,32 @@ check-top-layout:
 	  $(addprefix --lef ,$(TOP_LEFS) $(BANK_RAM_LEF)) \
 	  --signal-layers $(call layout_layers,SIGNAL_LAYERS) --clock-layers $(call layout_layers,CLOCK_LAYERS) \
 	  $(CHECKS_LAYOUT_OPTIONS)
+
+# Timing views of both levels against their routed netlists, at every corner
+# The top's flat run links the stages by their views, as the top's own views do.
+timing-model:
+	$(PYTHON) scripts/timing_model.py --scratch $(CHECKS_DIR)/timing_model --report $(REPORTS_DIR)/timing_model.txt \
+	  --jobs $(CHECKS_JOBS) \
+	  --stage-view $(STAGE_DIR)/abstract/$(STAGE)_{corner}.lib --stage-netlist $(STAGE_DIR)/$(STAGE_FINAL_STEP).v \
+	  --stage-spef $(STAGE_DIR)/$(STAGE_FINAL_STEP).spef \
+	  $(foreach corner,SS TT FF,--stage-libs $(corner) "$(strip $(STAGE_LIBS_$(corner)))") \
+	  --top-view $(TOP_DIR)/abstract/$(TOP)_{corner}.lib --top-netlist $(TOP_DIR)/$(TOP_FINAL_STEP).v \
+	  --top-spef $(TOP_DIR)/$(TOP_FINAL_STEP).spef \
+	  $(foreach corner,SS TT FF,--top-libs $(corner) "$(strip $(TOP_LIBS_$(corner)))") \
+	  $(TIMING_MODEL_OPTIONS)
+
+# Monitor views against the data sheet
+monitor-views:
+	$(PYTHON) scripts/monitor_views.py --lef $(MONITOR_LEF) --liberty-ss $(MONITOR_LIB_SS) \
+	  --liberty-tt $(MONITOR_LIB_TT) --liberty-ff $(MONITOR_LIB_FF) \
+	  --limits signoff/$(TOP).limits.toml $(MONITOR_VIEWS_OPTIONS)
+
+# Port budgets of both levels against flat timing
+port-budgets:
+	$(PYTHON) scripts/port_budgets.py $(FLAT_ARGS) --stage-sdc $(STAGE_SDC) \
+	  --limits signoff/$(TOP).limits.toml --signoff-settings signoff/$(TOP).toml \
+	  --scratch $(CHECKS_DIR)/port_budgets --report $(REPORTS_DIR)/port_budgets.txt \
+	  --excerpt $(REPORTS_DIR)/port_budgets.rst $(PORT_BUDGETS_OPTIONS)
 
 # Every check, each run even when one before it failed
 own-checks:
