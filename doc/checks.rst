@@ -7,8 +7,10 @@ views, counts clock latency only at each level's own registers and judges
 each level's supply drop on its own. The project's own checks measure what
 lies between the two levels: flat timing of the whole block, the clock tree
 from the ``clk`` pin to every sink, the monitor's interface, the two levels'
-drops added up, the latency bounds, the reset from an unknown state and the
-floorplan targets of the top. They read the finished sign-off runs under
+drops added up, the latency bounds and loop occupancy, the reset from an
+unknown state, the floorplan targets of the top, the block's and the
+stage's timing views against their routed netlists, the monitor's views
+against its data sheet and the port budgets of both levels. They read the finished sign-off runs under
 ``build/signoff`` and the final layouts, so you run them once both sign-off
 runs have passed.
 
@@ -22,8 +24,8 @@ a line cannot be read or a session crashes or times out, fails as well.
 
 ``make signoff`` takes a clean checkout all the way. It builds both levels to
 GDS with the stage's views, signs off the stage and then the top, runs the
-scan shift simulations of both final netlists and ends with ``make
-own-checks``. Each step is a make call of its own, so the two sign-off runs
+scan shift simulations of both final netlists, runs ``make own-checks`` and
+ends with ``make handoff``, which gathers the views for the chip. Each step is a make call of its own, so the two sign-off runs
 never run side by side, even under ``-j``. The whole target takes about an
 hour, most of it in the top's sign-off and the flat checks. On a shared machine, run it as
 ``make signoff THREADS=4``. Note that the synthesis stamps record the thread
@@ -57,6 +59,15 @@ same setting.
    * - ``check-top-layout``
      - ``final.def`` of both levels
      - 10 s
+   * - ``timing-model``
+     - each level's timing views, final netlist and parasitics
+     - 2 min
+   * - ``monitor-views``
+     - the monitor's LEF, Liberty and model, and the floorplan script
+     - 1 s
+   * - ``port-budgets``
+     - the constraints of both levels and both sign-off runs
+     - 8 min
 
 The three timing checks run three sta sessions at once (``CHECKS_JOBS``), each
 on one core and in about 2 GB. Their reports go to ``build/reports``, and
@@ -65,7 +76,8 @@ each session's log and tables to ``build/checks``.
 You can give each check's script more options through a make variable of its
 own: ``FLAT_TIMING_OPTIONS``, ``CLOCK_REPORT_OPTIONS``,
 ``MONITOR_REPORT_OPTIONS``, ``IR_SPLIT_OPTIONS``, ``BOUNDS_OPTIONS``,
-``FOURSTATE_OPTIONS`` and ``CHECKS_LAYOUT_OPTIONS``. For example, this runs
+``FOURSTATE_OPTIONS``, ``CHECKS_LAYOUT_OPTIONS``, ``TIMING_MODEL_OPTIONS``,
+``MONITOR_VIEWS_OPTIONS`` and ``PORT_BUDGETS_OPTIONS``. For example, this runs
 one corner with a tighter skew limit::
 
     make clock-report CLOCK_REPORT_OPTIONS="--corners FF --skew 30"
@@ -99,10 +111,14 @@ point, since the monitor's view has no arc into that pin. The bound from
 Results
 -------
 
-The figures come from ``make own-checks`` on the stage's sign-off run r07
-and the top's run r08 (layouts of commit 4cce1b8), from the final DEF files
-of those layouts and from the frozen RTL. Each check was also run once on a
-bad input, which it failed.
+The figures come from ``make own-checks`` on the stage's sign-off run r10
+and the top's run r11 (recorded as r12), from the final DEF files of those
+layouts and from the frozen RTL. Each check was also run once on a bad
+input, which it failed. Figures marked (est.) rest on the bank and queue
+SRAMs' typical-only views with 10% derates at every corner, so they are
+estimates: every slack of a path through an SRAM pin and every insertion
+figure at an SRAM clock pin. Of the limits, they bind setup and hold slack,
+the insertion cap and skew, and the SRAM lead.
 
 .. list-table::
    :header-rows: 1
@@ -121,14 +137,14 @@ bad input, which it failed.
        timed against the chip's clock at 595 ps (SS), 444 ps (TT) and 358 ps
        (FF), the block's own scaling of 595 ps
      - slack of at least 0
-     - ``func`` setup +76.5 ps (SS), hold +8.8 ps (FF); ``shift`` setup
-       +723.7 ps (SS), hold +8.8 ps (FF); across a stage's pins setup
-       +152.4 ps, hold +18.1 ps; against the chip's clock setup +91.8 ps
-       (SS, inputs), hold +22.0 ps (FF, outputs)
+     - ``func`` setup +22.5 ps (SS), hold +3.8 ps (FF); ``shift`` setup
+       +582.0 ps (SS), hold +3.8 ps (FF); against the chip's clock setup
+       +36.9 ps (SS, inputs), hold +14.6 ps (FF, outputs); worst paths of
+       the flat block include SRAM paths (est.)
      - a copy of the top's constraints with 60 ps of setup uncertainty:
        ``setup misses by 3.5 ps in func at SS``; the chip's clock at 400 ps
        at FF: ``hold at the outputs misses the chip's clock by 20.0 ps at
-       FF``
+       FF`` (r09)
    * - Clock insertion
      - Delay from the ``clk`` pin to every flip-flop, SRAM clock pin and the
        monitor's internal clock (its pin plus 110 ps), midway between the
@@ -137,41 +153,45 @@ bad input, which it failed.
        flip-flop 545 to 595 ps and every port register 560 to 595 ps; SRAM
        pins at most 20 ps ahead of their level's flip-flops; monitor within
        30 ps of the flip-flops' mean at SS and FF
-     - every sink 557.0 to 592.3, 415.4 to 441.4 and 329.1 to 353.3 ps, skew
-       35.3, 25.9 and 24.2 ps at SS, TT and FF; port registers 575.0 to
-       591.4 ps at SS; SRAM lead at most 17.8 ps (FF); monitor -4.2 ps
-       (SS) and +10.1 ps (FF)
+     - every sink 558.5 to 587.9, 412.5 to 442.7 and 327.5 to 358.9 ps, skew
+       29.4, 30.2 and 31.4 ps at SS, TT and FF; port registers 564.6 to
+       581.3 ps at SS; SRAM pins 559.7 to 577.7 ps at SS and SRAM lead at
+       most 18.2 ps at FF (est.); monitor -10.3 ps (SS) and +7.3 ps (FF)
      - the layout of r07, on the SS windows: ``port registers at 533.3 to
        547.6 ps, outside 560 to 595``; and ``--corners FF --insertion 330
        --skew 30``: ``latest sink 340.4 ps at u_monitor/clk + 110 ps, over
-       330`` and ``skew 33.1 ps, over 30``
+       330`` and ``skew 33.1 ps, over 30`` (r09)
    * - Monitor interface
      - Worst setup and hold into ``start`` and ``sel``, ``code`` (380 ps
        after the monitor's clock) into its capture registers, and the
        bound on ``done`` into its synchronizer, in both modes at SS, TT and
        FF; each must be timed by a check, and ``done`` by its bound
      - slack of at least 0
-     - worst +130.5 ps (``func`` SS), +165.1 ps (FF), +217.2 ps (TT)
+     - worst +136.4 ps (``code``, ``func`` SS)
      - a copy of the top's netlist with ``u_monitor/start`` left
        unconnected: ``no timed path for start (setup)``, the same for hold,
-       and a parasitics warning
+       and a parasitics warning (r09)
    * - IR split
      - Static drop of the stage plus that of the top, read from both
        sign-off reports
      - ``VDD`` and ``VSS`` at most 3%, ``VDDA`` at most 2%
-     - ``VDD`` 0.677 + 1.098 = 1.775%; ``VSS`` 0.807 + 1.678 = 2.485%;
+     - ``VDD`` 0.332 + 1.291 = 1.624%; ``VSS`` 0.342 + 1.772 = 2.114%;
        ``VDDA`` 0.192%
      - a copy of the top's report with 2.4% on ``VSS``: ``VSS: 3.207% over
        3%``; a copy whose ``VDDA`` line could not be read: ``cannot read
-       the drop of drop/VDDA``
-   * - Latency bounds
-     - Largest stage latency in advancing cycles and largest return latency
-       less the cycles in which stage 1 holds, over the testbench's twelve
-       runs
-     - stage at most 9 cycles, return at most 8
-     - stage 9 (8 without stalls), return 6
+       the drop of drop/VDDA`` (r09)
+   * - Latency bounds and loop occupancy
+     - Largest stage latency in advancing cycles, largest return latency
+       less the cycles in which stage 1 holds, largest loop count and queue
+       occupancy, over the testbench's twelve runs, and no new vector taken
+       while the loop holds its limit
+     - stage at most 9 cycles, return at most 8, loop limit 64
+     - stage 9 (8 without stalls), return 6, loop 42, queue 5 entries (7
+       with its read and prefetch registers); the limit of 64 is out of reach
+       (interface specification, Passes and the resubmit loop)
      - ``--stage-bound 8``: ``stage latency 9 exceeds 8 (stalls-11
-       u_stage4)``
+       u_stage4)`` (r09); ``--loop-limit 40``: ``27 new vectors taken with
+       40 or more inside the loop``
    * - Four-state reset
      - After a reset from an unknown and from a random start (two and three
        seeds), no unknown on ``in_ready``, ``out_valid``, ``scan_out``, the
@@ -183,28 +203,56 @@ bad input, which it failed.
      - an RTL copy whose output skid leaves ``head_valid`` out of reset:
        ``unknown port control: in_ready 1 out_valid x``; a copy whose
        monitor control leaves ``start`` out of reset: ``unknown monitor
-       control: start x sel 0``
+       control: start x sel 0`` (r09)
    * - Top layout
      - Stage utilization (cells and taps over the rows), plain channels,
        SLVT share, stage order, monitor keep-out, routing layers and pin
        edges
-     - utilization 53% +-5; channels at most 12 um; SLVT at most 25% of
+     - utilization 53% +-1; channels at most 12 um; SLVT at most 25% of
        cells; no cell and no other net below M5 in the keep-out
-     - utilization 55.6%; channels 11.856 to 12.000 um; SLVT 6.4% of the
-       top's cells and 2.2% of the block's; keep-out clear
-     - ``--channel 11.9 --slvt 5``: three channels over 11.9 um and
-       ``SLVT takes 6.7% of the top's cells, over 5.0%``
+     - utilization 52.8%; channels 11.856 to 12.000 um; SLVT 8.3% of the
+       top's cells and 1.7% of the block's; keep-out clear
+     - the layout of r07: ``stage utilization 55.6% is more than 1.0 points
+       from 53.0%``; ``--channel 11.9 --slvt 5`` (r09)
+   * - Timing views
+     - Each level's views (``mau_stage`` and ``mau_top``, SS, TT and FF) in
+       a wrapper against the routed netlist with its parasitics: input setup
+       and hold, clock to output at its latest and earliest, in ``func`` and
+       ``shift``
+     - at most 3 ps optimistic, at most 10 ps pessimistic
+     - largest optimism 0.13 ps; largest pessimism 5.09 ps (the top's
+       ``out_ready`` hold at SS), 2.02 ps in the stage
+     - a stage view with one hold arc 5 ps lower: ``input hold at in_valid
+       is 4.62 ps optimistic in the view, over 3 ps``; one setup arc 20 ps
+       higher: ``20.01 ps pessimistic in the view, over 10 ps``
+   * - Monitor views
+     - The monitor's LEF, Liberty and model against its data sheet: size,
+       pin edge, keep-out, latency, setup, hold, clock to output, ``VDDA``
+       power, pins and directions
+     - the data sheet's figures
+     - 9 of 9 figures match
+     - a LEF copy with ``done`` off the west edge; a TT Liberty copy with
+       ``sel`` setup at 120 ps; a truncated FF Liberty
+   * - Port budgets
+     - For every port group of both levels, in each mode, the budget outside
+       and inside, the delay that the neighbour takes in flat timing and
+       the slack left (integration notes, Partition budgets)
+     - every budget kept, every group timed
+     - least slack +3.8 ps (the top's ``in_*`` hold at FF); every stage group
+       kept
+     - a top run without its FF parasitics; a limits copy with ``in_*`` at
+       400 ps: ``the top's constraints give in_* 380 ps (max) in func, the
+       locked limit states 400 ps``
 
 Clock windows at SS
 -------------------
 
-The first top layout (r07) met the cap of 595 ps and the skew of 100 ps at
-every corner but missed the windows that the implementation plan sets at SS
-(Clocking). Its port registers sat at 533.3 to 547.6 ps, 12 to 27 ps below
-the 560 ps that the integration notes promise the chip (Clock and reset).
-This is the case S2 of the design review (Second review). The top's tree
-had been built on wire estimates that read it about 50 ps slower than its
-extraction, and was rebuilt on extraction-based estimates (r08).
+The first top layout (r07) missed the port-register window of the
+implementation plan (Clocking), and r08 rebuilt the tree on
+extraction-based estimates. That tree left the latest sink, a flip-flop of
+the queue, 2.7 ps inside the 595 ps cap. The tree of r11 aims the top's
+flip-flops 6 ps earlier than the stages and repairs setup as ``func`` does
+(see the run record).
 
 .. list-table::
    :header-rows: 1
@@ -212,40 +260,49 @@ extraction, and was rebuilt on extraction-based estimates (r08).
    * - Figure
      - r07
      - r08
+     - r11
    * - every sink at SS (ps)
      - 519.3 to 558.1
      - 557.0 to 592.3
+     - 558.5 to 587.9
+   * - top flip-flops at SS (ps)
+     - 519.3 to 547.7
+     - 568.8 to 592.3
+     - 563.2 to 587.9
    * - port registers at SS (ps)
      - 533.3 to 547.6
      - 575.0 to 591.4
+     - 564.6 to 581.3
    * - skew at SS, TT and FF (ps)
      - 38.7, 34.2, 33.1
      - 35.3, 25.9, 24.2
+     - 29.4, 30.2, 31.4
    * - flat ``func`` setup at SS (ps)
      - +28.5
      - +76.5
+     - +22.5
    * - flat hold at FF (ps)
      - +9.7
      - +8.8
-   * - monitor interface, worst slack (ps)
-     - +102.4
-     - +130.5
-
-The latest sink at SS is 2.7 ps inside the 595 ps limit, and the largest
-SRAM lead is 17.8 ps (at FF) against 20 ps.
+     - +3.8
 
 Margins and limits of the checks
 --------------------------------
 
 Several figures stand at or near their limits:
 
+- The latest sink at SS is 2.1 ps inside 590 ps, the aim of the tree, and
+  7.1 ps inside the chip's cap of 595 ps.
 - The channels between stages 1 and 2 and between stages 3 and 4 are
   exactly 12.000 um wide.
 - The stage latency is 9 cycles, the bound, when a vector waits in the input
   skid's second entry.
-- Flat hold at FF is +8.8 ps, 0.9 ps less than the top's own sign-off
-  gives. Flat, the mean clock arrival that the port budgets count from
-  includes the stages' flip-flops, so flat and per-level slacks differ.
+- Flat hold at FF is +3.8 ps, at the parser link's inputs. Flat, the mean
+  clock arrival that the port budgets count from includes the stages'
+  flip-flops, so flat and per-level slacks differ. Against the chip's clock
+  these inputs keep +46.2 ps.
+- The top's own setup is +17.4 ps at SS, at ``out_ready`` into a clock gate
+  of the output skid.
 
 Note what the checks do not cover:
 

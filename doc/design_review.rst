@@ -82,18 +82,18 @@ First review
      - The 100 ps skew limit had no budget by contributor.
      - serious
      - Skew budget at SS and FF by contributor, monitor pin advance.
-     - flat insertion-delay report by group (``make clock-report``, r08):
-       every sink 557.0 to 592.3 ps at SS (skew 35.3 ps) and 329.1 to
-       353.3 ps at FF (24.2 ps); stage flip-flops 17.3 and 12.5 ps of
-       spread; SRAM pins at most 17.8 ps ahead of their flip-flops; the
-       monitor's internal clock 4.2 ps before the flip-flops' mean at SS
+     - flat insertion-delay report by group (``make clock-report``, r12):
+       every sink 558.5 to 587.9 ps at SS (skew 29.4 ps) and 327.5 to
+       358.9 ps at FF (31.4 ps); stage flip-flops 15.1 and 14.0 ps of
+       spread; SRAM pins at most 18.2 ps ahead of their flip-flops; the
+       monitor's internal clock 10.3 ps before the flip-flops' mean at SS
    * - R10
      - The top mesh with one source point per bump misses a 2.0% share.
      - serious
      - Sources on the straps under each bump; split 1.0% stage, 2.0% top.
-     - sign-off ``ir`` at both levels (r07): stage 0.68% on ``VDD`` and
-       0.81% on ``VSS``, top 1.10% and 1.68%, ``VDDA`` 0.19%; sums 1.78%
-       and 2.49% against 3%
+     - sign-off ``ir`` at both levels (r10, r11): stage 0.33% on ``VDD``
+       and 0.34% on ``VSS``, top 1.29% and 1.77%, ``VDDA`` 0.19%; sums
+       1.62% and 2.11% against 3%
    * - R11
      - A returning vector waits behind vectors bound for the output.
      - minor
@@ -137,12 +137,12 @@ Second review
      - The plan sets a window of 560 to 595 ps at SS for the clock arrival
        at every port register, so that budgets counted from the mean
        arrival equal budgets counted from the chip's 595 ps.
-     - flat insertion-delay report (r08): port registers at 575.0 to
-       591.4 ps at SS. The first tree put them at 533 to 548 ps (r07),
-       which the report failed, and the top's tree was rebuilt (r08).
+     - flat insertion-delay report (r12): port registers at 564.6 to
+       581.3 ps at SS. The first tree put them at 533 to 548 ps (r07),
+       which the report failed, and the top's tree was rebuilt (r08, r11).
        Flat timing in mode ``chip`` times the vector links against a clock
-       at 595 ps (SS), 444 ps (TT) and 358 ps (FF): worst setup +91.8 ps,
-       worst hold +22.0 ps.
+       at 595 ps (SS), 444 ps (TT) and 358 ps (FF): worst setup +36.9 ps,
+       worst hold +14.6 ps (r12).
    * - S3
      - A cleared row holds key 0 and datum 0, so a vector whose key is 0
        hits it.

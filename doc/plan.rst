@@ -156,7 +156,7 @@ within it.
    * - stage clock pin to its flip-flops
      - 275 to 300 ps
    * - every flip-flop of the block
-     - 545 to 595 ps
+     - 545 to 595 ps, and at most 590 ps by the tree's aim
    * - port registers of the block
      - 560 to 595 ps
    * - SRAM clock pins

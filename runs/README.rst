@@ -98,3 +98,30 @@ until a clock tree exists. A record of each run stands beside this table.
      - not run
      - not run
      - not taken
+   * - `r10 <r10_stage_resize.rst>`_
+     - stage
+     - widened to 82.080 um, whole sign-off
+     - +50.8
+     - 0
+     - +13.1 (FF)
+     - 0
+     - 0 judged
+     - 4,166
+   * - `r11 <r11_top_clock.rst>`_
+     - top
+     - tree under 590 ps, whole sign-off
+     - +17.4
+     - 0
+     - +10.1 (FF)
+     - 10 tracks at global route, none left by detailed routing
+     - 0 judged
+     - 2,388
+   * - `r12 <r12_handoff.rst>`_
+     - both, flat
+     - hand-off checks and views on r10 and r11
+     - flat +22.5 (chip clock +36.9)
+     - 0
+     - flat +3.8 (FF)
+     - not run
+     - not run
+     - not taken

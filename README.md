@@ -8,82 +8,91 @@ banks each, and leave for the deparser on the east edge. A vector that asks
 for another pass returns through a 64-entry resubmit queue, so the four
 stages run a sixteen-stage program. Configuration travels in-band, and a
 thermal and voltage monitor from the analog team sits between stages 2 and
-3.
+3. The block is handed to chip integration as a hard macro.
 
 ![Routed top level](doc/images/mau_top_routed.png)
 
-## Status
+## Release 1.0
 
-Both levels are routed, streamed to GDS and signed off: `signoff run`
-prints SIGNOFF PASS for `mau_stage` and for `mau_top`, in both modes
-(`func`, `shift`) and at SS, TT and FF. Flat timing across both levels and
-the other hand-off checks of [doc/checks.rst](doc/checks.rst) pass. The RTL
-is frozen: from here on, an RTL change needs a reason from a report, a
-review finding or a failing test, named in its commit.
+This is release 1.0. Both levels are routed, streamed to GDS and signed
+off: `signoff run --release` prints SIGNOFF PASS for `mau_stage` and for
+`mau_top`, in both modes (`func`, `shift`) and at SS, TT and FF, with the
+outline goals on die area. Flat timing across both levels and every
+hand-off check of [doc/checks.rst](doc/checks.rst) pass, and `make handoff`
+builds the views for the chip ([doc/integration.rst](doc/integration.rst)).
+The RTL is frozen since commit 71d145f.
 
-The layouts come from the flow of commit 4cce1b8 (the stage's layout is
-unchanged since 99cd325). The stage's sign-off figures are from run r07 and
-the top's from r08, both recorded in [runs/](runs/README.rst) and in
-[runs/signoff.csv](runs/signoff.csv). The hand-off check figures are from
-`make own-checks` on those two sign-off runs. A `make signoff` from a clean
-checkout of commit 37f8f7a rebuilt both levels and gave the same figures,
-with both sign-off runs passing (r09).
+The figures come from the layouts of this release: the stage's whole
+sign-off r10, the top's r11 and the hand-off checks r12, recorded in
+[runs/](runs/README.rst) and in [runs/signoff.csv](runs/signoff.csv).
+Figures marked (est.) rest on the SRAMs' typical-only views (see Open).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels | PASS `mau_stage` (27 checks), PASS `mau_top` (29 checks) | r07, r08 |
-| clock at SS, setup | 943 ps | stage +45.1 ps, top +72.3 ps, flat `func` +76.5 ps, vector links against the chip's 595 ps clock +91.8 ps | r07, r08, flat-timing |
-| hold | met at every corner | stage +11.7 ps, top +9.7 ps, flat +8.8 ps (all at FF) | r07, r08, flat-timing |
+| sign-off | SIGNOFF PASS at both levels | PASS `mau_stage` (29 checks with the record), PASS `mau_top` (31 checks with the record) | r10, r11 |
+| clock at SS, setup | 943 ps | stage +50.8 ps, top +17.4 ps, flat `func` +22.5 ps, vector links against the chip's 595 ps clock +36.9 ps (est.) | r10, r11, r12 |
+| hold | met at every corner | stage +13.1 ps, top +10.1 ps, flat +3.8 ps (all at FF, est.) | r10, r11, r12 |
 | throughput | at least 0.70 G packets/s | 0.7072 G packets/s (workload run) | bench |
-| stage bound | at most 9 cycles | 9 cycles, 8 without stalls | bounds, RTL assertion |
-| return bound | at most 8 cycles | 6 cycles | bounds, RTL assertion |
-| insertion delay | at most 595 ps to every flip-flop, SRAM and the monitor | 557.0 to 592.3 ps at SS, 415.4 to 441.4 at TT, 329.1 to 353.3 at FF | clock-report, r08 |
-| skew | within 100 ps | 35.3 ps (SS), 25.9 (TT), 24.2 (FF) | clock-report, r08 |
-| port registers | 560 to 595 ps at SS (implementation plan) | 575.0 to 591.4 ps | clock-report, r08 |
-| monitor interface | met in every mode | worst slack +130.5 ps (code into its capture registers, func SS) | monitor-report, r08 |
-| static IR drop | 3% on `VDD`, `VSS` (1% stage, 2% top); 2% on `VDDA` | `VDD` 0.68 + 1.10 = 1.78%, `VSS` 0.81 + 1.68 = 2.49%, `VDDA` 0.19% | r07, r08, ir-split |
-| cells per stage | about 28,000 (planned 37,500) | 19,223 synthesized, `TABLES` = 5 | r01, r07 |
-| cells at the top | about 15,000 (planned 20,000) | 7,669 synthesized | r08 |
-| block outline | about 2.2 to 1 | 449.6 x 204.1 um, 2.20 to 1 | r03 |
-| stage utilization | 53% | 55.6% of the rows (cells and taps) | check-top-layout |
-| channels | at most 12 um | 11.856 to 12.000 um | check-top-layout |
-| monitor keep-out | no cells, no other routing below M5 | clear | check-top-layout |
-| SLVT share | at most 25% of cells | 6.4% of the top's cells, 2.2% of the block's | check-top-layout |
-| scan | 16 chains, every scannable flip-flop | 3 chains a stage (2,016 to 2,017 flip-flops), 4 at the top (707 to 710); all shift intact | scan-sim-stage, scan-sim-top |
-| coverage | lines and branches at least 90% | stage 100% / 100%, top 100% / 99.2% | r07, r08 |
-| mutants | at least 85% | stage 30 of 30, top 29 of 30 | r07, r08 |
-| power | (none set) | 300.5 mW at TT on the workload, 63.8 mW a stage | r08 |
+| stage bound | at most 9 cycles | 9 cycles, 8 without stalls | r12 |
+| return bound | at most 8 cycles | 6 cycles | r12 |
+| resubmit loop | at most 64 vectors, queue of 64 | at most 42 vectors, 5 queue entries (64 out of reach) | r12 |
+| insertion delay | at most 595 ps to every flip-flop, SRAM and the monitor | 558.5 to 587.9 ps at SS, 412.5 to 442.7 at TT, 327.5 to 358.9 at FF (SRAM pins est.) | r12 |
+| tree aim | every sink at most 590 ps at SS (implementation plan) | 587.9 ps | r12 |
+| skew | within 100 ps | 29.4 ps (SS), 30.2 (TT), 31.4 (FF) | r12 |
+| port registers | 560 to 595 ps at SS (implementation plan) | 564.6 to 581.3 ps | r12 |
+| monitor interface | met in every mode | worst slack +136.4 ps | r12 |
+| static IR drop | 3% on `VDD`, `VSS` (1% stage, 2% top); 2% on `VDDA` | `VDD` 0.33 + 1.29 = 1.62%, `VSS` 0.34 + 1.77 = 2.11%, `VDDA` 0.19% | r10, r11, r12 |
+| stage utilization | 53% | 52.8% of the rows (cells and taps) | r10 |
+| stage outline | at most 15,000 um2 | 82.080 x 180.360 um, 14,804 um2 | r10 |
+| block outline | about 2.2 to 1, at most 93,000 um2 | 449.604 x 204.120 um, 2.20 to 1, 91,773 um2 | r11 |
+| channels | at most 12 um | 11.856 to 12.000 um | r12 |
+| monitor keep-out | no cells, no other routing below M5 | clear | r12 |
+| SLVT share | at most 25% of cells | 8.3% of the top's cells, 1.7% of the block's | r12 |
+| cells per stage | about 28,000 (planned 37,500) | 19,223 synthesized, `TABLES` = 5 | r10 |
+| cells at the top | about 15,000 (planned 20,000) | 7,671 synthesized | r11 |
+| scan | 16 chains, every scannable flip-flop | 3 chains a stage (2,016 to 2,017 flip-flops), 4 at the top (707 to 709); all shift intact | r12 |
+| coverage | lines and branches at least 90% | stage 100% / 100%, top 100% / 99.2% | r10, r11 |
+| mutants | at least 85% | stage 30 of 30, top 29 of 30 | r10, r11 |
+| timing views | (hand-off) | at most 0.13 ps optimistic, 5.09 ps pessimistic against the routed netlists | r12 |
+| power | (none set) | 299.2 mW at TT on the workload, 63.4 mW a stage | r10, r11 |
 
 ## Closed and open
 
-Closed: the specification, reference model and testbench; the RTL of both
-levels at full size, now frozen; the monitor's views; constraints by mode;
-synthesis, floorplans, scan chains, clock trees, routing, ECO and GDS of
-both levels; the stage's abstract and timing views for each corner; the
-whole sign-off of both levels; flat timing, insertion-delay,
-monitor-interface and IR-split reports; the scan shift simulations; the
-four-state reset simulation; the floorplan checks; coverage in CI.
+Closed: the specification, reference model and testbench, with a run that
+drives the resubmit loop to its fullest; the RTL of both levels at full
+size, frozen; constraints by mode, and the chip's constraints; synthesis,
+floorplans at 53% utilization, scan chains, clock trees, routing, ECO and
+GDS of both levels; the block's LEF and timing views, checked against the
+routed netlists; the whole sign-off of both levels with the release bars;
+flat timing, insertion-delay, monitor-interface, IR-split and port-budget
+reports; the monitor's views against its data sheet; the scan shift
+simulations; the four-state reset simulation; the floorplan checks; the
+hand-off set; coverage in CI.
 
 Open, with the reason:
 
-- The latest clock sink at SS is 2.7 ps inside the 595 ps cap, and the
-  latest stage latency equals its 9-cycle bound. Both pass, with no margin
-  to speak of.
+- The bank and queue SRAMs have typical views only, timed with 10% derates
+  at every corner, and one set of extraction rules serves every corner.
+  Every slack of a path through an SRAM pin and the insertion figures at
+  SRAM clock pins are estimates, which bind the setup and hold limits, the
+  insertion cap and the SRAM lead.
+- The latest clock sink is 2.1 ps inside the tree's aim of 590 ps, the
+  flat hold at the parser link's inputs is +3.8 ps at FF, and the latest
+  stage latency equals its 9-cycle bound. All pass, with little margin.
+- The top's timing view asks for 5.09 ps more hold at `out_ready` than the
+  netlist at SS, because the layout tool times one cell of that path faster
+  than the sign-off timer. It errs on the safe side.
 - Two mutants of the top survive. Both touch only the queue's south SRAM
-  write enable and were judged unobservable by reasoning, not by a proof
-  ([doc/verification.rst](doc/verification.rst)). The queue never reaches
-  64 entries in any run, so that case is untested.
-- One branch of the top, in the bookkeeping of the return-bound assertion,
-  cannot be reached and stays uncovered.
+  write enable and show only with a full queue, which the ports cannot
+  bring about ([doc/verification.rst](doc/verification.rst)). One branch of
+  the top, in the bookkeeping of the return-bound assertion, cannot be
+  reached.
 - Sign-off's DRC ran on a sample of windows at each level, and LVS traced
   metal to pins without extracting devices, because the kit has no LVS
   deck. The SRAMs and the monitor are black boxes.
-- The bank and queue SRAMs have typical views only, timed with 10% derates
-  at every corner, and one set of extraction rules serves every corner.
-- The block's own abstract (LEF) and timing views for the chip are not
-  written yet. The chip can take the final DEF, GDS, netlist and sign-off
-  parasitics of `mau_top` from a `make signoff` build, and the stage's LEF
-  and views from `build/mau_stage/abstract/`.
+- The monitor's views are the project's reading of its data sheet. The
+  assumptions that its owners must confirm are listed in the integration
+  notes.
 
 No sign-off check is waived or pending, so there is no `signoff/pending`.
 
@@ -91,18 +100,20 @@ No sign-off check is waived or pending, so there is no `signoff/pending`.
 
 You need the sign-off command `signoff` (installed on the machine, with its
 checks in `/opt/signoff`), the synthesis, layout, simulation and equivalence
-tools named in [tools/README.rst](tools/README.rst), OpenROAD, KLayout,
-Verilator and Python 3.11. The ASAP7 platform is read from
+tools named in [tools/README.rst](tools/README.rst), OpenROAD, OpenSTA,
+KLayout, Verilator and Python 3.11. The ASAP7 platform is read from
 `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
 | `make test` | the continuous-integration checks (below); the test command of this repository |
-| `make signoff` | both levels from a clean checkout to GDS, the whole sign-off of each, the scan shift simulations and every own check (57 minutes, r09) |
+| `make signoff` | both levels from a clean checkout to GDS, the whole sign-off of each, the scan shift simulations, every own check and the hand-off set; `SIGNOFF_ARGS=--release` adds the release bars |
 | `make gds-stage`, `make gds-top` | each level through routing, ECO and GDS |
 | `make stage-abstract` | the stage's LEF and timing views for SS, TT and FF |
+| `make handoff-views`, `make update-views` | the block's LEF and timing views, and their committed copies in `views/` |
+| `make handoff` | every view for the chip in `build/handoff`, after both sign-off runs |
 | `make signoff-stage`, `make signoff-top` | the whole sign-off of one level |
-| `make own-checks` | flat timing, insertion delay, monitor interface, IR split, bounds, four-state reset, floorplan |
+| `make own-checks` | flat timing, insertion delay, monitor interface, IR split, bounds, four-state reset, floorplan, timing views, monitor views, port budgets |
 | `make scan-sim-stage`, `make scan-sim-top` | a pattern through every scan chain of the final netlists |
 | `signoff run signoff/mau_top.toml --only bench` | the testbench's twelve runs on the RTL |
 
@@ -117,7 +128,7 @@ be a link to a cache folder.
 - [doc/plan.rst](doc/plan.rst): structure, floorplan, clocking, power and budgets
 - [doc/interface.rst](doc/interface.rst): the specification of every port and register
 - [doc/design_review.rst](doc/design_review.rst): review findings and what covers each
-- [doc/integration.rst](doc/integration.rst): notes for chip integration
+- [doc/integration.rst](doc/integration.rst): notes for chip integration, views and partition budgets
 - [doc/verification.rst](doc/verification.rst): testbench runs, coverage and mutants
 - [doc/checks.rst](doc/checks.rst): the hand-off checks beside sign-off, with their figures
 - [runs/](runs/README.rst): the runs that decided something
