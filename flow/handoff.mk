@@ -1,6 +1,7 @@
 # Hand-off views of the block
 
 HANDOFF_DIR := build/handoff
+REPORTS_DIR ?= build/reports
 HANDOFF_CORNERS := SS TT FF
 TOP_VIEWS_SDC ?= constraints/$(TOP)_views.sdc
 

@@ -125,3 +125,12 @@ until a clock tree exists. A record of each run stands beside this table.
      - not run
      - not run
      - not taken
+   * - `r13 <r13_release.rst>`_
+     - both
+     - clean-checkout ``make signoff`` of release 1.0 with the release bars
+     - stage +50.8, top +17.4
+     - 0
+     - stage +13.1, top +10.1 (FF)
+     - as r10 and r11
+     - 0 judged
+     - as r10 and r11

@@ -70,3 +70,7 @@ area passing.
 
 The stage's static drop fell by about half. The grid script is unchanged,
 and the cause was not traced.
+
+The slacks of paths through the bank and queue SRAMs, and the insertion
+figures at their clock pins, rest on the SRAMs' typical-only views with 10%
+derates, so they are estimates.

@@ -88,3 +88,7 @@ The static drop is 1.29% on ``VDD`` and 1.77% on ``VSS`` (1.10 and 1.68%
 in r08), and 0.19% on ``VDDA``.
 
 The latest sink is now 2.1 ps inside 590 ps and 7.1 ps inside 595 ps.
+
+The slacks of paths through the bank and queue SRAMs, and the insertion
+figures at their clock pins, rest on the SRAMs' typical-only views with 10%
+derates, so they are estimates.

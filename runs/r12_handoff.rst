@@ -87,3 +87,7 @@ inputs meet hold by +46.2 ps.
 
 Not checked: the hand-off SPEF is sign-off's single set of extraction rules
 at every corner, so the three corners' files are equal.
+
+The slacks of paths through the bank and queue SRAMs, and the insertion
+figures at their clock pins, rest on the SRAMs' typical-only views with 10%
+derates, so they are estimates.

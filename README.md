@@ -14,7 +14,7 @@ thermal and voltage monitor from the analog team sits between stages 2 and
 
 ## Release 1.0
 
-This is release 1.0. Both levels are routed, streamed to GDS and signed
+This is release 1.0, commit c40b495. Both levels are routed, streamed to GDS and signed
 off: `signoff run --release` prints SIGNOFF PASS for `mau_stage` and for
 `mau_top`, in both modes (`func`, `shift`) and at SS, TT and FF, with the
 outline goals on die area. Flat timing across both levels and every
@@ -24,7 +24,11 @@ The RTL is frozen since commit 71d145f.
 
 The figures come from the layouts of this release: the stage's whole
 sign-off r10, the top's r11 and the hand-off checks r12, recorded in
-[runs/](runs/README.rst) and in [runs/signoff.csv](runs/signoff.csv).
+[runs/](runs/README.rst) and in [runs/signoff.csv](runs/signoff.csv). A
+`make signoff SIGNOFF_ARGS=--release` from a clean checkout of c40b495
+rebuilt both levels and gave the same figures, with both release runs
+passing (r13, 77 minutes). Later commits change only documents, run records,
+the continuous-integration script and a variable of the hand-off rule.
 Figures marked (est.) rest on the SRAMs' typical-only views (see Open).
 
 | Target | Specification | Measured | Run |
@@ -107,7 +111,7 @@ KLayout, Verilator and Python 3.11. The ASAP7 platform is read from
 | Command | What it does |
 |---|---|
 | `make test` | the continuous-integration checks (below); the test command of this repository |
-| `make signoff` | both levels from a clean checkout to GDS, the whole sign-off of each, the scan shift simulations, every own check and the hand-off set; `SIGNOFF_ARGS=--release` adds the release bars |
+| `make signoff` | both levels from a clean checkout to GDS, the whole sign-off of each, the scan shift simulations, every own check and the hand-off set (77 minutes, r13); `SIGNOFF_ARGS=--release` adds the release bars |
 | `make gds-stage`, `make gds-top` | each level through routing, ECO and GDS |
 | `make stage-abstract` | the stage's LEF and timing views for SS, TT and FF |
 | `make handoff-views`, `make update-views` | the block's LEF and timing views, and their committed copies in `views/` |
