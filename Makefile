@@ -347,6 +347,7 @@ CI_TARGETS := signoff-function ci-stage signoff-early-stage signoff-early-top
 
 -include flow/top.mk
 -include flow/handoff.mk
+-include flow/eco.mk
 
 # Own checks of the hand-off, which use the top's settings
 include scripts/checks.mk

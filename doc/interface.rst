@@ -326,15 +326,20 @@ lookup, and passes every stage to the output, where it leaves as the reply.
    * - 6
      - monitor
      - the top writes both monitor readings into the reply and sets ``done``
+   * - 7
+     - read
+     - word ``row`` of ``bank`` is returned in the reply: ``value48`` takes the
+       word's key (bits 63 to 16) and ``value16`` its datum (bits 15 to 0)
+       (release 1.1)
 
 A reading in the reply is ``{valid, 3'b0, code[11:0]}``. The top's
 configuration decoder checks each configuration vector before it enters stage
-1. A vector is malformed when its magic is wrong, its opcode is above 6, its
+1. A vector is malformed when its magic is wrong, its opcode is above 7, its
 table is ``TABLES`` or more (offset, seed and action), its offset is above
 26, or its map size is 3. A malformed vector gets ``error`` and is ignored by
 every stage. A well-formed command for stage ``s`` is carried out by the
 stage whose ``stage_id`` is ``s``, which sets ``done`` at rank 7 (opcodes 1
-to 5). The table check applies to opcodes 1, 2 and 4, the offset check to
+to 5 and 7). Other stages pass it unchanged. The table check applies to opcodes 1, 2 and 4, the offset check to
 opcode 1 and the size check to opcode 3. The decoder writes ``done`` and the
 readings only into well-formed vectors. A reading that is not valid reads as
 zero, and a reply carries readings at least 2 cycles old. The decoder clears
@@ -349,6 +354,29 @@ the way compare and hit select. So a vector ahead of a
 configuration vector sees the old setting at every rank, and a vector behind
 it sees the new one. A lookup and a table write can never meet on one bank in
 one cycle.
+
+Table read-back
+~~~~~~~~~~~~~~~
+
+Release 1.1 adds opcode 7, so that software can check the words that it
+wrote into the banks, for example after a reset or an error. The stage reads
+word ``row`` of ``bank`` in the vector's own SRAM slot at rank 4, where an
+entry command would write it. The word comes out of the SRAM in the next
+cycle and is written into bits 95 to 32 of the vector as it enters rank 5, in
+the format that opcode 5 takes: the key (word bits 63 to 16) into ``value48``
+and the datum (word bits 15 to 0) into ``value16``. Rank 7 sets ``done``. A
+read takes one slot like any other vector and does not stall the stage.
+
+A read follows the slot rule of table entries. A read behind an entry
+command for the same row returns the new word, and a read ahead of it returns
+the old word. A read that is held at rank 4 or 5 while the stage holds
+returns the word of its own slot, because the bank repeats the read while the
+stage holds, as it does for a lookup. A reset keeps the SRAM contents, so a
+row written before a reset reads back the same word after it. A row that has
+never been written since power-up returns an undefined word. Read-back
+changes no setting, map entry or table word.
+
+In release 1.0, opcode 7 is malformed and gets ``error``.
 
 Passes and the resubmit loop
 ----------------------------
@@ -480,6 +508,11 @@ Where requests meet
      - slot order, at every rank
    * - configuration write between two passes of a packet
      - the later pass sees the new setting
+   * - table write and read-back of one row (release 1.1)
+     - slot order: a read ahead of the write returns the old word, one behind
+       it the new word
+   * - read-back while the stage holds (release 1.1)
+     - the read returns the word of its own slot
    * - queue push and pop in one cycle
      - both happen; a pop takes the oldest entry
    * - queue read and write of one address
