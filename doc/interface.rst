@@ -147,10 +147,11 @@ the edge that ends cycle ``n`` is presented at the output port in cycle
      - the SRAMs' own input registers; vector, keys and bank selects
    * - 5
      - SRAM read and way compare
-     - a hit bit and the 16-bit datum of each bank
+     - vector (bits 95 to 32 take a read's word), a hit bit and the 16-bit
+       datum of each bank
    * - 6
      - hit select
-     - a hit bit and the datum of each table
+     - vector, a hit bit and the datum of each table
    * - 7
      - action unit
      - the written vector
@@ -339,12 +340,19 @@ table is ``TABLES`` or more (offset, seed and action), its offset is above
 26, or its map size is 3. A malformed vector gets ``error`` and is ignored by
 every stage. A well-formed command for stage ``s`` is carried out by the
 stage whose ``stage_id`` is ``s``, which sets ``done`` at rank 7 (opcodes 1
-to 5 and 7). Other stages pass it unchanged. The table check applies to opcodes 1, 2 and 4, the offset check to
-opcode 1 and the size check to opcode 3. The decoder writes ``done`` and the
-readings only into well-formed vectors. A reading that is not valid reads as
+to 5 and 7). Other stages pass it unchanged. The table check applies to
+opcodes 1, 2 and 4, the offset check to opcode 1 and the size check to opcode
+3. The decoder sets ``done`` only in well-formed vectors, and writes the
+readings only into well-formed monitor commands (opcode 6). A reading that is not valid reads as
 zero, and a reply carries readings at least 2 cycles old. The decoder clears
 ``resubmit`` on every configuration vector, and configuration vectors never
 set it, so they never return.
+
+Stages raise flags and never clear them, so a ``done`` or ``drop`` that a
+configuration vector brings in stays set. A configuration vector never hits,
+so stages never set its ``drop`` or ``hit`` bits. A vector that arrives with
+``error`` set is ignored by every stage, even when its fields are well formed.
+``bypass`` does not stop a configuration command.
 
 Each setting is stored at the rank that reads it, and a configuration vector
 writes it as it passes that rank: offsets at rank 2, seeds and maps at rank
@@ -367,14 +375,39 @@ the format that opcode 5 takes: the key (word bits 63 to 16) into ``value48``
 and the datum (word bits 15 to 0) into ``value16``. Rank 7 sets ``done``. A
 read takes one slot like any other vector and does not stall the stage.
 
+The reply of a read is the command with these changes:
+
+.. list-table:: Reply of a read (opcode 7)
+   :header-rows: 1
+
+   * - Bits
+     - Value
+   * - 31:0, 127:96, 255:128, pass index
+     - as sent
+   * - 79:32 (``value48``)
+     - the word's key, word bits 63 to 16
+   * - 95:80 (``value16``)
+     - the word's datum, word bits 15 to 0
+   * - ``done``
+     - set
+   * - other flags
+     - as sent, with ``resubmit`` and the ``hit`` bits cleared by pass
+       arbitration
+
 A read follows the slot rule of table entries. A read behind an entry
 command for the same row returns the new word, and a read ahead of it returns
-the old word. A read that is held at rank 4 or 5 while the stage holds
-returns the word of its own slot, because the bank repeats the read while the
-stage holds, as it does for a lookup. A reset keeps the SRAM contents, so a
-row written before a reset reads back the same word after it. A row that has
-never been written since power-up returns an undefined word. Read-back
-changes no setting, map entry or table word.
+the old word. A read that is held at rank 4 while the stage holds returns the
+word of its own slot, because the bank repeats the read while the stage
+holds, as it does for a lookup. At rank 5 and later the word is held in the
+vector register. Read-back changes no setting, map entry or table word.
+
+A reset keeps the SRAM contents, so a row written before a reset reads back
+the same word after it. An entry command writes its row at the edge at which
+it enters rank 4, and only if its stage is out of reset in the cycle before
+that edge. A command that a reset empties from an earlier rank is lost, writes
+nothing and returns no reply, so after a reset you should read back every row
+whose entry command did not return. A row that has never been written since
+power-up returns an undefined word.
 
 In release 1.0, opcode 7 is malformed and gets ``error``.
 
@@ -513,6 +546,9 @@ Where requests meet
        it the new word
    * - read-back while the stage holds (release 1.1)
      - the read returns the word of its own slot
+   * - entry command in flight and reset
+     - written only if it enters rank 4 before its stage is in reset, else
+       lost with no reply
    * - queue push and pop in one cycle
      - both happen; a pop takes the oldest entry
    * - queue read and write of one address

@@ -25,3 +25,65 @@ $(ECO_SRC)/design.json: $(ECO_STAMPS)/src
 	$(PYTHON) flow/eco/design.py --source $(ECO_SRC) --then $(ECO_THEN) design.json designs/$(STAGE).json
 
 eco-src: $(ECO_SRC)/design.json
+
+# Stage
+
+ECO_STAGE_DIR := $(ECO_DIR)/$(STAGE)
+ECO_STAGE_RTL = $(addprefix $(ECO_SRC)/,$(STAGE_RTL))
+ECO_STAGE_SYNTH_ENV = $(subst $(STAGE_DIR)/,$(ECO_STAGE_DIR)/,$(subst rtl/,$(ECO_SRC)/rtl/,$(STAGE_SYNTH_ENV)))
+
+.PHONY: eco-synth-stage
+
+# Synthesize the patched RTL with the release's script and settings
+$(ECO_STAMPS)/synth-stage: $(ECO_SRC)/design.json FORCE
+	@$(PYTHON) $(STAMPS_SCRIPT) $@ $(ECO_STAGE_RTL) $(STAGE_SDC) tools/synth.tcl \
+	  --value "env=$(call unquote,$(ECO_STAGE_SYNTH_ENV))"
+
+$(ECO_STAGE_DIR)/synth.v: $(ECO_STAMPS)/synth-stage
+	$(call synthesize,$(ECO_STAGE_DIR)/synth,$(ECO_STAGE_SYNTH_ENV))
+	@cp $(ECO_STAGE_DIR)/synth/synth.v $@
+
+eco-synth-stage: $(ECO_STAGE_DIR)/synth.v
+
+# Layout steps of the ECO, on the released routed database
+ECO_STAGE_START := $(STAGE_DIR)/$(STAGE_FINAL_STEP)
+ECO_STAGE_ENV = $(subst LAYOUT_DIR=$(STAGE_DIR),LAYOUT_DIR=$(ECO_STAGE_DIR),$(STAGE_CORNERS_ENV)) \
+  LEVEL=stage START_DB=$(ECO_STAGE_START).odb CONES_TCL=$(ECO_STAGE_DIR)/cones.tcl
+ECO_CONES_OPTIONS = --hold scan_en=0 --skip 'port/scan_out*'
+
+.PHONY: eco-cones-stage eco-patch-stage
+
+# Find the changed cones against the released netlist
+$(ECO_STAMPS)/cones-stage: $(ECO_STAGE_DIR)/synth.v $(ECO_STAGE_START).v FORCE
+	@$(PYTHON) $(STAMPS_SCRIPT) $@ $(ECO_STAGE_DIR)/synth.v $(ECO_STAGE_START).v flow/eco/cones.py \
+	  --value "libs=$(STAGE_LIBS_SS)" --value "options=$(ECO_CONES_OPTIONS)"
+
+$(ECO_STAGE_DIR)/cones.tcl: $(ECO_STAMPS)/cones-stage
+	@mkdir -p $(ECO_STAGE_DIR)/reports
+	$(PYTHON) flow/eco/cones.py --layout $(ECO_STAGE_START).v --patched $(ECO_STAGE_DIR)/synth.v \
+	  $(foreach lib,$(STAGE_LIBS_SS),--lib $(lib)) $(ECO_CONES_OPTIONS) \
+	  --tcl $@ --report $(ECO_STAGE_DIR)/reports/cones.txt
+
+eco-cones-stage: $(ECO_STAGE_DIR)/cones.tcl
+
+# Bring the cones into the layout
+$(ECO_STAMPS)/patch-stage: $(ECO_STAGE_DIR)/cones.tcl $(ECO_STAGE_START).odb FORCE
+	@$(PYTHON) $(STAMPS_SCRIPT) $@ $(ECO_STAGE_DIR)/cones.tcl $(ECO_STAGE_START).odb flow/eco/patch.tcl \
+	  $(STAGE_CORNERS_SCRIPTS) $(LAYOUT_COMMON) $(STAGE_SDC) --value "env=$(call unquote,$(ECO_STAGE_ENV))"
+
+$(ECO_STAGE_DIR)/11_patch.odb: $(ECO_STAMPS)/patch-stage
+	$(call layout_step,flow/eco/patch.tcl,$(ECO_STAGE_DIR)/logs/11_patch.log,$(ECO_STAGE_ENV))
+
+eco-patch-stage: $(ECO_STAGE_DIR)/11_patch.odb
+
+.PHONY: eco-route-stage
+
+# Route the patched nets
+$(ECO_STAMPS)/route-stage: $(ECO_STAGE_DIR)/11_patch.odb FORCE
+	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< flow/eco/route.tcl flow/eco/timing.tcl \
+	  $(STAGE_CORNERS_SCRIPTS) $(LAYOUT_COMMON) $(STAGE_SDC) --value "env=$(call unquote,$(ECO_STAGE_ENV))"
+
+$(ECO_STAGE_DIR)/12_route.odb: $(ECO_STAMPS)/route-stage
+	$(call layout_step,flow/eco/route.tcl,$(ECO_STAGE_DIR)/logs/12_route.log,$(ECO_STAGE_ENV))
+
+eco-route-stage: $(ECO_STAGE_DIR)/12_route.odb
