@@ -323,6 +323,22 @@ class Logic:
         for net in list(self.driver) + list(self.loads):
             self.value(net)
 
+    def sign(self, rounds):
+        """Give each net the hashes of its values over several random rounds."""
+        first = self.values
+        self.signatures = {net: [hash(value)] for net, value in first.items()}
+        for number in range(1, rounds):
+            self.seed = f"leaf{number}"
+            self.values = {}
+            self.simulate()
+            for net, value in self.values.items():
+                self.signatures.setdefault(net, []).append(hash(value))
+        self.values = first
+        self.signatures = {net: tuple(hashes) for net, hashes in self.signatures.items()}
+
+    def signature(self, net):
+        return self.signatures[self.resolve(net)]
+
 
 def popular(value):
     ones = value.bit_count()
@@ -338,6 +354,8 @@ def main():
                         help="an input port held in functional mode, such as scan_en=0")
     parser.add_argument("--skip", action="append", default=[], metavar="PATTERN",
                         help="endpoints that the layout adds, such as port/scan_out*")
+    parser.add_argument("--rounds", type=int, default=16,
+                        help="rounds of simulation that look for changed endpoints; the first also finds nets to reuse")
     parser.add_argument("--prefix", default="eco_", help="prefix of new cell and net names")
     parser.add_argument("--tcl", required=True, help="cones for the layout script")
     parser.add_argument("--report", required=True)
@@ -345,10 +363,42 @@ def main():
 
     cells = read_liberty(args.lib)
     print(f"cones: {len(cells)} cells read from Liberty")
+    # Simulate both netlists from the same random leaf values
+    # A change that shows only on a narrow condition, such as one opcode with
+    # the right magic, needs many patterns, so each net is signed by its values
+    # over several rounds. Sign-off's equivalence check proves the result.
     held = {f"port/{hold.split('=')[0]}": int(hold.split("=")[1]) for hold in args.hold}
-    layout = Logic(Netlist(args.layout), cells, "leaf", held)
-    patched = Logic(Netlist(args.patched), cells, "leaf", held)
+    layout = Logic(Netlist(args.layout), cells, "leaf0", held)
+    patched = Logic(Netlist(args.patched), cells, "leaf0", held)
+    layout.sign(args.rounds)
+    patched.sign(args.rounds)
     print(f"cones: {len(layout.netlist.instances)} instances in the layout, {len(patched.netlist.instances)} in the patched netlist")
+
+    # Count the cells between each layout net and its registers
+    levels = {}
+
+    def level(net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in levels:
+                stack.pop()
+                continue
+            driver = layout.driver.get(current)
+            if driver is None or cells[driver[0].master].sequential:
+                levels[current] = 0
+                stack.pop()
+                continue
+            instance = driver[0]
+            inputs = [layout.resolve(instance.pins[pin]) for pin in cells[instance.master].inputs
+                      if pin in instance.pins]
+            missing = [input_net for input_net in inputs if input_net not in levels]
+            if missing:
+                stack.extend(missing)
+                continue
+            levels[current] = 1 + max((levels[input_net] for input_net in inputs), default=0)
+            stack.pop()
+        return levels[net]
 
     # Index the layout's nets by value
     by_value = {}
@@ -356,7 +406,7 @@ def main():
         value = layout.values[net]
         if net.startswith("const") or not popular(value):
             continue
-        by_value.setdefault(value, []).append(net)
+        by_value.setdefault(layout.signatures[net], []).append(net)
 
     # Compare every endpoint that both netlists have
     changed = []
@@ -367,12 +417,12 @@ def main():
         if endpoint not in layout.endpoints:
             missing.append(endpoint)
             continue
-        if patched.value(net) != layout.value(layout.endpoints[endpoint]):
+        if patched.signature(net) != layout.signature(layout.endpoints[endpoint]):
             changed.append(endpoint)
     if missing:
         print(f"cones: {len(missing)} endpoints of the patched netlist are not in the layout, such as {missing[:5]}")
         sys.exit(1)
-    print(f"cones: {len(changed)} endpoints changed")
+    print(f"cones: {len(changed)} endpoints changed over {args.rounds} rounds of {PATTERNS} patterns")
 
     # Find the layout's net at each leaf pin
     leaf_nets = {}
@@ -382,7 +432,8 @@ def main():
 
     # Copy each changed cone, reusing layout nets of equal value
     # Of several equal nets, the one nearest the endpoint in its old cone is
-    # taken, so that the hold buffers already on that path stay in use.
+    # taken, so that the hold buffers already on that path stay in use, and
+    # else the one with the fewest cells behind it.
     copied = []
     made = {}
     old_cone = {}
@@ -426,10 +477,10 @@ def main():
             if leaf not in leaf_nets:
                 sys.exit(f"cones: leaf {leaf} of the patched netlist is not in the layout")
             return leaf_nets[leaf]
-        value = patched.value(net)
-        if value in by_value:
-            candidates = by_value[value]
-            return min(candidates, key=lambda candidate: old_cone.get(candidate, 99))
+        signature = patched.signature(net)
+        if signature in by_value:
+            candidates = by_value[signature]
+            return min(candidates, key=lambda candidate: (old_cone.get(candidate, 99), level(candidate)))
         return copy_driver(instance, pin)
 
     def copy_tie(net):
