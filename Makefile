@@ -341,7 +341,7 @@ signoff-function:
 	signoff run signoff/$(STAGE).toml --only $(SIGNOFF_FUNCTION)
 	signoff run signoff/mau_top.toml --only $(SIGNOFF_FUNCTION)
 
-CI_TARGETS := signoff-function ci-stage signoff-early-stage signoff-early-top
+CI_TARGETS := signoff-function eco-function ci-stage signoff-early-stage signoff-early-top
 
 # Top level
 
@@ -352,7 +352,7 @@ CI_TARGETS := signoff-function ci-stage signoff-early-stage signoff-early-top
 # Own checks of the hand-off, which use the top's settings
 include scripts/checks.mk
 
-# Whole sign-off of both levels, from a clean checkout
+# Whole sign-off of both levels, from a clean checkout, then of the ECO
 # Each step is a make call of its own, so that the two sign-off runs never go
 # side by side, even under -j. The top's run takes most of the machine's
 # memory, and its check of the levels reads the stage's finished run.
@@ -363,6 +363,7 @@ signoff:
 	$(MAKE) signoff-top
 	$(MAKE) scan-sim-stage scan-sim-top
 	$(MAKE) own-checks
+	$(MAKE) eco-signoff
 	$(MAKE) handoff
 
 ci: $(CI_TARGETS)

@@ -76,7 +76,7 @@ TOP_CORNERS_ENV = \
   ESTIMATES_HOOK=$(LAYOUT_ESTIMATES_HOOK)
 
 # The top runs beside the stage, on fewer cores
-$(TOP_DIR)/%: THREADS = $(TOP_THREADS)
+$(TOP_DIR)/%: private THREADS = $(TOP_THREADS)
 equiv-top equiv-top-placed: THREADS = $(TOP_THREADS)
 
 .PHONY: synth-top floorplan-top swap-top grid-top global-top scan-top place-top cts-top \

@@ -75,6 +75,7 @@ model = ["build/eco/src/tb/tv_monitor_env.sv", "build/eco/src/models/tv_monitor.
 [[macro]]
 name = "mau_stage"
 lef = "build/eco/mau_stage/abstract/mau_stage.lef"
+report = "build/signoff/mau_stage-eco/report.json"
 gds = "build/eco/mau_stage/final.gds"
 lib = { slow = "build/eco/mau_stage/abstract/mau_stage_SS.lib", typical = "build/eco/mau_stage/abstract/mau_stage_TT.lib", fast = "build/eco/mau_stage/abstract/mau_stage_FF.lib" }
 
@@ -92,3 +93,33 @@ built = "build/eco/handoff/mau_top.lef"
 [[rebuilt]]
 committed = "views/1.1/mau_top_*.lib"
 built = "build/eco/handoff/mau_top_*.lib"
+
+# The released routed layout, which the ECO changes in place
+# The removed cells drove only the replaced cones (flow/eco/patch.tcl lists
+# them in reports/11_patch/removed.txt).
+[frozen]
+start = "build/mau_top/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+  "_12523_",
+  "_12522_",
+  "load_slew14253",
+  "_12520_",
+  "_12519_",
+  "_12518_",
+  "load_slew10841",
+  "_12517_",
+  "_11595_",
+  "_11587_"
+]
+reason = "the listed cells drove only the cones that the ECO replaced, and the ECO sweeps them"
+
+# ECO targets: the cells that the ECO adds stay within 1.5 times the 14 cells
+# that it copies from the patched synthesis, and no start cell moves
+[[goal]]
+figure = "cells_added"
+max = 21
+
+[[goal]]
+figure = "cells_moved"
+max = 0

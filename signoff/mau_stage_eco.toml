@@ -1,0 +1,87 @@
+# Stage partition after the read-back ECO
+include = "signoff/mau_stage.limits.toml"
+name = "mau_stage-eco"
+design = "build/eco/src/mau_stage.json"
+
+[files]
+synth = "build/eco/mau_stage/synth.v"
+def = "build/eco/mau_stage/final.def"
+gds = "build/eco/mau_stage/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mau_stage.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mau_stage.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+# Stage port budgets: 60% of the period outside each port
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.5658]
+output_ns = [0.0, 0.5658]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.4]
+output_ns = [0.0, 2.4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8.0
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+# The released routed layout, which the ECO changes in place
+# The removed cells drove only the replaced cones (flow/eco/patch.tcl lists
+# them in reports/11_patch/removed.txt).
+[frozen]
+start = "build/mau_stage/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+  "_24365_",
+  "hold7363",
+  "_20005_",
+  "_20066_",
+  "_20129_",
+  "hold7370",
+  "_20245_",
+  "_20306_",
+  "_20367_",
+  "_27384_",
+  "_27385_",
+  "_27386_",
+  "_27387_",
+  "_27388_",
+  "_27389_",
+  "_27390_",
+  "_27391_",
+  "_24364_",
+  "_19875_",
+  "_20184_",
+  "rebuffer3141",
+  "_27383_"
+]
+reason = "the listed cells drove only the cones that the ECO replaced, and the ECO sweeps them"
+
+# ECO targets: the cells that the ECO adds stay within 1.5 times the 435
+# cells that it copies from the patched synthesis, and no start cell moves
+[[goal]]
+figure = "cells_added"
+max = 652
+
+[[goal]]
+figure = "cells_moved"
+max = 0
