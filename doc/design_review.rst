@@ -164,3 +164,59 @@ Second review
      - Stages OR their requests; pass arbitration clears ``resubmit`` on
        every vector that enters stage 1.
      - ``resubmit``
+
+Read-back change (release 1.1)
+------------------------------
+
+Opcode 7 was reviewed before its RTL patch, from the requirements and the
+changed specification alone. The ECO's runs are recorded in ``runs/r14``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - An entry command for row 9 is at rank 3 of a stage when its reset
+       starts. Whether it writes row 9 decides what a read after the reset
+       returns, and the specification did not say.
+     - moderate
+     - The specification states that an entry writes its row only if it
+       enters rank 4 before its stage is in reset, and that a lost command
+       returns no reply, so software reads back every row whose command did
+       not return. The bank enables are gated by the stage's reset, which
+       gives exactly this rule.
+     - ``readback`` reads rows written before resets of 1 and 5 edges, and
+       reads while a reset lands on held stages. A write that a reset cuts
+       off is not checked against the rule, because the model is not cycle
+       accurate.
+   * - C2
+     - The reply of a read was not defined where the command arrives with
+       ``error``, ``done``, ``drop`` or ``bypass`` set, nor for bits 31:0
+       and 127:96.
+     - moderate
+     - The specification gives the reply as a table, and states that
+       stages never clear flags, never set ``drop`` or ``hit`` on a
+       configuration vector, ignore a vector that arrives with ``error``,
+       and carry out a command with ``bypass`` set.
+     - ``readback`` (reads with other flags set, malformed reads followed by
+       a proper read of the same row)
+   * - C3
+     - The mux of the word adds about 33 um2 to a stage whose rows were at
+       52.8%, so utilization rises above the 53% that sized the outline,
+       and the plan gave no figure for the ECO.
+     - minor
+     - The plan gives the ECO's cells and area. The routed stage is at
+       53.4%, inside the 53 +/- 1% that the floorplan check allows.
+     - ``report-stage-final`` on the ECO'd stage (r14)
+   * - C4
+     - The rank table listed no vector at ranks 5 and 6, and the reason
+       given for a read held at rank 5 applies only at rank 4.
+     - minor
+     - The rank table lists the vector at ranks 5 and 6, and the read-back
+       text gives rank 5 its own reason.
+     - ``readback`` (reads held at rank 4 and at rank 5 in every stage)

@@ -235,3 +235,42 @@ Modes
 ``func`` runs at 943 ps with ``scan_en`` low. ``shift`` runs at 4.0 ns with
 ``scan_en`` high. Both use 28 ps of setup and 8 ps of hold uncertainty, 5%
 on-chip variation, and the SS and FF corners with maximum and minimum RC.
+
+Read-back ECO (release 1.1)
+---------------------------
+
+Release 1.1 adds opcode 7 as a functional ECO on the routed layouts of 1.0,
+which keep their ports, pins, outline, placement and clock tree. The change
+adds no register. In the stage the SRAM word is multiplexed into bits 95:32
+of rank 5's vector register, the entry select of rank 3 also marks the bank
+of a read, and opcode bit 1 tells the crossbar to read instead of write. At
+the top only the decoder's opcode check changes.
+
+The ECO script copies the cones of the changed endpoints from the patched
+synthesis, and reuses every net of the layout that carries the same logic.
+Its sign-off allows 1.5 times the copied cells, for the buffers that repair
+may add.
+
+.. list-table:: Cones copied by the ECO
+   :header-rows: 1
+
+   * - Level
+     - Changed endpoints
+     - Cells copied
+     - Cells added at most
+   * - ``mau_stage``
+     - 89: 64 bits of rank 5, 8 rank-3 selects, 8 shadow read bits, 8 SRAM
+       write enables, ``done`` of rank 7
+     - 435
+     - 652
+   * - ``mau_top``
+     - 2: ``error`` in both entries of the arbiter's skid
+     - 14
+     - 21
+
+Each stage gains 445 cells (435 copied, 10 buffers from repair) and loses 22
+that drove only the replaced cones, for 50 um2 more cell area. The rows go
+from 52.8% to 53.4%, inside the 53 +/- 1% of the outline, so the outline
+stands. The new path from the SRAM's read data through the mux to rank 5 is
+shorter than the way compare's, but the bank select fans out to 64 muxes in
+two SRAM columns, which needed buffering and sizing (``runs/r14``).
