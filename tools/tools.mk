@@ -60,7 +60,7 @@ endef
 # Check that every tool of the flow is installed
 .PHONY: tools-check
 tools-check:
-	@for tool in $(GATESYN) $(LAYPNR) $(EQCHECK) $(POPPY) signoff verilator openroad $(PYTHON); do \
+	@for tool in $(GATESYN) $(LAYPNR) $(EQCHECK) $(POPPY) signoff verilator openroad patch $(PYTHON); do \
 	  command -v $$tool > /dev/null || { echo "tools: $$tool is not installed"; exit 1; }; \
 	  echo "tools: $$tool found"; \
 	done
