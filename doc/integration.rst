@@ -69,6 +69,18 @@ The chip's constraints set the corner by ``mau_corner`` (SS by default),
 clock ``clk`` at the mode's period and time the vector links against a
 virtual clock at the chip's latency of that corner.
 
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 adds table read-back (opcode 7) by a functional ECO on the
+routed layouts of 1.0. Ports, pins, outline, placement and clock tree are
+those of 1.0, so the LEF of 1.1 equals that of 1.0 line for line, and only
+the timing views and the netlists change. ``make handoff`` writes the set of
+1.1 in ``build/eco/handoff`` beside the set of 1.0 in ``build/handoff``, and
+``views/1.1/`` holds the committed LEF and timing views of 1.1, which its
+sign-off compares with the rebuilt ones (``make eco-update-views`` renews
+them). Software must treat opcode 7 as malformed on a block of release 1.0.
+
 Edges and pins
 --------------
 

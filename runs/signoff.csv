@@ -13,6 +13,20 @@ mau_stage,setup_slack_ns,0.050802
 mau_stage,synth_cells,19223
 mau_stage,timed_endpoints,26182
 mau_stage,wire_length_um,251552
+mau_stage-eco,bench_cycles,10008
+mau_stage-eco,bench_packet_rate_gpps,0.7072
+mau_stage-eco,cell_area_um2,4215.81
+mau_stage-eco,core_area_um2,14241.7
+mau_stage-eco,die_area_um2,14803.9
+mau_stage-eco,excepted_endpoints,0
+mau_stage-eco,exceptions,2
+mau_stage-eco,hold_slack_ns,0.011445
+mau_stage-eco,period_ns,0.943
+mau_stage-eco,power_mw,63.9862
+mau_stage-eco,setup_slack_ns,0.047479
+mau_stage-eco,synth_cells,19864
+mau_stage-eco,timed_endpoints,26182
+mau_stage-eco,wire_length_um,285859
 mau_top,bench_cycles,10008
 mau_top,bench_packet_rate_gpps,0.7072
 mau_top,cell_area_um2,2388.1
@@ -28,3 +42,18 @@ mau_top,setup_slack_ns,0.017401
 mau_top,synth_cells,7671
 mau_top,timed_endpoints,14814
 mau_top,wire_length_um,264986
+mau_top-eco,bench_cycles,10008
+mau_top-eco,bench_packet_rate_gpps,0.7072
+mau_top-eco,cell_area_um2,2388.35
+mau_top-eco,core_area_um2,91068.3
+mau_top-eco,die_area_um2,91773.2
+mau_top-eco,excepted_endpoints,8
+mau_top-eco,exceptions,6
+mau_top-eco,hold_slack_ns,0.010069
+mau_top-eco,max_delays_ns,0.943
+mau_top-eco,period_ns,0.943
+mau_top-eco,power_mw,301.489
+mau_top-eco,setup_slack_ns,0.017453
+mau_top-eco,synth_cells,7667
+mau_top-eco,timed_endpoints,14814
+mau_top-eco,wire_length_um,265047
