@@ -14,6 +14,19 @@ against its data sheet and the port budgets of both levels. They read the finish
 ``build/signoff`` and the final layouts, so you run them once both sign-off
 runs have passed.
 
+Release 1.1
+-----------
+
+``make eco-own-checks`` runs the same checks on the ECO'd layouts of release
+1.1, against the sign-off runs ``mau_stage-eco`` and ``mau_top-eco``, with
+the bounds and reset simulations on the patched RTL. Its reports go to
+``build/eco/reports``. All ten pass (r14). The figures that moved from 1.0
+are flat setup in ``func`` at SS (+15.6 ps, 22.5 in 1.0), flat hold at FF
+(+7.4 ps, 3.8 in 1.0), the latest sink (588.5 ps, 587.9 in 1.0), the skew
+at SS (30.0 ps) and the timing views' largest pessimism (5.11 ps). The
+stage's flip-flops are clocked 7 ps later than in 1.0, because the ECO's
+routing took up some of the stage's clock nets again (r14).
+
 Running the checks
 ------------------
 

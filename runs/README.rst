@@ -134,3 +134,21 @@ until a clock tree exists. A record of each run stands beside this table.
      - as r10 and r11
      - 0 judged
      - as r10 and r11
+   * - `r14 <r14_readback_eco.rst>`_
+     - stage
+     - read-back ECO on the routed stage of 1.0, whole sign-off
+     - +47.5
+     - 0
+     - +11.4 (FF)
+     - none
+     - 0 judged
+     - 4,216
+   * - `r14 <r14_readback_eco.rst>`_
+     - top
+     - read-back ECO on the routed top of 1.0, whole sign-off
+     - +17.5
+     - 0
+     - +10.1 (FF)
+     - none
+     - 0 judged
+     - 2,388

@@ -19,7 +19,7 @@ STAGES = ("u_stage1", "u_stage2", "u_stage3", "u_stage4")
 
 
 def run_one(args, index, plusargs, files, scratch):
-    name = "-".join(word.split("=", 1)[-1] for word in sim_common.plusarg_words(plusargs))
+    name = "-".join(word.split("=", 1)[-1] for word in sim_common.plusarg_words(plusargs)).replace("/", "_")
     log = scratch / f"{index:02d}_{name}.log"
     seed = re.search(r"\+seed=(\d+)", plusargs)
     words = sim_common.plusarg_words(plusargs) + [f"+loop_limit={args.loop_limit}"]

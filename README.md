@@ -12,57 +12,72 @@ thermal and voltage monitor from the analog team sits between stages 2 and
 
 ![Routed top level](doc/images/mau_top_routed.png)
 
-## Release 1.0
+## Release 1.1
 
-This is release 1.0, commit c40b495. Both levels are routed, streamed to GDS and signed
-off: `signoff run --release` prints SIGNOFF PASS for `mau_stage` and for
-`mau_top`, in both modes (`func`, `shift`) and at SS, TT and FF, with the
-outline goals on die area. Flat timing across both levels and every
-hand-off check of [doc/checks.rst](doc/checks.rst) pass, and `make handoff`
-builds the views for the chip ([doc/integration.rst](doc/integration.rst)).
-The RTL is frozen since commit 71d145f.
+This is release 1.1. It adds one configuration command to release 1.0:
+opcode 7 reads a word of a stage's table bank back into the reply, so that
+software can check what it wrote (interface specification, Table
+read-back). The change is a functional ECO on the routed layouts of 1.0:
+the 1.0 RTL and scripts are unchanged and `make` still rebuilds the 1.0
+databases, the change stands as patches in `eco/`, and the ECO's scripts
+(`flow/eco/`) copy the changed logic cones into the routed databases with
+every start cell in its place. Ports, pins, outline, placement and clock
+tree are those of 1.0, and the block's LEF is unchanged.
 
-The figures come from the layouts of this release: the stage's whole
-sign-off r10, the top's r11 and the hand-off checks r12, recorded in
-[runs/](runs/README.rst) and in [runs/signoff.csv](runs/signoff.csv). A
-`make signoff SIGNOFF_ARGS=--release` from a clean checkout of c40b495
-rebuilt both levels and gave the same figures, with both release runs
-passing (r13, 77 minutes). Later commits change only documents, run records,
-the continuous-integration script and a variable of the hand-off rule.
-Figures marked (est.) rest on the SRAMs' typical-only views (see Open).
+Both ECO'd levels are signed off: `signoff run` prints SIGNOFF PASS for
+`mau_stage-eco` and `mau_top-eco`, with the locked limits of 1.0, a
+`[frozen]` table against the 1.0 layouts and the ECO's goals (cells added at
+most 1.5 times the copied cells, no start cell moved). The scan shift
+simulations and every own check pass on the ECO'd layouts. The 1.1 figures
+come from r14; the clean-checkout run of the release commit is recorded in
+[runs/](runs/README.rst).
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels | PASS `mau_stage` (29 checks with the record), PASS `mau_top` (31 checks with the record) | r10, r11 |
-| clock at SS, setup | 943 ps | stage +50.8 ps, top +17.4 ps, flat `func` +22.5 ps, vector links against the chip's 595 ps clock +36.9 ps (est.) | r10, r11, r12 |
-| hold | met at every corner | stage +13.1 ps, top +10.1 ps, flat +3.8 ps (all at FF, est.) | r10, r11, r12 |
-| throughput | at least 0.70 G packets/s | 0.7072 G packets/s (workload run) | bench |
-| stage bound | at most 9 cycles | 9 cycles, 8 without stalls | r12 |
-| return bound | at most 8 cycles | 6 cycles | r12 |
-| resubmit loop | at most 64 vectors, queue of 64 | at most 42 vectors, 5 queue entries (64 out of reach) | r12 |
-| insertion delay | at most 595 ps to every flip-flop, SRAM and the monitor | 558.5 to 587.9 ps at SS, 412.5 to 442.7 at TT, 327.5 to 358.9 at FF (SRAM pins est.) | r12 |
-| tree aim | every sink at most 590 ps at SS (implementation plan) | 587.9 ps | r12 |
-| skew | within 100 ps | 29.4 ps (SS), 30.2 (TT), 31.4 (FF) | r12 |
-| port registers | 560 to 595 ps at SS (implementation plan) | 564.6 to 581.3 ps | r12 |
-| monitor interface | met in every mode | worst slack +136.4 ps | r12 |
-| static IR drop | 3% on `VDD`, `VSS` (1% stage, 2% top); 2% on `VDDA` | `VDD` 0.33 + 1.29 = 1.62%, `VSS` 0.34 + 1.77 = 2.11%, `VDDA` 0.19% | r10, r11, r12 |
-| stage utilization | 53% | 52.8% of the rows (cells and taps) | r10 |
-| stage outline | at most 15,000 um2 | 82.080 x 180.360 um, 14,804 um2 | r10 |
-| block outline | about 2.2 to 1, at most 93,000 um2 | 449.604 x 204.120 um, 2.20 to 1, 91,773 um2 | r11 |
-| channels | at most 12 um | 11.856 to 12.000 um | r12 |
-| monitor keep-out | no cells, no other routing below M5 | clear | r12 |
-| SLVT share | at most 25% of cells | 8.3% of the top's cells, 1.7% of the block's | r12 |
-| cells per stage | about 28,000 (planned 37,500) | 19,223 synthesized, `TABLES` = 5 | r10 |
-| cells at the top | about 15,000 (planned 20,000) | 7,671 synthesized | r11 |
-| scan | 16 chains, every scannable flip-flop | 3 chains a stage (2,016 to 2,017 flip-flops), 4 at the top (707 to 709); all shift intact | r12 |
-| coverage | lines and branches at least 90% | stage 100% / 100%, top 100% / 99.2% | r10, r11 |
-| mutants | at least 85% | stage 30 of 30, top 29 of 30 | r10, r11 |
-| timing views | (hand-off) | at most 0.13 ps optimistic, 5.09 ps pessimistic against the routed netlists | r12 |
-| power | (none set) | 299.2 mW at TT on the workload, 63.4 mW a stage | r10, r11 |
+Release 1.0 (commit c40b495) keeps its own sign-off configurations,
+views and figures (r10 to r13), and `make signoff` still signs it off before
+the ECO. Figures marked (est.) rest on the SRAMs' typical-only views (see
+Open).
+
+| Target | Specification | 1.0 (c40b495) | 1.1 | Run |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS at both levels | PASS `mau_stage` (29 checks with the record), PASS `mau_top` (31 checks with the record) | PASS `mau_stage-eco` (29 checks), PASS `mau_top-eco` (31 checks), with `[frozen]` and the ECO goals | r10, r11 (1.0), r14 (1.1) |
+| clock at SS, setup | 943 ps | stage +50.8 ps, top +17.4 ps, flat `func` +22.5 ps, vector links against the chip's 595 ps clock +36.9 ps (est.) | stage +47.5 ps, top +17.5 ps, flat `func` +15.6 ps, vector links +36.9 ps (est.) | r10, r11, r12 (1.0), r14 (1.1) |
+| hold | met at every corner | stage +13.1 ps, top +10.1 ps, flat +3.8 ps (all at FF, est.) | stage +11.4 ps, top +10.1 ps, flat +7.4 ps (all at FF, est.) | r10, r11, r12 (1.0), r14 (1.1) |
+| throughput | at least 0.70 G packets/s | 0.7072 G packets/s (workload run) | 0.7072 G packets/s | bench (1.0), r14 (1.1) |
+| stage bound | at most 9 cycles | 9 cycles, 8 without stalls | 9 cycles | r12 (1.0), r14 (1.1) |
+| return bound | at most 8 cycles | 6 cycles | 6 cycles | r12 (1.0), r14 (1.1) |
+| resubmit loop | at most 64 vectors, queue of 64 | at most 42 vectors, 5 queue entries (64 out of reach) | at most 42 vectors, 5 queue entries | r12 (1.0), r14 (1.1) |
+| insertion delay | at most 595 ps to every flip-flop, SRAM and the monitor | 558.5 to 587.9 ps at SS, 412.5 to 442.7 at TT, 327.5 to 358.9 at FF (SRAM pins est.) | 558.5 to 588.5 ps at SS, 412.5 to 442.7 at TT, 327.5 to 358.9 at FF (SRAM pins est.) | r12 (1.0), r14 (1.1) |
+| tree aim | every sink at most 590 ps at SS (implementation plan) | 587.9 ps | 588.5 ps | r12 (1.0), r14 (1.1) |
+| skew | within 100 ps | 29.4 ps (SS), 30.2 (TT), 31.4 (FF) | 30.0 ps (SS), 30.2 (TT), 31.4 (FF) | r12 (1.0), r14 (1.1) |
+| port registers | 560 to 595 ps at SS (implementation plan) | 564.6 to 581.3 ps | 564.6 to 581.3 ps | r12 (1.0), r14 (1.1) |
+| monitor interface | met in every mode | worst slack +136.4 ps | +136.4 ps | r12 (1.0), r14 (1.1) |
+| static IR drop | 3% on `VDD`, `VSS` (1% stage, 2% top); 2% on `VDDA` | `VDD` 0.33 + 1.29 = 1.62%, `VSS` 0.34 + 1.77 = 2.11%, `VDDA` 0.19% | `VDD` 0.33 + 1.30 = 1.64%, `VSS` 0.34 + 1.79 = 2.13%, `VDDA` 0.19% | r10, r11, r12 (1.0), r14 (1.1) |
+| stage utilization | 53% | 52.8% of the rows (cells and taps) | 53.4% | r10 (1.0), r14 (1.1) |
+| stage outline | at most 15,000 um2 | 82.080 x 180.360 um, 14,804 um2 | unchanged, 14,804 um2 | r10 (1.0), r14 (1.1) |
+| block outline | about 2.2 to 1, at most 93,000 um2 | 449.604 x 204.120 um, 2.20 to 1, 91,773 um2 | unchanged, 91,773 um2 | r11 (1.0), r14 (1.1) |
+| channels | at most 12 um | 11.856 to 12.000 um | unchanged | r12 (1.0), r14 (1.1) |
+| monitor keep-out | no cells, no other routing below M5 | clear | clear | r12 (1.0), r14 (1.1) |
+| SLVT share | at most 25% of cells | 8.3% of the top's cells, 1.7% of the block's | 8.3% of the top's cells, 1.7% of the block's | r12 (1.0), r14 (1.1) |
+| cells per stage | about 28,000 (planned 37,500) | 19,223 synthesized, `TABLES` = 5 | 19,864 synthesized; the ECO adds 445 and removes 22 | r10 (1.0), r14 (1.1) |
+| cells at the top | about 15,000 (planned 20,000) | 7,671 synthesized | 7,667 synthesized; the ECO adds 14 and removes 10 | r11 (1.0), r14 (1.1) |
+| scan | 16 chains, every scannable flip-flop | 3 chains a stage (2,016 to 2,017 flip-flops), 4 at the top (707 to 709); all shift intact | unchanged chains; all shift intact on the ECO'd netlists | r12 (1.0), r14 (1.1) |
+| coverage | lines and branches at least 90% | stage 100% / 100%, top 100% / 99.2% | stage 100% / 100%, top 100% / 99.2% | r10, r11 (1.0), r14 (1.1) |
+| mutants | at least 85% | stage 30 of 30, top 29 of 30 | stage 30 of 30, top 29 of 30 | r10, r11 (1.0), r14 (1.1) |
+| timing views | (hand-off) | at most 0.13 ps optimistic, 5.09 ps pessimistic against the routed netlists | at most 0.09 ps optimistic, 5.11 ps pessimistic | r12 (1.0), r14 (1.1) |
+| power | (none set) | 299.2 mW at TT on the workload, 63.4 mW a stage | 301.5 mW at TT, 64.0 mW a stage | r10, r11 (1.0), r14 (1.1) |
+
 
 ## Closed and open
 
-Closed: the specification, reference model and testbench, with a run that
+Closed in 1.1: table read-back in the specification, reviewed before the
+RTL patch ([doc/design_review.rst](doc/design_review.rst)); the patches of
+RTL, model, cases and testbench with the `readback` case; the ECO scripts of
+both levels on the routed databases of 1.0; the whole sign-off of both ECO'd
+levels with `[frozen]` and the ECO goals; scan and own checks on the ECO'd
+layouts; the views of 1.1 in `views/1.1/`; the function checks of the ECO
+in CI.
+
+Closed in 1.0: the specification, reference model and testbench, with a run that
 drives the resubmit loop to its fullest; the RTL of both levels at full
 size, frozen; constraints by mode, and the chip's constraints; synthesis,
 floorplans at 53% utilization, scan chains, clock trees, routing, ECO and
@@ -74,6 +89,17 @@ simulations; the four-state reset simulation; the floorplan checks; the
 hand-off set; coverage in CI.
 
 Open, with the reason:
+
+- The ECO's routing took up 11 of the stage's clock nets again, and the
+  stage's flip-flops are clocked 7 ps later at SS than in 1.0 (r14). The
+  tree's cells, places and sinks are unchanged and every clock limit
+  passes, but the latest sink is now 1.5 ps inside the tree's aim of
+  590 ps, and flat setup at `out_ready` fell from +22.5 to +15.6 ps.
+- Sign-off's bench takes at most twelve runs, so the `readback` case plays
+  in the `config` run's simulation, after the `config` case.
+- The rule for an entry command that a reset cuts off in flight is
+  specified, and not tested against the rule, because the model is not
+  cycle accurate.
 
 - The bank and queue SRAMs have typical views only, timed with 10% derates
   at every corner, and one set of extraction rules serves every corner.
@@ -111,18 +137,24 @@ KLayout, Verilator and Python 3.11. The ASAP7 platform is read from
 | Command | What it does |
 |---|---|
 | `make test` | the continuous-integration checks (below); the test command of this repository |
-| `make signoff` | both levels from a clean checkout to GDS, the whole sign-off of each, the scan shift simulations, every own check and the hand-off set (77 minutes, r13); `SIGNOFF_ARGS=--release` adds the release bars |
+| `make signoff` | both levels of 1.0 from a clean checkout to GDS, the whole sign-off of each, the scan shift simulations and every own check, then the same for the ECO of 1.1, and both hand-off sets; `SIGNOFF_ARGS=--release` adds the release bars |
 | `make gds-stage`, `make gds-top` | each level through routing, ECO and GDS |
 | `make stage-abstract` | the stage's LEF and timing views for SS, TT and FF |
 | `make handoff-views`, `make update-views` | the block's LEF and timing views, and their committed copies in `views/` |
-| `make handoff` | every view for the chip in `build/handoff`, after both sign-off runs |
+| `make handoff` | every view for the chip: 1.1 in `build/eco/handoff`, 1.0 in `build/handoff`, after the sign-off runs |
 | `make signoff-stage`, `make signoff-top` | the whole sign-off of one level |
 | `make own-checks` | flat timing, insertion delay, monitor interface, IR split, bounds, four-state reset, floorplan, timing views, monitor views, port budgets |
 | `make scan-sim-stage`, `make scan-sim-top` | a pattern through every scan chain of the final netlists |
 | `signoff run signoff/mau_top.toml --only bench` | the testbench's twelve runs on the RTL |
+| `make eco-src` | the sources of 1.1: a copy with the patches of `eco/` applied, in `build/eco/src` |
+| `make eco-cases`, `make eco-cases-check` | the patch of the generated cases, and a check that every other case is unchanged |
+| `make eco-stage`, `make eco-top` | the read-back ECO on the routed databases of 1.0, with the final views of each level |
+| `make eco-signoff` | the whole sign-off of both ECO'd levels, their scan shift simulations and every own check on them |
+| `make eco-update-views` | the committed views of 1.1 in `views/1.1/` |
 
 `make test` runs the function sign-off (lock, design, bench, mutants and
-coverage) of both levels, the stage's flow through global placement with its
+coverage) of both levels of 1.0 and of both ECO configurations on the
+patched RTL, the stage's flow through global placement with its
 layout and equivalence checks, the stage's flow on to its timing views, and
 the early sign-off of both levels. Build outputs go to `build/`, which may
 be a link to a cache folder.
