@@ -152,3 +152,12 @@ until a clock tree exists. A record of each run stands beside this table.
      - none
      - 0 judged
      - 2,388
+   * - `r15 <r15_release_1_1.rst>`_
+     - both
+     - clean-checkout ``make signoff`` of release 1.1 with the release bars
+     - as r10, r11 and r14
+     - 0
+     - as r10, r11 and r14
+     - as r14
+     - 0 judged
+     - as r14

@@ -14,7 +14,7 @@ thermal and voltage monitor from the analog team sits between stages 2 and
 
 ## Release 1.1
 
-This is release 1.1. It adds one configuration command to release 1.0:
+This is release 1.1, commit 298973e. It adds one configuration command to release 1.0:
 opcode 7 reads a word of a stage's table bank back into the reply, so that
 software can check what it wrote (interface specification, Table
 read-back). The change is a functional ECO on the routed layouts of 1.0:
@@ -29,8 +29,10 @@ Both ECO'd levels are signed off: `signoff run` prints SIGNOFF PASS for
 `[frozen]` table against the 1.0 layouts and the ECO's goals (cells added at
 most 1.5 times the copied cells, no start cell moved). The scan shift
 simulations and every own check pass on the ECO'd layouts. The 1.1 figures
-come from r14; the clean-checkout run of the release commit is recorded in
-[runs/](runs/README.rst).
+come from r14. A `make signoff SIGNOFF_ARGS=--release` from a clean checkout
+of 298973e rebuilt 1.0 and the ECO, and all four release runs printed
+SIGNOFF PASS with the same figures and the same ECO'd layouts (r15, 138
+minutes). Later commits change only documents and run records.
 
 Release 1.0 (commit c40b495) keeps its own sign-off configurations,
 views and figures (r10 to r13), and `make signoff` still signs it off before
@@ -137,7 +139,7 @@ KLayout, Verilator and Python 3.11. The ASAP7 platform is read from
 | Command | What it does |
 |---|---|
 | `make test` | the continuous-integration checks (below); the test command of this repository |
-| `make signoff` | both levels of 1.0 from a clean checkout to GDS, the whole sign-off of each, the scan shift simulations and every own check, then the same for the ECO of 1.1, and both hand-off sets; `SIGNOFF_ARGS=--release` adds the release bars |
+| `make signoff` | both levels of 1.0 from a clean checkout to GDS, the whole sign-off of each, the scan shift simulations and every own check, then the same for the ECO of 1.1, and both hand-off sets (138 minutes, r15); `SIGNOFF_ARGS=--release` adds the release bars |
 | `make gds-stage`, `make gds-top` | each level through routing, ECO and GDS |
 | `make stage-abstract` | the stage's LEF and timing views for SS, TT and FF |
 | `make handoff-views`, `make update-views` | the block's LEF and timing views, and their committed copies in `views/` |
