@@ -1,6 +1,8 @@
-# Read-back ECO on release 1.0
+# Release 1.2 on the routed layouts of 1.0: the read-back ECO with the clock
+# routing of 1.0 held, then power recovery
 
-ECO_DIR := build/eco
+ECO_DIR := build/rel12
+ECO_RELEASE := rel12
 ECO_SRC := $(ECO_DIR)/src
 ECO_STAMPS := $(ECO_DIR)/stamps
 ECO_PATCHES := $(wildcard eco/*.patch)
@@ -32,8 +34,8 @@ eco-src: $(ECO_SRC)/design.json
 
 # Function checks of both ECO configurations on the patched RTL
 eco-function: eco-cases-check
-	signoff run signoff/$(STAGE)_eco.toml --only $(SIGNOFF_FUNCTION)
-	signoff run signoff/$(TOP)_eco.toml --only $(SIGNOFF_FUNCTION)
+	signoff run signoff/$(STAGE)_$(ECO_RELEASE).toml --only $(SIGNOFF_FUNCTION)
+	signoff run signoff/$(TOP)_$(ECO_RELEASE).toml --only $(SIGNOFF_FUNCTION)
 
 # Regenerate the patch of the cases from the patched model
 # Only the config case changes and the readback case is new; the other
@@ -108,29 +110,55 @@ $(ECO_STAGE_DIR)/11_patch.odb: $(ECO_STAMPS)/patch-stage
 
 eco-patch-stage: $(ECO_STAGE_DIR)/11_patch.odb
 
-.PHONY: eco-route-stage
+.PHONY: eco-route-stage eco-repair-stage eco-recover-stage
 
-# Route the patched nets
+# Route the patched nets with the clock nets held
+ECO_HELD_SCRIPTS = flow/eco/held.tcl flow/eco/held_route.tcl flow/eco/hold.py flow/eco/rounds.py \
+  flow/eco/timing.tcl flow/eco/start_cells.tcl
+ECO_ROUNDS_LEF = --lef $(KIT_TECH_LEF)
+
 $(ECO_STAMPS)/route-stage: $(ECO_STAGE_DIR)/11_patch.odb FORCE
-	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< flow/eco/route.tcl flow/eco/timing.tcl \
+	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< $(ECO_STAGE_DIR)/held/11_patch.def flow/eco/route.tcl $(ECO_HELD_SCRIPTS) \
 	  $(STAGE_CORNERS_SCRIPTS) $(LAYOUT_COMMON) $(STAGE_SDC) --value "env=$(call unquote,$(ECO_STAGE_ENV))"
 
 $(ECO_STAGE_DIR)/12_route.odb: $(ECO_STAMPS)/route-stage
-	$(call layout_step,flow/eco/route.tcl,$(ECO_STAGE_DIR)/logs/12_route.log,$(ECO_STAGE_ENV))
+	$(call eco_rounds,--dir $(ECO_STAGE_DIR) $(ECO_ROUNDS_LEF) --route-first $(ECO_STAGE_DIR)/held/11_patch \
+	  --routed-name 12_route --finish-script flow/eco/route.tcl --finish-name 12_route,$(ECO_STAGE_ENV))
 
 eco-route-stage: $(ECO_STAGE_DIR)/12_route.odb
 
-.PHONY: eco-repair-stage
-
-# Repair, fill and check the routed patch
+# Repair, fill and check the routed patch, in rounds
 $(ECO_STAMPS)/repair-stage: $(ECO_STAGE_DIR)/12_route.odb FORCE
-	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< $(ECO_STAGE_DIR)/12_route.spef flow/eco/repair.tcl flow/eco/timing.tcl \
-	  $(STAGE_CORNERS_SCRIPTS) $(LAYOUT_COMMON) $(STAGE_SDC) --value "env=$(call unquote,$(ECO_STAGE_ENV))"
+	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< $(ECO_STAGE_DIR)/12_route.def flow/eco/repair_round.tcl flow/eco/repair_finish.tcl \
+	  $(ECO_HELD_SCRIPTS) $(STAGE_CORNERS_SCRIPTS) $(LAYOUT_COMMON) $(STAGE_SDC) \
+	  --value "env=$(call unquote,$(ECO_STAGE_ENV))"
 
 $(ECO_STAGE_DIR)/13_eco.odb: $(ECO_STAMPS)/repair-stage
-	$(call layout_step,flow/eco/repair.tcl,$(ECO_STAGE_DIR)/logs/13_eco.log,$(ECO_STAGE_ENV))
+	$(call eco_rounds,--dir $(ECO_STAGE_DIR) $(ECO_ROUNDS_LEF) --start $(ECO_STAGE_DIR)/12_route.def \
+	  --start-guides $(ECO_STAGE_DIR)/12_route.guide --round-script flow/eco/repair_round.tcl --rounds 3 \
+	  --name 13_round --finish-script flow/eco/repair_finish.tcl --finish-name 13_eco,$(ECO_STAGE_ENV))
 
 eco-repair-stage: $(ECO_STAGE_DIR)/13_eco.odb
+
+# Recover power in rounds
+# The stage keeps 25 ps of setup in hand, 20 once routed, and leaves the
+# paths from and to its ports alone, so that the top's paths through them
+# keep their slack.
+ECO_STAGE_RECOVER_MARGIN := 25
+ECO_STAGE_RECOVER_GUARD := 20
+
+$(ECO_STAMPS)/recover-stage: $(ECO_STAGE_DIR)/13_eco.odb FORCE
+	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< $(ECO_STAGE_DIR)/13_eco.def flow/eco/recover_round.tcl flow/eco/recover_finish.tcl \
+	  $(ECO_HELD_SCRIPTS) $(STAGE_CORNERS_SCRIPTS) $(LAYOUT_COMMON) $(STAGE_SDC) \
+	  --value "env=$(call unquote,$(ECO_STAGE_ENV)) RECOVER_SETUP_MARGIN=$(ECO_STAGE_RECOVER_MARGIN) RECOVER_SETUP_GUARD=$(ECO_STAGE_RECOVER_GUARD) RECOVER_KEEP_PORT_PATHS=1"
+
+$(ECO_STAGE_DIR)/14_power.odb: $(ECO_STAMPS)/recover-stage
+	$(call eco_rounds,--dir $(ECO_STAGE_DIR) $(ECO_ROUNDS_LEF) --start $(ECO_STAGE_DIR)/13_eco.def \
+	  --start-guides $(ECO_STAGE_DIR)/13_eco.guide --round-script flow/eco/recover_round.tcl --rounds 4 \
+	  --name 14_round --go-on --held routed --finish-script flow/eco/recover_finish.tcl --finish-name 14_power,\
+	  $(ECO_STAGE_ENV) RECOVER_SETUP_MARGIN=$(ECO_STAGE_RECOVER_MARGIN) RECOVER_SETUP_GUARD=$(ECO_STAGE_RECOVER_GUARD) RECOVER_KEEP_PORT_PATHS=1)
+
+eco-recover-stage: $(ECO_STAGE_DIR)/14_power.odb
 
 $(ECO_STAGE_DIR)/scan_chains.txt: $(STAGE_DIR)/scan_chains.txt
 	cp $< $@
@@ -138,7 +166,7 @@ $(ECO_STAGE_DIR)/scan_chains.txt: $(STAGE_DIR)/scan_chains.txt
 # Views, netlists and checks of the ECO'd stage
 # The release's own rules make them, run on the ECO's folder, so that the
 # final DEF, GDS, netlist, abstract and layout checks are made as in 1.0.
-ECO_FINAL_STEP := 13_eco
+ECO_FINAL_STEP := 14_power
 ECO_STAGE_MAKE = $(MAKE) --no-print-directory ECO_VIEWS=1 STAGE_DIR=$(ECO_STAGE_DIR) STAGE_FINAL_STEP=$(ECO_FINAL_STEP)
 
 .PHONY: eco-stage eco-scan-sim-stage
@@ -161,7 +189,7 @@ ECO_TOP_ENV = $(call eco_top_paths,$(TOP_CORNERS_ENV)) \
 ECO_TOP_LIBS_SS = $(call eco_top_paths,$(TOP_LIBS_SS))
 ECO_TOP_SCRIPTS = flow/top/corners.tcl $(LAYOUT_COMMON) $(TOP_SDC) $(call eco_top_paths,$(TOP_MACRO_LIBS_SS) $(TOP_MACRO_LIBS_FF))
 
-.PHONY: eco-synth-top eco-cones-top eco-patch-top eco-route-top eco-repair-top
+.PHONY: eco-synth-top eco-cones-top eco-patch-top eco-route-top eco-repair-top eco-recover-top
 
 # The top's own steps run on fewer cores beside the stage
 $(ECO_TOP_DIR)/%: private THREADS = $(TOP_THREADS)
@@ -199,22 +227,41 @@ $(ECO_TOP_DIR)/11_patch.odb: $(ECO_STAMPS)/patch-top
 	$(call layout_step,flow/eco/patch.tcl,$(ECO_TOP_DIR)/logs/11_patch.log,$(ECO_TOP_ENV))
 
 $(ECO_STAMPS)/route-top: $(ECO_TOP_DIR)/11_patch.odb FORCE
-	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< flow/eco/route.tcl flow/eco/timing.tcl \
+	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< $(ECO_TOP_DIR)/held/11_patch.def flow/eco/route.tcl $(ECO_HELD_SCRIPTS) \
 	  $(ECO_TOP_SCRIPTS) --value "env=$(call unquote,$(ECO_TOP_ENV))"
 
 $(ECO_TOP_DIR)/12_route.odb: $(ECO_STAMPS)/route-top
-	$(call layout_step,flow/eco/route.tcl,$(ECO_TOP_DIR)/logs/12_route.log,$(ECO_TOP_ENV))
+	$(call eco_rounds,--dir $(ECO_TOP_DIR) $(ECO_ROUNDS_LEF) --route-first $(ECO_TOP_DIR)/held/11_patch \
+	  --routed-name 12_route --finish-script flow/eco/route.tcl --finish-name 12_route,$(ECO_TOP_ENV))
 
 $(ECO_STAMPS)/repair-top: $(ECO_TOP_DIR)/12_route.odb FORCE
-	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< $(ECO_TOP_DIR)/12_route.spef flow/eco/repair.tcl flow/eco/timing.tcl \
-	  $(ECO_TOP_SCRIPTS) --value "env=$(call unquote,$(ECO_TOP_ENV))"
+	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< $(ECO_TOP_DIR)/12_route.def flow/eco/repair_round.tcl flow/eco/repair_finish.tcl \
+	  $(ECO_HELD_SCRIPTS) $(ECO_TOP_SCRIPTS) --value "env=$(call unquote,$(ECO_TOP_ENV))"
 
 $(ECO_TOP_DIR)/13_eco.odb: $(ECO_STAMPS)/repair-top
-	$(call layout_step,flow/eco/repair.tcl,$(ECO_TOP_DIR)/logs/13_eco.log,$(ECO_TOP_ENV))
+	$(call eco_rounds,--dir $(ECO_TOP_DIR) $(ECO_ROUNDS_LEF) --start $(ECO_TOP_DIR)/12_route.def \
+	  --start-guides $(ECO_TOP_DIR)/12_route.guide --round-script flow/eco/repair_round.tcl --rounds 3 \
+	  --name 13_round --finish-script flow/eco/repair_finish.tcl --finish-name 13_eco,$(ECO_TOP_ENV))
+
+# The top keeps 15 ps of setup in hand
+ECO_TOP_RECOVER_MARGIN := 15
+ECO_TOP_RECOVER_GUARD := 10
+
+$(ECO_STAMPS)/recover-top: $(ECO_TOP_DIR)/13_eco.odb FORCE
+	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< $(ECO_TOP_DIR)/13_eco.def flow/eco/recover_round.tcl flow/eco/recover_finish.tcl \
+	  $(ECO_HELD_SCRIPTS) $(ECO_TOP_SCRIPTS) \
+	  --value "env=$(call unquote,$(ECO_TOP_ENV)) RECOVER_SETUP_MARGIN=$(ECO_TOP_RECOVER_MARGIN) RECOVER_SETUP_GUARD=$(ECO_TOP_RECOVER_GUARD) RECOVER_KEEP_PORT_PATHS=0"
+
+$(ECO_TOP_DIR)/14_power.odb: $(ECO_STAMPS)/recover-top
+	$(call eco_rounds,--dir $(ECO_TOP_DIR) $(ECO_ROUNDS_LEF) --start $(ECO_TOP_DIR)/13_eco.def \
+	  --start-guides $(ECO_TOP_DIR)/13_eco.guide --round-script flow/eco/recover_round.tcl --rounds 4 \
+	  --name 14_round --go-on --held routed --finish-script flow/eco/recover_finish.tcl --finish-name 14_power,\
+	  $(ECO_TOP_ENV) RECOVER_SETUP_MARGIN=$(ECO_TOP_RECOVER_MARGIN) RECOVER_SETUP_GUARD=$(ECO_TOP_RECOVER_GUARD) RECOVER_KEEP_PORT_PATHS=0)
 
 eco-patch-top: $(ECO_TOP_DIR)/11_patch.odb
 eco-route-top: $(ECO_TOP_DIR)/12_route.odb
 eco-repair-top: $(ECO_TOP_DIR)/13_eco.odb
+eco-recover-top: $(ECO_TOP_DIR)/14_power.odb
 
 $(ECO_TOP_DIR)/scan_chains.txt: $(TOP_DIR)/scan_chains.txt
 	cp $< $@
@@ -224,8 +271,10 @@ ECO_REPORTS_DIR := $(ECO_DIR)/reports
 ECO_HANDOFF_DIR := $(ECO_DIR)/handoff
 ECO_TOP_MAKE = $(ECO_STAGE_MAKE) TOP_DIR=$(ECO_TOP_DIR) TOP_FINAL_STEP=$(ECO_FINAL_STEP) \
   HANDOFF_DIR=$(ECO_HANDOFF_DIR) REPORTS_DIR=$(ECO_REPORTS_DIR) CHECKS_DIR=$(ECO_DIR)/checks \
-  CHECKS_STAGE_RUN=build/signoff/$(STAGE)-eco CHECKS_TOP_RUN=build/signoff/$(TOP)-eco \
-  HANDOFF_STAGE_RUN=build/signoff/$(STAGE)-eco HANDOFF_TOP_RUN=build/signoff/$(TOP)-eco \
+  CHECKS_STAGE_RUN=build/signoff/$(STAGE)-$(ECO_RELEASE) CHECKS_TOP_RUN=build/signoff/$(TOP)-$(ECO_RELEASE) \
+  HANDOFF_STAGE_RUN=build/signoff/$(STAGE)-$(ECO_RELEASE) HANDOFF_TOP_RUN=build/signoff/$(TOP)-$(ECO_RELEASE) \
+  OWN_CHECKS_EXTRA=clock-wires \
+  CLOCK_REPORT_OPTIONS="--insertion 590 --reference build/reports/clock_insertion.txt --mean-window 0 2" \
   BOUNDS_OPTIONS="--design $(ECO_SRC)/design.json" \
   FOURSTATE_OPTIONS="--design $(ECO_SRC)/design.json --monitor-env $(ECO_SRC)/tb/tv_monitor_env.sv"
 
@@ -234,10 +283,10 @@ ECO_TOP_MAKE = $(ECO_STAGE_MAKE) TOP_DIR=$(ECO_TOP_DIR) TOP_FINAL_STEP=$(ECO_FIN
 eco-top: eco-stage $(ECO_TOP_DIR)/$(ECO_FINAL_STEP).odb $(ECO_TOP_DIR)/scan_chains.txt
 	$(ECO_TOP_MAKE) gds-top handoff-views $(ECO_TOP_DIR)/$(ECO_FINAL_STEP).v
 
-# Renew the committed views of release 1.1
+# Renew the committed views of release 1.2
 eco-update-views: eco-top
-	@mkdir -p views/1.1
-	cp $(ECO_HANDOFF_DIR)/$(TOP).lef $(foreach corner,$(HANDOFF_CORNERS),$(ECO_HANDOFF_DIR)/$(TOP)_$(corner).lib) views/1.1/
+	@mkdir -p views/1.2
+	cp $(ECO_HANDOFF_DIR)/$(TOP).lef $(foreach corner,$(HANDOFF_CORNERS),$(ECO_HANDOFF_DIR)/$(TOP)_$(corner).lib) views/1.2/
 
 eco-scan-sim: eco-top
 	$(ECO_TOP_MAKE) scan-sim-stage scan-sim-top
@@ -250,12 +299,12 @@ eco-handoff:
 
 # Whole sign-off of both ECO'd levels, then their scan and own checks
 eco-signoff: eco-top
-	signoff run signoff/$(STAGE)_eco.toml $(SIGNOFF_ARGS)
-	signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_ARGS)
+	signoff run signoff/$(STAGE)_$(ECO_RELEASE).toml $(SIGNOFF_ARGS)
+	signoff run signoff/$(TOP)_$(ECO_RELEASE).toml $(SIGNOFF_ARGS)
 	$(MAKE) eco-scan-sim
 	$(MAKE) eco-own-checks
 
-# The hand-off set of release 1.1 in build/eco/handoff, beside that of 1.0
+# The hand-off set of release 1.2 in build/rel12/handoff, beside that of 1.0
 handoff: eco-handoff
 
 endif

@@ -27,9 +27,11 @@ PORT_BUDGETS_OPTIONS ?=
 FLAT_ARGS = --stage $(CHECKS_STAGE_RUN) --top $(CHECKS_TOP_RUN) --sdc $(TOP_SDC) --jobs $(CHECKS_JOBS)
 layout_layers = $(patsubst $(1)=%,%,$(filter $(1)=%,$(TOP_LAYOUT_ENV)))
 
-OWN_CHECKS := flat-timing clock-report monitor-report ir-split bounds fourstate check-top-layout timing-model monitor-views port-budgets
+OWN_CHECKS_EXTRA ?=
+OWN_CHECKS := flat-timing clock-report monitor-report ir-split bounds fourstate check-top-layout timing-model monitor-views port-budgets \
+  $(OWN_CHECKS_EXTRA)
 
-.PHONY: own-checks $(OWN_CHECKS) placed-views
+.PHONY: own-checks $(OWN_CHECKS) clock-wires placed-views
 
 # Flat timing of both levels at every corner, in each mode
 flat-timing:
@@ -94,6 +96,17 @@ port-budgets:
 	  --limits signoff/$(TOP).limits.toml --signoff-settings signoff/$(TOP).toml \
 	  --scratch $(CHECKS_DIR)/port_budgets --report $(REPORTS_DIR)/port_budgets.txt \
 	  --excerpt $(REPORTS_DIR)/port_budgets.rst $(PORT_BUDGETS_OPTIONS)
+
+# Clock wires and vias of both levels against the routed layouts of 1.0
+CLOCK_WIRES_STAGE_REFERENCE ?= build/$(STAGE)/final.def
+CLOCK_WIRES_TOP_REFERENCE ?= build/$(TOP)/final.def
+
+clock-wires:
+	@mkdir -p $(REPORTS_DIR)
+	$(PYTHON) scripts/clock_wires.py --reference $(CLOCK_WIRES_STAGE_REFERENCE) --layout $(CHECKS_STAGE_DEF) \
+	  --label $(STAGE) --report $(REPORTS_DIR)/clock_wires_$(STAGE).txt
+	$(PYTHON) scripts/clock_wires.py --reference $(CLOCK_WIRES_TOP_REFERENCE) --layout $(CHECKS_TOP_DEF) \
+	  --label $(TOP) --report $(REPORTS_DIR)/clock_wires_$(TOP).txt
 
 # Every check, each run even when one before it failed
 own-checks:

@@ -4,6 +4,7 @@
 import argparse
 import pathlib
 import statistics
+import sys
 
 import flat_common
 from flat_common import CheckError, number, read_table, say
@@ -84,6 +85,17 @@ def judge(corner, groups, args):
         faults.append(f"{corner}: skew {summary['every sink']['skew']:.1f} ps, over {args.skew:g} "
                       f"({summary['every sink']['first']} to {summary['every sink']['last']})")
 
+    # Stage flip-flops against a reference layout's means at the slow corner
+    if corner == args.slow and args.reference:
+        for stage in STAGES:
+            name = f"{stage} flip-flops"
+            shift = summary[name]["mean"] - args.reference[name]
+            summary[f"{stage} shift"] = shift
+            if not args.mean_window[0] <= shift <= args.mean_window[1]:
+                faults.append(f"{corner}: {name} mean {summary[name]['mean']:.1f} ps is {shift:+.1f} ps from the "
+                              f"reference's {args.reference[name]:.1f}, outside {args.mean_window[0]:g} to "
+                              f"{args.mean_window[1]:g}")
+
     # SRAM pins against the flip-flops of their own level
     level_means = {stage: summary[f"{stage} flip-flops"]["mean"] for stage in STAGES}
     level_means["top"] = summary["top flip-flops"]["mean"]
@@ -107,6 +119,22 @@ def judge(corner, groups, args):
     return faults, summary
 
 
+def reference_means(path, corner):
+    """Mean arrival of each stage's flip-flops at one corner of an earlier report."""
+    means = {}
+    current = None
+    for line in pathlib.Path(path).read_text().splitlines():
+        if line.strip() and not line.startswith(" "):
+            current = line.strip()
+            continue
+        words = line.split()
+        if current == corner and len(words) == 7 and words[1] == "flip-flops" and words[0] in STAGES:
+            means[f"{words[0]} flip-flops"] = float(words[5])
+    if len(means) != len(STAGES):
+        sys.exit(f"clock insertion: {path} has no mean for every stage at {corner}")
+    return means
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     flat_common.add_arguments(parser, "build/checks/clock_insertion")
@@ -119,11 +147,16 @@ def main():
     parser.add_argument("--skew", type=float, default=100.0, help="skew over every sink, ps")
     parser.add_argument("--sram-lead", type=float, default=20.0, help="SRAM pin ahead of its level's flip-flops, ps")
     parser.add_argument("--monitor", type=float, default=30.0, help="monitor internal clock from the flip-flops' mean, ps")
+    parser.add_argument("--reference", help="an earlier report, whose stage flip-flop means at the slow corner hold")
+    parser.add_argument("--mean-window", type=float, nargs=2, default=(0.0, 2.0),
+                        help="shift of each stage's flip-flop mean from the reference's, ps")
     parser.add_argument("--report", default="build/reports/clock_insertion.txt", help="report file")
     parser.add_argument("--excerpt", default="build/reports/clock_insertion.rst", help="table for the documents")
     args = parser.parse_args()
 
     corners = args.corners.split(",")
+    if args.reference:
+        args.reference = reference_means(args.reference, args.slow)
     script = pathlib.Path(__file__).with_name("clock_insertion.tcl")
     folders, session_faults = flat_common.run_sessions(TAG, args, script, [("func", corner) for corner in corners])
 
@@ -160,12 +193,18 @@ def main():
         lines.append(f"  largest SRAM lead on its flip-flops' mean {lead:.1f} ps ({pin})")
         lines.append(f"  monitor internal clock from the flip-flops' mean {summary['monitor offset']:+.1f} ps")
         lines.append(f"  earliest sink {summary['every sink']['first']}, latest {summary['every sink']['last']}")
+        shifts = [f"{stage} {summary[stage + ' shift']:+.1f}" for stage in STAGES if stage + " shift" in summary]
+        if shifts:
+            lines.append(f"  stage flip-flop means from the reference's: {', '.join(shifts)} ps")
         lines.append("")
     targets = [f"every flip-flop {args.flop_window[0]:g} to {args.flop_window[1]:g} ps at {args.slow}",
                f"port registers {args.port_window[0]:g} to {args.port_window[1]:g} ps at {args.slow}",
                f"every sink at most {args.insertion:g} ps, skew at most {args.skew:g} ps, at every corner",
                f"SRAM clock pins at most {args.sram_lead:g} ps ahead of their level's flip-flops' mean, at every corner",
                f"monitor internal clock within {args.monitor:g} ps of the flip-flops' mean at {args.slow} and {args.fast}"]
+    if args.reference:
+        targets.append(f"each stage's flip-flop mean {args.mean_window[0]:g} to {args.mean_window[1]:g} ps from the "
+                       f"reference's at {args.slow}")
     lines += ["Targets"] + [f"  {target}" for target in targets]
     lines += ["", "Verdict: " + ("FAIL" if faults else "PASS")] + [f"  {fault}" for fault in faults]
     report = pathlib.Path(args.report)

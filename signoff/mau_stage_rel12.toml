@@ -1,12 +1,13 @@
-# Stage partition after the read-back ECO
+# Stage partition of release 1.2: read-back ECO with the clock routing held,
+# then power recovery
 include = "signoff/mau_stage.limits.toml"
-name = "mau_stage-eco"
-design = "build/eco/src/mau_stage.json"
+name = "mau_stage-rel12"
+design = "build/rel12/src/mau_stage.json"
 
 [files]
-synth = "build/eco/mau_stage/synth.v"
-def = "build/eco/mau_stage/final.def"
-gds = "build/eco/mau_stage/final.gds"
+synth = "build/rel12/mau_stage/synth.v"
+def = "build/rel12/mau_stage/final.def"
+gds = "build/rel12/mau_stage/final.gds"
 
 [[mode]]
 name = "func"
@@ -44,9 +45,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
 
-# The released routed layout, which the ECO changes in place
-# The removed cells drove only the replaced cones (flow/eco/patch.tcl lists
-# them in reports/11_patch/removed.txt).
+# The routed layout of 1.0, which the ECO and the recovery change in place
+# The read-back ECO lists the cells that it sweeps in
+# reports/11_patch/removed.txt, the recovery those that it removes in
+# reports/14_power/removed.txt.
 [frozen]
 start = "build/mau_stage/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -74,9 +76,9 @@ except = [
   "rebuffer3141",
   "_27383_"
 ]
-reason = "the listed cells drove only the cones that the ECO replaced, and the ECO sweeps them"
+reason = "removed start cells: those that drove only the cones that the read-back ECO replaced, which it sweeps, and the buffers that power recovery takes out as timing no longer needs them"
 
-# ECO targets: the cells that the ECO adds stay within 1.5 times the 435
+# Targets of 1.2: the cells that the ECO adds stay within 1.5 times the 435
 # cells that it copies from the patched synthesis, and no start cell moves
 [[goal]]
 figure = "cells_added"

@@ -1,13 +1,14 @@
-# Block top level after the read-back ECO
+# Block top level of release 1.2: read-back ECO with the clock routing held,
+# then power recovery
 include = ["signoff/mau_top.limits.toml", "signoff/mau_top.power.toml"]
-name = "mau_top-eco"
-design = "build/eco/src/design.json"
+name = "mau_top-rel12"
+design = "build/rel12/src/design.json"
 patience = 3
 
 [files]
-synth = "build/eco/mau_top/synth.v"
-def = "build/eco/mau_top/final.def"
-gds = "build/eco/mau_top/final.gds"
+synth = "build/rel12/mau_top/synth.v"
+def = "build/rel12/mau_top/final.def"
+gds = "build/rel12/mau_top/final.gds"
 
 [[mode]]
 name = "func"
@@ -61,7 +62,7 @@ reason = "pass arbitration clears resubmit (flag 1) and the four hit flags (8 to
 
 [[macro]]
 name = "fakeregfile_64x64"
-model = ["build/eco/src/models/fakeregfile_64x64.sv"]
+model = ["build/rel12/src/models/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
@@ -70,14 +71,14 @@ name = "fakeram_256x64"
 name = "tv_monitor"
 lef = "views/tv_monitor.lef"
 lib = { slow = "views/tv_monitor_ss.lib", typical = "views/tv_monitor_tt.lib", fast = "views/tv_monitor_ff.lib" }
-model = ["build/eco/src/tb/tv_monitor_env.sv", "build/eco/src/models/tv_monitor.sv"]
+model = ["build/rel12/src/tb/tv_monitor_env.sv", "build/rel12/src/models/tv_monitor.sv"]
 
 [[macro]]
 name = "mau_stage"
-lef = "build/eco/mau_stage/abstract/mau_stage.lef"
-report = "build/signoff/mau_stage-eco/report.json"
-gds = "build/eco/mau_stage/final.gds"
-lib = { slow = "build/eco/mau_stage/abstract/mau_stage_SS.lib", typical = "build/eco/mau_stage/abstract/mau_stage_TT.lib", fast = "build/eco/mau_stage/abstract/mau_stage_FF.lib" }
+lef = "build/rel12/mau_stage/abstract/mau_stage.lef"
+report = "build/signoff/mau_stage-rel12/report.json"
+gds = "build/rel12/mau_stage/final.gds"
+lib = { slow = "build/rel12/mau_stage/abstract/mau_stage_SS.lib", typical = "build/rel12/mau_stage/abstract/mau_stage_TT.lib", fast = "build/rel12/mau_stage/abstract/mau_stage_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -85,18 +86,19 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties the top's scan_out bits low"
 
-# The block's views of release 1.1, written by make handoff-eco
+# The block's views of release 1.2, written by make handoff
 [[rebuilt]]
-committed = "views/1.1/mau_top.lef"
-built = "build/eco/handoff/mau_top.lef"
+committed = "views/1.2/mau_top.lef"
+built = "build/rel12/handoff/mau_top.lef"
 
 [[rebuilt]]
-committed = "views/1.1/mau_top_*.lib"
-built = "build/eco/handoff/mau_top_*.lib"
+committed = "views/1.2/mau_top_*.lib"
+built = "build/rel12/handoff/mau_top_*.lib"
 
-# The released routed layout, which the ECO changes in place
-# The removed cells drove only the replaced cones (flow/eco/patch.tcl lists
-# them in reports/11_patch/removed.txt).
+# The routed layout of 1.0, which the ECO and the recovery change in place
+# The read-back ECO lists the cells that it sweeps in
+# reports/11_patch/removed.txt, the recovery those that it removes in
+# reports/14_power/removed.txt.
 [frozen]
 start = "build/mau_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -112,10 +114,11 @@ except = [
   "_11595_",
   "_11587_"
 ]
-reason = "the listed cells drove only the cones that the ECO replaced, and the ECO sweeps them"
+reason = "removed start cells: those that drove only the cones that the read-back ECO replaced, which it sweeps, and the buffers that power recovery takes out as timing no longer needs them"
 
-# ECO targets: the cells that the ECO adds stay within 1.5 times the 14 cells
-# that it copies from the patched synthesis, and no start cell moves
+# Targets of 1.2: the cells that the ECO adds stay within 1.5 times the 14
+# cells that it copies from the patched synthesis, no start cell moves, and
+# power at TT on the workload is 2% below the 301.5 mW of 1.1
 [[goal]]
 figure = "cells_added"
 max = 21
@@ -123,3 +126,7 @@ max = 21
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "power_mw"
+max = 295.5

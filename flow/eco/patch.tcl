@@ -266,3 +266,8 @@ puts $out "nets to route [dict size $touched]"
 close $out
 
 write_db $::env(LAYOUT_DIR)/11_patch.odb
+
+# Hand the patch to the held routing
+file mkdir $::env(LAYOUT_DIR)/held
+write_def $::env(LAYOUT_DIR)/held/11_patch.def
+write_guides $::env(LAYOUT_DIR)/held/11_patch.guide

@@ -1,20 +1,24 @@
-# Functional ECO: detailed route of the patched nets
+# Functional ECO: timing of the routed patch
 
-source $::env(FLOW_DIR)/$::env(LEVEL)/corners.tcl
-read_db $::env(LAYOUT_DIR)/11_patch.odb
-set ::clock_tree_built 1
-source $::env(FLOW_DIR)/common/constraints.tcl
-set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/eco/held.tcl
 source $::env(FLOW_DIR)/eco/timing.tcl
+held_load
+set block [ord::get_db_block]
 set reports $::env(LAYOUT_DIR)/reports/12_route
 file mkdir $reports
 
-# Route the nets that have no wires
-detailed_route -output_drc $reports/route_drc.rpt -verbose 1
-
 # Time on extracted wires
-extract_parasitics -ext_model_file $::env(KIT_RCX_RULES)
-write_spef $::env(LAYOUT_DIR)/12_route.spef
-read_spef $::env(LAYOUT_DIR)/12_route.spef
+held_extract $::env(LAYOUT_DIR)/12_route.spef
 eco_timing $reports
+
+# Note each start cell's master and place for the later steps
+set names [open $::env(LAYOUT_DIR)/reports/11_patch/start_cells.txt]
+set out [open $::env(LAYOUT_DIR)/reports/start_cells.tsv w]
+foreach name [split [string trim [read $names]] "\n"] {
+  set inst [$block findInst $name]
+  puts $out [join [list $name [[$inst getMaster] getName] {*}[$inst getLocation]] "\t"]
+}
+close $out
+close $names
+write_guides $::env(LAYOUT_DIR)/12_route.guide
 write_db $::env(LAYOUT_DIR)/12_route.odb

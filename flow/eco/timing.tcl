@@ -44,3 +44,19 @@ proc eco_worst_slack { delay } {
   }
   return $worst
 }
+
+# Read the worst hold slack of an earlier step's figures
+proc read_worst_hold { path } {
+  set handle [open $path]
+  set worst {}
+  foreach line [split [read $handle] "\n"] {
+    if { [regexp {^timing (\S+) hold\s+worst\s+(\S+) ps} $line -> corner value] } {
+      lappend worst $value
+    }
+  }
+  close $handle
+  if { $worst eq {} } {
+    error "eco: no hold figures in $path"
+  }
+  return [tcl::mathfunc::min {*}$worst]
+}
