@@ -117,12 +117,19 @@ ECO_HELD_SCRIPTS = flow/eco/held.tcl flow/eco/held_route.tcl flow/eco/hold.py fl
   flow/eco/timing.tcl flow/eco/start_cells.tcl
 ECO_ROUNDS_LEF = --lef $(KIT_TECH_LEF)
 
+# Every routed net is held first, so that only the changed nets are routed
+# and no other net comes nearer a clock wire than it was. The held clock
+# nets, as special nets, keep no non-default spacing, which the other nets
+# would otherwise take up. Where the router can't close with all nets held,
+# it falls back to holding the clock nets alone.
+ECO_HELD = --held-first routed --held clock
+
 $(ECO_STAMPS)/route-stage: $(ECO_STAGE_DIR)/11_patch.odb FORCE
 	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< $(ECO_STAGE_DIR)/held/11_patch.def flow/eco/route.tcl $(ECO_HELD_SCRIPTS) \
 	  $(STAGE_CORNERS_SCRIPTS) $(LAYOUT_COMMON) $(STAGE_SDC) --value "env=$(call unquote,$(ECO_STAGE_ENV))"
 
 $(ECO_STAGE_DIR)/12_route.odb: $(ECO_STAMPS)/route-stage
-	$(call eco_rounds,--dir $(ECO_STAGE_DIR) $(ECO_ROUNDS_LEF) --route-first $(ECO_STAGE_DIR)/held/11_patch \
+	$(call eco_rounds,--dir $(ECO_STAGE_DIR) $(ECO_ROUNDS_LEF) $(ECO_HELD) --route-first $(ECO_STAGE_DIR)/held/11_patch \
 	  --routed-name 12_route --finish-script flow/eco/route.tcl --finish-name 12_route,$(ECO_STAGE_ENV))
 
 eco-route-stage: $(ECO_STAGE_DIR)/12_route.odb
@@ -134,8 +141,8 @@ $(ECO_STAMPS)/repair-stage: $(ECO_STAGE_DIR)/12_route.odb FORCE
 	  --value "env=$(call unquote,$(ECO_STAGE_ENV))"
 
 $(ECO_STAGE_DIR)/13_eco.odb: $(ECO_STAMPS)/repair-stage
-	$(call eco_rounds,--dir $(ECO_STAGE_DIR) $(ECO_ROUNDS_LEF) --start $(ECO_STAGE_DIR)/12_route.def \
-	  --start-guides $(ECO_STAGE_DIR)/12_route.guide --round-script flow/eco/repair_round.tcl --rounds 3 \
+	$(call eco_rounds,--dir $(ECO_STAGE_DIR) $(ECO_ROUNDS_LEF) $(ECO_HELD) --start $(ECO_STAGE_DIR)/12_route.def \
+	  --start-guides $(ECO_STAGE_DIR)/12_route.guide --round-script flow/eco/repair_round.tcl --rounds 4 \
 	  --name 13_round --finish-script flow/eco/repair_finish.tcl --finish-name 13_eco,$(ECO_STAGE_ENV))
 
 eco-repair-stage: $(ECO_STAGE_DIR)/13_eco.odb
@@ -145,18 +152,20 @@ eco-repair-stage: $(ECO_STAGE_DIR)/13_eco.odb
 # paths from and to its ports alone, so that the top's paths through them
 # keep their slack.
 ECO_STAGE_RECOVER_MARGIN := 25
+# Changed cells keep their outputs within 85% of the kit's 320 ps slew limit
+ECO_RECOVER_SLEW_LIMIT := 272
 ECO_STAGE_RECOVER_GUARD := 20
 
 $(ECO_STAMPS)/recover-stage: $(ECO_STAGE_DIR)/13_eco.odb FORCE
 	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< $(ECO_STAGE_DIR)/13_eco.def flow/eco/recover_round.tcl flow/eco/recover_finish.tcl \
 	  $(ECO_HELD_SCRIPTS) $(STAGE_CORNERS_SCRIPTS) $(LAYOUT_COMMON) $(STAGE_SDC) \
-	  --value "env=$(call unquote,$(ECO_STAGE_ENV)) RECOVER_SETUP_MARGIN=$(ECO_STAGE_RECOVER_MARGIN) RECOVER_SETUP_GUARD=$(ECO_STAGE_RECOVER_GUARD) RECOVER_KEEP_PORT_PATHS=1"
+	  --value "env=$(call unquote,$(ECO_STAGE_ENV)) RECOVER_SETUP_MARGIN=$(ECO_STAGE_RECOVER_MARGIN) RECOVER_SETUP_GUARD=$(ECO_STAGE_RECOVER_GUARD) RECOVER_KEEP_PORT_PATHS=1 RECOVER_SLEW_LIMIT=$(ECO_RECOVER_SLEW_LIMIT)"
 
 $(ECO_STAGE_DIR)/14_power.odb: $(ECO_STAMPS)/recover-stage
 	$(call eco_rounds,--dir $(ECO_STAGE_DIR) $(ECO_ROUNDS_LEF) --start $(ECO_STAGE_DIR)/13_eco.def \
 	  --start-guides $(ECO_STAGE_DIR)/13_eco.guide --round-script flow/eco/recover_round.tcl --rounds 4 \
 	  --name 14_round --go-on --held routed --finish-script flow/eco/recover_finish.tcl --finish-name 14_power,\
-	  $(ECO_STAGE_ENV) RECOVER_SETUP_MARGIN=$(ECO_STAGE_RECOVER_MARGIN) RECOVER_SETUP_GUARD=$(ECO_STAGE_RECOVER_GUARD) RECOVER_KEEP_PORT_PATHS=1)
+	  $(ECO_STAGE_ENV) RECOVER_SETUP_MARGIN=$(ECO_STAGE_RECOVER_MARGIN) RECOVER_SETUP_GUARD=$(ECO_STAGE_RECOVER_GUARD) RECOVER_KEEP_PORT_PATHS=1 RECOVER_SLEW_LIMIT=$(ECO_RECOVER_SLEW_LIMIT))
 
 eco-recover-stage: $(ECO_STAGE_DIR)/14_power.odb
 
@@ -231,7 +240,7 @@ $(ECO_STAMPS)/route-top: $(ECO_TOP_DIR)/11_patch.odb FORCE
 	  $(ECO_TOP_SCRIPTS) --value "env=$(call unquote,$(ECO_TOP_ENV))"
 
 $(ECO_TOP_DIR)/12_route.odb: $(ECO_STAMPS)/route-top
-	$(call eco_rounds,--dir $(ECO_TOP_DIR) $(ECO_ROUNDS_LEF) --route-first $(ECO_TOP_DIR)/held/11_patch \
+	$(call eco_rounds,--dir $(ECO_TOP_DIR) $(ECO_ROUNDS_LEF) $(ECO_HELD) --route-first $(ECO_TOP_DIR)/held/11_patch \
 	  --routed-name 12_route --finish-script flow/eco/route.tcl --finish-name 12_route,$(ECO_TOP_ENV))
 
 $(ECO_STAMPS)/repair-top: $(ECO_TOP_DIR)/12_route.odb FORCE
@@ -239,8 +248,8 @@ $(ECO_STAMPS)/repair-top: $(ECO_TOP_DIR)/12_route.odb FORCE
 	  $(ECO_HELD_SCRIPTS) $(ECO_TOP_SCRIPTS) --value "env=$(call unquote,$(ECO_TOP_ENV))"
 
 $(ECO_TOP_DIR)/13_eco.odb: $(ECO_STAMPS)/repair-top
-	$(call eco_rounds,--dir $(ECO_TOP_DIR) $(ECO_ROUNDS_LEF) --start $(ECO_TOP_DIR)/12_route.def \
-	  --start-guides $(ECO_TOP_DIR)/12_route.guide --round-script flow/eco/repair_round.tcl --rounds 3 \
+	$(call eco_rounds,--dir $(ECO_TOP_DIR) $(ECO_ROUNDS_LEF) $(ECO_HELD) --start $(ECO_TOP_DIR)/12_route.def \
+	  --start-guides $(ECO_TOP_DIR)/12_route.guide --round-script flow/eco/repair_round.tcl --rounds 4 \
 	  --name 13_round --finish-script flow/eco/repair_finish.tcl --finish-name 13_eco,$(ECO_TOP_ENV))
 
 # The top keeps 15 ps of setup in hand
@@ -250,13 +259,13 @@ ECO_TOP_RECOVER_GUARD := 10
 $(ECO_STAMPS)/recover-top: $(ECO_TOP_DIR)/13_eco.odb FORCE
 	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< $(ECO_TOP_DIR)/13_eco.def flow/eco/recover_round.tcl flow/eco/recover_finish.tcl \
 	  $(ECO_HELD_SCRIPTS) $(ECO_TOP_SCRIPTS) \
-	  --value "env=$(call unquote,$(ECO_TOP_ENV)) RECOVER_SETUP_MARGIN=$(ECO_TOP_RECOVER_MARGIN) RECOVER_SETUP_GUARD=$(ECO_TOP_RECOVER_GUARD) RECOVER_KEEP_PORT_PATHS=0"
+	  --value "env=$(call unquote,$(ECO_TOP_ENV)) RECOVER_SETUP_MARGIN=$(ECO_TOP_RECOVER_MARGIN) RECOVER_SETUP_GUARD=$(ECO_TOP_RECOVER_GUARD) RECOVER_KEEP_PORT_PATHS=0 RECOVER_SLEW_LIMIT=$(ECO_RECOVER_SLEW_LIMIT)"
 
 $(ECO_TOP_DIR)/14_power.odb: $(ECO_STAMPS)/recover-top
 	$(call eco_rounds,--dir $(ECO_TOP_DIR) $(ECO_ROUNDS_LEF) --start $(ECO_TOP_DIR)/13_eco.def \
 	  --start-guides $(ECO_TOP_DIR)/13_eco.guide --round-script flow/eco/recover_round.tcl --rounds 4 \
 	  --name 14_round --go-on --held routed --finish-script flow/eco/recover_finish.tcl --finish-name 14_power,\
-	  $(ECO_TOP_ENV) RECOVER_SETUP_MARGIN=$(ECO_TOP_RECOVER_MARGIN) RECOVER_SETUP_GUARD=$(ECO_TOP_RECOVER_GUARD) RECOVER_KEEP_PORT_PATHS=0)
+	  $(ECO_TOP_ENV) RECOVER_SETUP_MARGIN=$(ECO_TOP_RECOVER_MARGIN) RECOVER_SETUP_GUARD=$(ECO_TOP_RECOVER_GUARD) RECOVER_KEEP_PORT_PATHS=0 RECOVER_SLEW_LIMIT=$(ECO_RECOVER_SLEW_LIMIT))
 
 eco-patch-top: $(ECO_TOP_DIR)/11_patch.odb
 eco-route-top: $(ECO_TOP_DIR)/12_route.odb

@@ -14,19 +14,62 @@ read_guides $::env(HELD_GUIDES)
 # Route the nets that have no wires
 # A call that leaves violations is followed by up to two more, which go on
 # from its wires.
+# Only violations with a routed net count: the held nets' widened shapes
+# break width rules among themselves, and those stay in the scratch design.
+set handle [open $::env(HELD_FREE)]
+set routed [dict create]
+foreach name [split [string trim [read $handle]] "\n"] {
+  dict set routed $name 1
+}
+close $handle
+
 proc violations { report } {
   if { ![file exists $report] } {
     return 0
   }
   set handle [open $report]
-  set count [regexp -all -line {^violation type} [read $handle]]
+  set count 0
+  foreach line [split [read $handle] "\n"] {
+    if { [string match "*srcs:*" $line] } {
+      foreach { - name } [regexp -all -inline {net:(\S+)} $line] {
+        if { [dict exists $::routed $name] } {
+          incr count
+          break
+        }
+      }
+    }
+  }
   close $handle
   return $count
 }
 
+# Report a pin that the held wires shut in as a violation at its cell
+# The router stops on such a pin (DRT-0073). Written into the report, it
+# lets the caller free the held nets around the cell and try again.
+proc shut_in_pin { message report } {
+  if { ![regexp {No access point for (\S+)/(\S+) } $message -> name pin] } {
+    error $message
+  }
+  set inst [[ord::get_db_block] findInst $name]
+  set box [$inst getBBox]
+  set net [[$inst findITerm $pin] getNet]
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set handle [open $report w]
+  puts $handle "violation type: No access point"
+  puts $handle "\tsrcs: net:[$net getName]"
+  puts $handle [format "\tbbox = (%.4f, %.4f) - (%.4f, %.4f) on Layer M1" [expr { [$box xMin] / double($units) }] \
+                  [expr { [$box yMin] / double($units) }] [expr { [$box xMax] / double($units) }] \
+                  [expr { [$box yMax] / double($units) }]]
+  close $handle
+  puts "eco: no access point for $name/$pin, reported as a violation"
+}
+
 set report $::env(HELD_DRC)
 file delete $report
-detailed_route -output_drc $report -verbose 1
+if { [catch { detailed_route -output_drc $report -verbose 1 } message] } {
+  shut_in_pin $message $report
+  exit
+}
 for { set call 2 } { $call <= 3 && [violations $report] > 0 } { incr call } {
   puts "eco: [violations $report] violations left, routing call $call"
   detailed_route -output_drc $report -verbose 1

@@ -8,7 +8,7 @@ net is a special net: the router neither routes nor moves special wiring.
 The held nets' wiring is then taken back, as it was, from the DEF that went
 in.
 
-  hold.py special --def IN --out SCRATCH [--held clock|routed] --list NETS
+  hold.py special --def IN --out SCRATCH [--held clock|routed] [--release BOXES] --list NETS
       writes SCRATCH, in which the held nets are special nets with the same
       shapes, and NETS, the nets left for the router (one a line)
   hold.py unrouted --def IN
@@ -70,9 +70,10 @@ def split_entries(body):
 class Wiring:
     """Regular wiring of one net turned into special wiring statements."""
 
-    def __init__(self, widths, ndr_widths):
+    def __init__(self, widths, ndr_widths, sides=None):
         self.widths = widths
         self.ndr_widths = ndr_widths
+        self.sides = sides or {}
 
     def convert(self, name, text, ndr):
         tokens = text.replace("(", " ( ").replace(")", " ) ").replace(";", " ").split()
@@ -118,7 +119,8 @@ class Wiring:
                 x = point[0] if values[0] == "*" and point else int(values[0])
                 y = point[1] if values[1] == "*" and point else int(values[1])
                 if point is not None:
-                    out.append(self.segment(layer, width, half, point, (x, y)))
+                    side = self.sides.get((ndr, layer), 0) if ndr and not taper else 0
+                    out.append(self.segment(layer, width, half, point, (x, y), side))
                 point = (x, y)
             elif token == "RECT":
                 if tokens[index + 1] != "(" or tokens[index + 6] != ")":
@@ -139,7 +141,7 @@ class Wiring:
         return out
 
     @staticmethod
-    def segment(layer, width, half, start, end):
+    def segment(layer, width, half, start, end, side=0):
         # Regular wires reach half their width past each end; the rectangle
         # is written out so that no default extension of special wiring
         # comes into play.
@@ -148,11 +150,55 @@ class Wiring:
             sys.exit(f"hold: diagonal segment on {layer}")
         left, right = min(x1, x2) - half, max(x1, x2) + half
         bottom, top = min(y1, y2) - half, max(y1, y2) + half
+        if y1 == y2 and x1 != x2:
+            bottom, top = bottom - side, top + side
+        elif x1 == x2 and y1 != y2:
+            left, right = left - side, right + side
         return Wiring.rect(layer, left, bottom, right, top)
 
     @staticmethod
     def rect(layer, left, bottom, right, top):
         return f"RECT {layer} ( {left} {bottom} ) ( {right} {top} )"
+
+
+def ndr_sides(lines, paths):
+    """How much wider than drawn each rule's wires stand, on each side.
+
+    Special nets keep no non-default rule, so the router would lay other
+    wires at the least spacing beside them. Each held wire of a rule with
+    more spacing stands wider by the difference, along its sides, so that
+    routed wires keep the rule's spacing from it. The widened shapes break
+    the width rules among themselves, which the caller leaves out of the
+    count of violations.
+    """
+    spacings = {}
+    for path in paths:
+        layer = None
+        routing = False
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "LAYER" and len(words) >= 2:
+                    layer, routing = words[1], False
+                elif words[0] == "TYPE" and layer and words[1] == "ROUTING":
+                    routing = True
+                elif words[0] == "SPACING" and layer and routing and layer not in spacings:
+                    spacings[layer] = int(round(float(words[1]) * 1000))
+    sides = {}
+    try:
+        start, end = find_section(lines, "NONDEFAULTRULES")
+    except SystemExit:
+        return sides
+    rule = None
+    for line in lines[start + 1:end]:
+        words = line.split()
+        if words[:1] == ["-"]:
+            rule = words[1]
+        elif words[:2] == ["+", "LAYER"] and "SPACING" in words and words[2] in spacings:
+            sides[(rule, words[2])] = max(0, int(words[words.index("SPACING") + 1]) - spacings[words[2]])
+    return sides
 
 
 def read_lef_widths(paths):
@@ -202,12 +248,44 @@ def net_parts(lines):
     return text[:match.start()].rstrip(), text[match.start() + 2:].rstrip(" ;")
 
 
+def read_release(path, units):
+    """Boxes, in database units, around which held nets are let go."""
+    boxes = []
+    if path:
+        with open(path) as handle:
+            for line in handle:
+                values = [float(value) for value in line.split()]
+                if len(values) == 4:
+                    boxes.append(tuple(int(round(value * units)) for value in values))
+    return boxes
+
+
+def near(routing, boxes, margin):
+    """Whether any wire of a net comes within margin of a box."""
+    for x1, y1, x2, y2 in boxes:
+        left, bottom, right, top = x1 - margin, y1 - margin, x2 + margin, y2 + margin
+        previous = None
+        for x, y in re.findall(r"\( (-?\d+|\*) (-?\d+|\*)", routing):
+            x = previous[0] if x == "*" and previous else int(x) if x != "*" else 0
+            y = previous[1] if y == "*" and previous else int(y) if y != "*" else 0
+            points = [(x, y)] if previous is None else [previous, (x, y)]
+            low_x, high_x = min(p[0] for p in points), max(p[0] for p in points)
+            low_y, high_y = min(p[1] for p in points), max(p[1] for p in points)
+            if low_x <= right and high_x >= left and low_y <= top and high_y >= bottom:
+                return True
+            previous = (x, y)
+    return False
+
+
 def special(args):
     lines = read_def(args.def_file)
+    units = next((int(line.split()[3]) for line in lines if line.startswith("UNITS DISTANCE MICRONS")), 1000)
+    release = read_release(args.release, units)
+    released = 0
     widths = read_lef_widths(args.lef)
     if not widths:
         sys.exit("hold: no routing layer widths in the LEF files")
-    wiring = Wiring(widths, read_ndr_widths(lines))
+    wiring = Wiring(widths, read_ndr_widths(lines), ndr_sides(lines, args.lef))
     s_start, s_end = find_section(lines, "SPECIALNETS")
     n_start, n_end = find_section(lines, "NETS")
     if not s_end < n_start:
@@ -221,9 +299,12 @@ def special(args):
         head, routing = net_parts(entry)
         is_clock = "+ USE CLOCK" in head
         hold = routing is not None and (args.held == "routed" or is_clock)
+        if hold and not is_clock and release and near(routing, release, 2 * units):
+            hold = False
+            released += 1
         if not hold:
             kept.extend(entry)
-            if routing is None or args.held == "clock":
+            if routing is None or args.held == "clock" or not is_clock:
                 free.append(name)
             continue
         ndr = None
@@ -254,7 +335,8 @@ def special(args):
         handle.write("\n".join(new_lines))
     with open(args.list, "w") as handle:
         handle.write("\n".join(free) + "\n")
-    print(f"hold: {len(held)} nets held as special nets, {len(free)} left to the router")
+    print(f"hold: {len(held)} nets held as special nets, {len(free)} left to the router"
+          + (f", {released} of them let go near {len(release)} knots" if release else ""))
 
 
 def splice(args):
@@ -311,6 +393,7 @@ def main():
     one.add_argument("--list", required=True)
     one.add_argument("--lef", action="append", required=True)
     one.add_argument("--held", choices=("clock", "routed"), default="routed")
+    one.add_argument("--release", help="boxes in microns, one a line, near which held nets other than clock nets are let go")
     two = sub.add_parser("splice")
     two.add_argument("--def", dest="def_file", required=True)
     two.add_argument("--routed", required=True)

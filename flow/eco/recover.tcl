@@ -22,6 +22,28 @@ proc recovery_cells {} {
   return $cells
 }
 
+# Cells on the clocks' paths
+# The top's own clock trunk is built by hand, and its nets are not all
+# clock nets in the database, so the cells that the clocks reach on their
+# way to the registers are found by tracing, besides those of the clock
+# nets. Registers stay free to change.
+proc clock_path_cells {} {
+  set cells [dict create]
+  foreach inst [clock_network_cells] {
+    dict set cells [$inst getName] $inst
+  }
+  foreach clock [all_clocks] {
+    foreach cell [get_fanout -from [get_property $clock sources] -only_cells] {
+      set inst [sta::sta_to_db_inst $cell]
+      if { $inst eq "NULL" || [regexp {^(SDF|DFF)} [[$inst getMaster] getName]] } {
+        continue
+      }
+      dict set cells [$inst getName] $inst
+    }
+  }
+  return [dict values $cells]
+}
+
 # Worst setup and hold slack over a cell's pins, in ps
 proc cell_slack { cell } {
   set setup 1e9
@@ -75,6 +97,7 @@ proc guard_breakers { changed setup_margin hold_floor } {
     dict set names [$inst getName] $inst
   }
   set found [dict create]
+  set loads [dict create]
   set ends 0
   foreach { delay limit } [list max $setup_margin min $hold_floor] {
     if { $delay eq "max" } {
@@ -85,18 +108,29 @@ proc guard_breakers { changed setup_margin hold_floor } {
       incr ends
       foreach pin [[$path_end path] pins] {
         set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-        if { $inst eq "NULL" } {
-          continue
+        if { $inst ne "NULL" && [dict exists $names [$inst getName]] } {
+          dict set found [$inst getName] $inst
         }
-        set name [$inst getName]
-        if { [dict exists $names $name] } {
-          dict set found $name [dict get $names $name]
+
+        # Note the changed cells that load the path's nets
+        foreach net [get_nets -quiet -of_objects $pin] {
+          foreach other [get_pins -quiet -of_objects $net] {
+            set load [sta::sta_to_db_inst [get_cells -of_objects $other]]
+            if { $load ne "NULL" && [dict exists $names [$load getName]] } {
+              dict set loads [$load getName] $load
+            }
+          }
         }
       }
     }
     if { $delay eq "max" } {
       unset_case_analysis [get_ports scan_en]
     }
+  }
+
+  # Where no changed cell lies on the paths, blame those that load them
+  if { $ends > 0 && [dict size $found] == 0 } {
+    set found $loads
   }
   return [list $ends [dict values $found]]
 }
@@ -111,8 +145,27 @@ proc swap_and_check { swaps setup_margin hold_floor } {
     lappend changed $inst
   }
   for { set pass 1 } { $pass <= 8 } { incr pass } {
+    # Take back the changed cells whose outputs come near the slew limit
+    # The flow's extraction has no via resistance, and long nets came out
+    # 15% slower at sign-off, so changed cells keep their outputs under
+    # RECOVER_SLEW_LIMIT.
+    set slow {}
+    foreach inst $changed {
+      foreach pin [get_pins -of_objects [sta::db_inst_to_sta $inst]] {
+        if { [get_property $pin direction] eq "output" && [get_property $pin slew_max] > $::env(RECOVER_SLEW_LIMIT) } {
+          lappend slow $inst
+          break
+        }
+      }
+    }
+    foreach inst $slow {
+      $inst swapMaster [dict get $::recover_old [$inst getName]]
+      set index [lsearch -exact $changed $inst]
+      set changed [lreplace $changed $index $index]
+    }
     lassign [guard_breakers $changed $setup_margin $hold_floor] ends breakers
-    puts "eco: pass $pass, [llength $changed] cells changed, $ends ends break a guard, [llength $breakers] changed cells on their paths"
+    puts "eco: pass $pass, [llength $changed] cells changed, [llength $slow] taken back for slew,\
+      $ends ends break a guard, [llength $breakers] changed cells on their paths"
     if { $ends == 0 } {
       break
     }

@@ -27,11 +27,13 @@ keep_restored_cells $kept_file
 set setup_margin $::env(RECOVER_SETUP_MARGIN)
 set setup_start [eco_worst_slack max]
 set hold_start [eco_worst_slack min]
+set slew_start [sta::max_slew_violation_count]
 set hold_floor [expr { min([read_worst_hold $::env(LAYOUT_DIR)/reports/13_eco/slack.txt] - 0.05, $hold_start) }]
 puts "eco: round $round, setup $setup_start ps (margin $setup_margin), hold $hold_start ps (floor $hold_floor)"
 
 # Take back the round before where its routed wires broke a guard
-if { $round > 1 && ($setup_start < $::env(RECOVER_SETUP_GUARD) || $hold_start < $hold_floor) } {
+set from_round [expr { $::env(ECO_IN_DEF) ne "$::env(LAYOUT_DIR)/13_eco.def" }]
+if { $from_round && ($setup_start < $::env(RECOVER_SETUP_GUARD) || $hold_start < $hold_floor) } {
   puts "eco: the routed round [expr { $round - 1 }] breaks a guard, it is taken back"
   set handle [open $::env(ECO_EXPORT).reject w]
   puts $handle "setup $setup_start hold $hold_start"
@@ -40,9 +42,11 @@ if { $round > 1 && ($setup_start < $::env(RECOVER_SETUP_GUARD) || $hold_start < 
 }
 
 # Keep the clock networks out of the recovery
-foreach inst [clock_network_cells] {
+set clock_cells [clock_path_cells]
+foreach inst $clock_cells {
   $inst setDoNotTouch 1
 }
+puts "eco: round $round keeps [llength $clock_cells] cells of the clock paths"
 
 # Keep the paths through the ports
 # In the stage the paths from and to ports stay as they are, so that its
@@ -160,7 +164,9 @@ if { $swapped + $resized + $removed + $added == 0 } {
 }
 
 # Leave the round out where it still breaks a guard
-if { $hold_after < $hold_floor || $setup_after < $setup_margin } {
+set slew_after [sta::max_slew_violation_count]
+puts "eco: round $round, $slew_after pins over the slew limit, $slew_start before"
+if { $hold_after < $hold_floor || $setup_after < $setup_margin || $slew_after > $slew_start } {
   puts "eco: round $round breaks a guard (setup $setup_after, hold $hold_after), rounds end"
   exit
 }

@@ -26,11 +26,12 @@ foreach inst [clock_network_cells] {
 }
 
 # Repair only where an end misses
-# In the first round setup below 5 ps, hold below 8 ps (flat timing of the
-# block takes 4 to 6 ps more) or a broken electrical limit starts a repair;
-# later rounds repair only a setup miss or a hold end below 8 ps.
+# Setup below 20 ps, hold below 8 ps (flat timing of the block takes 4 to
+# 6 ps more) or a broken electrical limit starts a repair. The routes of the
+# repaired nets, laid around held wires, came out slower than in 1.1, and
+# 20 ps leaves the power recovery some slack to give back.
 set electrical [file size $reports/round_${round}_before/electrical.txt]
-set setup_limit [expr { $round == 1 ? 5.0 : 0.0 }]
+set setup_limit 20.0
 set setup_miss [expr { [eco_worst_slack max] < $setup_limit }]
 set hold_miss [expr { [eco_worst_slack min] < 8.0 }]
 puts "eco: round $round, setup [expr { $setup_miss ? {misses} : {met} }], hold [expr { $hold_miss ? {misses} : {met} }],\
@@ -41,12 +42,14 @@ if { !$setup_miss && !$hold_miss && $electrical == 0 } {
 
 # Repair setup, limits and missed hold
 # Setup repair aims at 40 ps, since the extracted wires of the new nets came
-# out about 30 ps slower than the repair's estimate. Hold is repaired only at
-# ends that miss, so that ends that meet it keep their wires.
+# out about 30 ps slower than the repair's estimate. Slew keeps 8% in hand,
+# because the nets routed again around the held clock wires came out up to
+# 6% slower than repaired. Hold is repaired only at ends that miss, so that
+# ends that meet it keep their wires.
 global_route -start_incremental
 set options {-skip_buffer_removal -skip_cell_moves -skip_last_gasp -skip_placing_again -skip_remap}
 for { set pass 1 } { $pass <= 3 } { incr pass } {
-  repair_design
+  repair_design -slew_margin 8
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin 40 {*}$options
   unset_case_analysis [get_ports scan_en]

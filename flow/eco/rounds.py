@@ -36,21 +36,30 @@ def unrouted_nets(path):
 def held_route(args, prefix, out, previous=None):
     """Route the nets of PREFIX.def that have no wires, holding the clock nets.
 
-    Every routed net is held first where --held-first says so; where the
-    router leaves violations with that, only the clock nets are held. An
-    export with no new unrouted net is taken as it is, since a call of the
-    router would still move wires.
+    Every routed net is held where --held-first or --held says routed, and
+    only the clock nets where they say clock, the first before the second.
+    An export with no new unrouted net is taken as it is, since a call of
+    the router would still move wires.
     """
     if previous and unrouted_nets(f"{prefix}.def") <= unrouted_nets(previous):
         shutil.copyfile(f"{prefix}.def", out)
         print(f"eco: {pathlib.Path(prefix).name} has no new net to route, taken as it is")
         return out
-    modes = [args.held_first, args.held] if args.held_first and args.held_first != args.held else [args.held]
-    for mode in modes:
-        left = route_held(args, prefix, mode)
+    # With every routed net held, the router unties a knot that it leaves
+    # once the held nets near it are let go, in up to three tries
+    release = pathlib.Path(f"{prefix}.release")
+    release.unlink(missing_ok=True)
+    tries = [args.held_first] * 3 if args.held_first == "routed" else [args.held_first] if args.held_first else []
+    tries += [args.held] * (3 if args.held == "routed" else 1)
+    for mode in tries:
+        left = route_held(args, prefix, mode, release if mode == "routed" else None)
         if left == 0:
             break
         print(f"eco: held routing with {mode} nets held leaves {left} violations")
+        if mode == "routed":
+            boxes = routed_violations(f"{prefix}.drc.rpt", f"{prefix}.free.txt")
+            with open(release, "a") as handle:
+                handle.write("".join(" ".join(box) + "\n" for box in boxes))
     if left:
         return None
     subprocess.run([sys.executable, str(HERE / "hold.py"), "splice", "--def", f"{prefix}.def",
@@ -60,7 +69,7 @@ def held_route(args, prefix, out, previous=None):
     return out
 
 
-def route_held(args, prefix, mode):
+def route_held(args, prefix, mode, release=None):
     scratch = f"{prefix}.scratch.def"
     free = f"{prefix}.free.txt"
     routed = f"{prefix}.routed.def"
@@ -68,13 +77,26 @@ def route_held(args, prefix, mode):
     for path in (scratch, routed, drc):
         pathlib.Path(path).unlink(missing_ok=True)
     subprocess.run([sys.executable, str(HERE / "hold.py"), "special", "--def", f"{prefix}.def", "--out", scratch,
-                    "--list", free, "--held", mode] + [item for lef in args.lef for item in ("--lef", lef)],
-                   check=True)
+                    "--list", free, "--held", mode] + [item for lef in args.lef for item in ("--lef", lef)]
+                   + (["--release", str(release)] if release and release.exists() else []), check=True)
     name = pathlib.Path(prefix).name
     run_session(args, str(HERE / "held_route.tcl"), f"{args.dir}/logs/{name}_held_route.log",
-                {"HELD_SCRATCH_DEF": scratch, "HELD_GUIDES": f"{prefix}.guide", "HELD_DRC": drc,
+                {"HELD_SCRATCH_DEF": scratch, "HELD_GUIDES": f"{prefix}.guide", "HELD_DRC": drc, "HELD_FREE": free,
                  "HELD_ROUTED_DEF": routed})
-    return len(re.findall(r"^violation type", pathlib.Path(drc).read_text(), re.M)) if pathlib.Path(drc).exists() else 0
+    return len(routed_violations(drc, free))
+
+
+def routed_violations(drc, free):
+    """Violations of a held route that touch a routed net, with their boxes."""
+    if not pathlib.Path(drc).exists():
+        return []
+    routed = set(pathlib.Path(free).read_text().split())
+    found = []
+    text = pathlib.Path(drc).read_text()
+    for match in re.finditer(r"srcs: (.*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)", text):
+        if routed & set(re.findall(r"net:(\S+)", match.group(1))):
+            found.append(match.groups()[1:])
+    return found
 
 
 def main():

@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-"""Power of release 1.1 by group, unit and cell"""
+"""Power of a release by group, unit and cell"""
 
 import argparse
 import collections
 import gzip
+import json
 import os
 import pathlib
 import re
@@ -13,12 +14,18 @@ import time
 
 TAG = "power breakdown"
 KIT = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
-LEVELS = {
-    "stage": {"run": "build/signoff/mau_stage-eco", "def": "build/eco/mau_stage/final.def",
-              "netlist": "build/eco/mau_stage/13_eco.v", "top": "mau_stage", "reported": 63.986},
-    "top": {"run": "build/signoff/mau_top-eco", "def": "build/eco/mau_top/final.def",
-            "netlist": "build/eco/mau_top/13_eco.v", "top": "mau_top", "reported": 301.489},
-}
+RELEASES = {"1.1": ("eco", "build/eco", "13_eco"), "1.2": ("rel12", "build/rel12", "14_power")}
+
+
+def levels_of(release):
+    suffix, folder, step = RELEASES[release]
+    levels = {}
+    for level, top in (("stage", "mau_stage"), ("top", "mau_top")):
+        run = f"build/signoff/{top}-{suffix}"
+        reported = json.loads(pathlib.Path(run, "report.json").read_text())["figures"]["power_mw"]
+        levels[level] = {"run": run, "def": f"{folder}/{top}/final.def", "netlist": f"{folder}/{top}/{step}.v",
+                         "top": top, "reported": round(reported, 3)}
+    return levels
 MACROS = ("fakeram_256x64", "fakeregfile_64x64", "tv_monitor", "mau_stage")
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 REGISTERS = ("SDF", "DFF", "DHL", "DLL", "ASYNC_DFF")
@@ -314,6 +321,7 @@ def main():
     parser.add_argument("--stage-allowance", type=float, default=2.5, help="mW a fakeram_256x64")
     parser.add_argument("--regfile-allowance", type=float, default=1.2, help="mW a fakeregfile_64x64")
     parser.add_argument("--monitor-allowance", type=float, default=0.4, help="mW of tv_monitor")
+    parser.add_argument("--release", default="1.1", choices=sorted(RELEASES), help="release whose runs are read")
     parser.add_argument("--reuse", action="store_true", help="keep the power sessions that a former run finished")
     parser.add_argument("--no-rerun", action="store_true", help="leave out the sta sessions of the swapped masters")
     args = parser.parse_args()
@@ -325,7 +333,7 @@ def main():
     stage_mw = None
     savings = {}
 
-    for level, item in LEVELS.items():
+    for level, item in levels_of(args.release).items():
         folder = scratch / level
         folder.mkdir(exist_ok=True)
         rows = read_power(item["run"])
