@@ -27,6 +27,22 @@ at SS (30.0 ps) and the timing views' largest pessimism (5.11 ps). The
 stage's flip-flops are clocked 7 ps later than in 1.0, because the ECO's
 routing took up some of the stage's clock nets again (r14).
 
+Release 1.2
+-----------
+
+``make eco-own-checks`` runs the checks on the layouts of release 1.2,
+against the sign-off runs ``mau_stage-rel12`` and ``mau_top-rel12``, with
+the bounds and reset simulations on the patched RTL, and writes its reports
+to ``build/rel12/reports``. Release 1.2 adds two targets:
+
+- ``make clock-wires`` compares every clock net's wires, vias and patches in
+  the final DEF of each level with the routed DEF of 1.0, and fails on any
+  difference, on a clock net that one of them lacks and on a DEF that it
+  cannot read. On the 1.1 stage it fails with 11 of 579 nets changed.
+- the insertion check takes the tree's aim of 590 ps as its limit for every
+  sink and holds each stage's mean flip-flop arrival at SS within 0 to 2 ps
+  of the 1.0 report (``--reference build/reports/clock_insertion.txt``).
+
 Running the checks
 ------------------
 

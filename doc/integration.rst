@@ -81,6 +81,19 @@ the timing views and the netlists change. ``make handoff`` writes the set of
 sign-off compares with the rebuilt ones (``make eco-update-views`` renews
 them). Software must treat opcode 7 as malformed on a block of release 1.0.
 
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 has the function of 1.1. Its read-back ECO keeps every clock
+net's wires and vias of 1.0 at both levels, and a power recovery stage then
+swaps cells with spare slack to a higher threshold voltage of the same
+footprint. Ports, pins, outline, placement and clock tree are those of 1.0,
+so the LEF of 1.2 equals that of 1.0 and only the timing views and the
+netlists change. ``make handoff`` writes the set of 1.2 in
+``build/rel12/handoff`` beside the set of 1.0, and ``views/1.2/`` holds the
+committed LEF and timing views of 1.2 (``make eco-update-views`` renews
+them). Release 1.1 is rebuilt from its own commit, 298973e.
+
 Edges and pins
 --------------
 

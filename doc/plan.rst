@@ -274,3 +274,114 @@ from 52.8% to 53.4%, inside the 53 +/- 1% of the outline, so the outline
 stands. The new path from the SRAM's read data through the mux to rank 5 is
 shorter than the way compare's, but the bank select fans out to 64 muxes in
 two SRAM columns, which needed buffering and sizing (``runs/r14``).
+
+Clock routing and power recovery (release 1.2)
+----------------------------------------------
+
+Release 1.2 redoes the read-back ECO of 1.1 with the clock routing of 1.0
+held, then runs a power recovery stage on the same routed databases. The
+function is that of 1.1. This section gives the analysis of the 1.1 layouts
+that the recovery starts from (``runs/r16``).
+
+The read-back ECO of 1.1 rerouted 11 of the stage's 579 clock nets, and the
+stage's flip-flops were clocked 6.5 ps later at SS on average. Timed alone,
+the 1.1 stage with the 1.0 wires of those 11 nets put back sits 2.0 ps
+earlier than 1.1 and 4.4 ps later than 1.0. About a third of the shift
+therefore comes from the longer clock wires, and two thirds from the new
+signal wires beside them and the new pin loads. The mixed layout has shorts
+where 1.1's signal wires took the old clock tracks, so the split is
+indicative. Holding the clock wires removes the first part. The second part
+can only shrink where the ECO's new nets keep away from the clock wires.
+
+Power at TT on the workload is 301.5 mW for the block in 1.1. It is made up
+as follows.
+
+.. list-table:: Power of release 1.1 by group, TT, workload (mW)
+   :header-rows: 1
+
+   * - Group
+     - Stage (one)
+     - Top (own cells)
+     - Block
+   * - Clock network (tree buffers, gates)
+     - 3.59
+     - 1.18
+     - 15.52
+   * - Registers
+     - 8.61
+     - 2.51
+     - 36.95
+   * - Combinational logic and repair buffers
+     - 7.59
+     - 5.81
+     - 36.17
+   * - Macros, Liberty power (banks; queue SRAMs and monitor)
+     - 24.20
+     - 29.65
+     - 126.45
+   * - Allowances of the specification (2.5 mW a bank, 1.2 mW a queue
+       SRAM, 0.4 mW for the monitor)
+     - 20.00
+     - 6.40
+     - 86.40
+   * - Total
+     - 63.99
+     - 45.54
+     - 301.49
+
+Internal power is 77% of the standard cells' share in the stage and
+switching 22%. Leakage at TT is 0.01 mW a stage. The sign-off figure adds
+each macro's allowance to the macro's own Liberty power, so the banks count
+twice, once at 3.0 mW from their model and once at 2.5 mW. Of the 215 mW
+outside the allowances, 126.5 mW is therefore the macros' own Liberty power,
+which no layout change moves. The clock network and the registers stay too,
+since the recovery touches no clock tree cell and the flip-flops are
+already the smallest RVT scan flop. What the recovery can reach is the
+36.2 mW of combinational logic and repair buffers, and the 0.55 mW of the
+283 LVT and SLVT flip-flops. The target of 295.5 mW asks for 6.0 mW of
+that, a sixth of it.
+
+.. list-table:: What each cause can give back at most (TT, workload, mW)
+   :header-rows: 1
+
+   * - Cause and move
+     - Stage (one)
+     - Top
+     - Block
+   * - Cells faster than their paths need: LVT and SLVT to RVT of the same
+       footprint (828 stage cells, 2,618 top cells)
+     - 0.045
+     - 0.130
+     - 0.31
+   * - Cells larger than their loads need: buffers and inverters above x2
+       one size down (2,226 and 4,909 cells)
+     - 0.108
+     - 0.273
+     - 0.71
+   * - Buffers that timing no longer needs: every non-clock buffer removed
+       (5,575 and 10,559 cells)
+     - 1.02
+     - 2.00
+     - 6.09
+
+The first two rows are timed power runs on the sign-off activity with every
+such cell changed and no timing guard. The third is the buffers' own power,
+a loose ceiling. Most of these buffers are needed. In the stage, 4,386 hold
+buffers keep the SRAM inputs and the scan paths within hold at FF, and at
+the top 4,587 slew buffers keep the long vector wires between the stages
+within the slew limit. Taken together, and with the timing guards of
+release 1.2 applied, the recovery is expected to give back well under
+1 mW, so the target of 295.5 mW is out of reach of the moves that the
+release allows. The recovery is run anyway, each move in a round of its own,
+and its best figure is recorded.
+
+Every cell that the 1.1 ECO added or resized has setup slack above 60 ps at
+SS and hold slack above 26 ps at FF (458 cells in the stage, 0.19 mW, and
+14 at the top). Most of the added cells are the copied cones, which the
+read-back function needs, so they are no recovery target of their own.
+
+The recovery keeps setup at each level at least 25 ps (stage) and 15 ps
+(top) at SS on the old wires, and 20 ps and 10 ps once routed, and lets no
+hold slack at FF fall below the read-back step's own worst. The cone cells
+that the ECO copies are those of 1.1 (435 in the stage, 14 at the top), so
+the ECO's sign-off allows 652 and 21 added cells as before.

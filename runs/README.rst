@@ -161,3 +161,22 @@ until a clock tree exists. A record of each run stands beside this table.
      - as r14
      - 0 judged
      - as r14
+   * - `r16 <r16_power_analysis.rst>`_
+     - both
+     - analysis of 1.1: power by group, unit and flavour, slack of the ECO's cells, clock wires of 1.0 put back
+     - as r14
+     - 0
+     - as r14
+     - none
+     - not run
+     - as r14
+   * - `r17 <r17_release_1_2.rst>`_
+     - stage
+     - read-back ECO with the clock routing of 1.0 held, power recovery, whole sign-off
+     - +35.6
+     - 0
+     - +10.7 (FF)
+     - none
+     - 0 judged
+     - 4,216
+

@@ -12,6 +12,32 @@ thermal and voltage monitor from the analog team sits between stages 2 and
 
 ![Routed top level](doc/images/mau_top_routed.png)
 
+## Release 1.2 (in progress, not signed off)
+
+Release 1.2 has the function of 1.1. Its read-back ECO keeps every clock
+net's wires and vias of 1.0 at both levels, and a power recovery stage then
+gives spare slack back (`flow/eco/`, `runs/r17`). The build folder is
+`build/rel12`; release 1.1 is rebuilt from its own commit, 298973e, and
+remains the signed-off release.
+
+Done, from the working build: the analysis of 1.1 (`runs/r16`, summarized in
+the implementation plan); the held routing of every ECO step, with the
+clock wires of 1.0 kept at both levels (`make clock-wires`, which fails on
+the 1.1 stage with 11 of 579 nets changed); the recovery rounds; SIGNOFF
+PASS for `mau_stage-rel12` (29 checks, `[frozen]` and goals met: 448 cells
+added, 0 moved), with the stage's registers clocked 2.6 ps later than in
+1.0 at SS (7.1 ps in 1.1) and setup +35.6 ps, hold +10.7 ps. The stage's
+power is 64.045 mW (63.986 in 1.1).
+
+Open: the whole sign-off of `mau_top-rel12`, the scan shift simulations and
+the own checks of the 1.2 layouts, and a clean-checkout `make signoff`
+have not run. The top's power goal of 295.5 mW is pending
+(`signoff/pending`): the allowed moves can give back at most about 1 mW of
+the 6.0 mW asked, because 213 mW of the block's 301.5 mW are the macros'
+Liberty power and the allowances, and the clock network and registers stay
+(implementation plan, Clock routing and power recovery). The figures below
+are those of release 1.1.
+
 ## Release 1.1
 
 This is release 1.1, commit 298973e. It adds one configuration command to release 1.0:
@@ -126,7 +152,7 @@ Open, with the reason:
   assumptions that its owners must confirm are listed in the integration
   notes.
 
-No sign-off check is waived or pending, so there is no `signoff/pending`.
+No sign-off check of 1.0 or 1.1 is waived or pending. `signoff/pending` holds the power goal of 1.2.
 
 ## Using it
 
@@ -152,7 +178,9 @@ KLayout, Verilator and Python 3.11. The ASAP7 platform is read from
 | `make eco-cases`, `make eco-cases-check` | the patch of the generated cases, and a check that every other case is unchanged |
 | `make eco-stage`, `make eco-top` | the read-back ECO on the routed databases of 1.0, with the final views of each level |
 | `make eco-signoff` | the whole sign-off of both ECO'd levels, their scan shift simulations and every own check on them |
-| `make eco-update-views` | the committed views of 1.1 in `views/1.1/` |
+| `make eco-update-views` | the committed views of 1.2 in `views/1.2/` |
+| `make eco-recover-stage`, `make eco-recover-top` | the power recovery rounds of 1.2 |
+| `make clock-wires` | every clock net's wires and vias against the routed layouts of 1.0 |
 
 `make test` runs the function sign-off (lock, design, bench, mutants and
 coverage) of both levels of 1.0 and of both ECO configurations on the
