@@ -10,6 +10,9 @@ TOOLS_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
 # Settings of the layout tool that the flow's scripts source where given
 LAYOUT_ESTIMATES_HOOK := $(TOOLS_DIR)layout_estimates.tcl
 
+# A layout session of one thread for the analysis scripts, which add the script
+LAYOUT_SESSION = $(LAYPNR) -exit -no_init -no_splash -threads 1
+
 # Synthesis
 # $(1) output folder, $(2) environment of the run (SYNTH_* settings)
 define synthesize
