@@ -306,6 +306,21 @@ eco-own-checks:
 eco-handoff:
 	$(ECO_TOP_MAKE) handoff
 
+# The stage's clock arrival of 1.2 against 1.0, split by the nets beside the
+# clock wires (runs/r17)
+.PHONY: analysis-clock-coupling
+analysis-clock-coupling:
+	$(PYTHON) scripts/analysis/clock_coupling.py --layout-tool '$(LAYOUT_SESSION)' \
+	  --lefs "$(STAGE_LEFS)" --libs "$(STAGE_LIBS_SS)" --rules $(KIT_RCX_RULES) \
+	  --reference $(STAGE_DIR)/final.def --layout $(ECO_STAGE_DIR)/final.def
+
+# Power of the signed-off runs by group, unit and cell (runs/r16 for 1.1 with
+# the timed recovery bounds, runs/r17 for 1.2)
+.PHONY: analysis-power
+analysis-power:
+	$(PYTHON) scripts/analysis/power_breakdown.py --lefs "$(sort $(STAGE_LEFS) $(TOP_LEFS))" --release 1.2 \
+	  --no-rerun --scratch build/analysis/power_rel12
+
 # Whole sign-off of both ECO'd levels, then their scan and own checks
 eco-signoff: eco-top
 	signoff run signoff/$(STAGE)_$(ECO_RELEASE).toml $(SIGNOFF_ARGS)

@@ -71,3 +71,18 @@ mau_top-eco,setup_slack_ns,0.017453
 mau_top-eco,synth_cells,7667
 mau_top-eco,timed_endpoints,14814
 mau_top-eco,wire_length_um,265047
+mau_top-rel12,bench_cycles,10008
+mau_top-rel12,bench_packet_rate_gpps,0.7072
+mau_top-rel12,cell_area_um2,2388.48
+mau_top-rel12,core_area_um2,91068.3
+mau_top-rel12,die_area_um2,91773.2
+mau_top-rel12,excepted_endpoints,8
+mau_top-rel12,exceptions,6
+mau_top-rel12,hold_slack_ns,0.010068
+mau_top-rel12,max_delays_ns,0.943
+mau_top-rel12,period_ns,0.943
+mau_top-rel12,power_mw,301.611
+mau_top-rel12,setup_slack_ns,0.02921
+mau_top-rel12,synth_cells,7671
+mau_top-rel12,timed_endpoints,14814
+mau_top-rel12,wire_length_um,265047
