@@ -385,3 +385,24 @@ The recovery keeps setup at each level at least 25 ps (stage) and 15 ps
 hold slack at FF fall below the read-back step's own worst. The cone cells
 that the ECO copies are those of 1.1 (435 in the stage, 14 at the top), so
 the ECO's sign-off allows 652 and 21 added cells as before.
+
+Clock arrival of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With every clock net's wires and vias of 1.0 held (``make clock-wires``
+passes at both levels), the stage's flip-flops are still clocked later than
+in 1.0: sign-off's clock latency is 285.4 ps against 282.8 ps (+2.6 ps), and
+the analysis extraction gives +2.76 ps (``make analysis-clock-coupling``,
+``runs/r17``). The aim of 0 to 2 ps is missed. Since the clock wires are
+those of 1.0, the whole shift comes from what lies beside them. Dropping
+the coupling capacitors between the clock nets and the ECO's 448 new nets
+(67.7 fF in all) takes the mean back by 2.88 ps, to 0.12 ps before 1.0; the
+nets that the ECO rerouted couple 152.0 fF to the clock nets against
+69.6 fF in 1.0, but move the mean by no more than the rest together
+(-0.12 ps). The new nets lie beside the leaf and root nets of the hash
+seeds' gated trees (``clknet_0__06567_`` +8.7 fF, ``clknet_leaf_3__06577_``
++6.5 fF, ``clknet_0__06566_`` +5.7 fF), where the read-back cones were
+copied. Held wires stand wider only by their non-default rule's extra
+spacing, and leaf nets have no rule, so new nets may run at the least
+spacing beside them. The next step is a keep-out of one track along every
+held clock wire in the routing steps; it has not been run.

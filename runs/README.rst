@@ -179,4 +179,13 @@ until a clock tree exists. A record of each run stands beside this table.
      - none
      - 0 judged
      - 4,216
+   * - `r17 <r17_release_1_2.rst>`_
+     - top
+     - the same on the stage's 1.2 views; whole sign-off open on the power goal (301.61 mW), own checks
+     - +29.2 (flat +30.3)
+     - 0
+     - +10.1 (FF; flat +5.7)
+     - none
+     - 0 judged
+     - 2,388
 

@@ -12,31 +12,35 @@ thermal and voltage monitor from the analog team sits between stages 2 and
 
 ![Routed top level](doc/images/mau_top_routed.png)
 
-## Release 1.2 (in progress, not signed off)
+## Release 1.2 (not signed off)
 
 Release 1.2 has the function of 1.1. Its read-back ECO keeps every clock
 net's wires and vias of 1.0 at both levels, and a power recovery stage then
-gives spare slack back (`flow/eco/`, `runs/r17`). The build folder is
-`build/rel12`; release 1.1 is rebuilt from its own commit, 298973e, and
-remains the signed-off release.
+gives spare slack back by moving cells to a higher threshold voltage of the
+same footprint (`flow/eco/`, runs r16 and r17). The build folder is
+`build/rel12`. **Release 1.2 is not signed off: its power goal is missed,
+and release 1.1 (commit 298973e) remains the signed-off release.** Release
+1.1 is rebuilt from its own commit; main builds 1.0 and 1.2.
 
-Done, from the working build: the analysis of 1.1 (`runs/r16`, summarized in
-the implementation plan); the held routing of every ECO step, with the
-clock wires of 1.0 kept at both levels (`make clock-wires`, which fails on
-the 1.1 stage with 11 of 579 nets changed); the recovery rounds; SIGNOFF
-PASS for `mau_stage-rel12` (29 checks, `[frozen]` and goals met: 448 cells
-added, 0 moved), with the stage's registers clocked 2.6 ps later than in
-1.0 at SS (7.1 ps in 1.1) and setup +35.6 ps, hold +10.7 ps. The stage's
-power is 64.045 mW (63.986 in 1.1).
-
-Open: the whole sign-off of `mau_top-rel12`, the scan shift simulations and
-the own checks of the 1.2 layouts, and a clean-checkout `make signoff`
-have not run. The top's power goal of 295.5 mW is pending
-(`signoff/pending`): the allowed moves can give back at most about 1 mW of
-the 6.0 mW asked, because 213 mW of the block's 301.5 mW are the macros'
-Liberty power and the allowances, and the clock network and registers stay
-(implementation plan, Clock routing and power recovery). The figures below
-are those of release 1.1.
+- `mau_stage-rel12`: SIGNOFF PASS (29 checks, `[frozen]`, 448 cells added of
+  652 allowed, none moved).
+- `mau_top-rel12`: every check passes but the goal `power_mw`, 301.61 mW
+  against at most 295.5 mW (`signoff/pending`). The recovery's moves
+  (threshold, sizes, buffers) can give back at most 0.3, 0.7 and 6.1 mW,
+  the last a loose ceiling over buffers that hold and slew need, because
+  213 mW of the block's power are the macros' Liberty power and the
+  specification's allowances, and the clock network and registers stay
+  (implementation plan, Clock routing and power recovery). The top's own
+  logic gave back 0.11 mW; each stage took 0.06 mW more than in 1.1.
+- Clock wires of 1.0 kept at both levels (`make clock-wires`: 0 of 579 and 0
+  of 229 clock nets differ; the check fails on the 1.1 stage with 11).
+- The stage's flip-flops are still clocked 2.5 to 2.6 ps later at SS than
+  in 1.0, outside the aim of 0 to 2 ps, and the insertion own check fails on
+  that window alone. The ECO's new nets beside the held clock wires account
+  for +2.88 ps of it (`make analysis-clock-coupling`, r17).
+- The 1.2 figures come from the working build of the flow of commit
+  da625a3, which later commits leave unchanged (r17); the clean-checkout
+  run of the 1.2 steps is r18.
 
 ## Release 1.1
 
@@ -65,37 +69,63 @@ views and figures (r10 to r13), and `make signoff` still signs it off before
 the ECO. Figures marked (est.) rest on the SRAMs' typical-only views (see
 Open).
 
-| Target | Specification | 1.0 (c40b495) | 1.1 | Run |
-|---|---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels | PASS `mau_stage` (29 checks with the record), PASS `mau_top` (31 checks with the record) | PASS `mau_stage-eco` (29 checks), PASS `mau_top-eco` (31 checks), with `[frozen]` and the ECO goals | r10, r11 (1.0), r14 (1.1) |
-| clock at SS, setup | 943 ps | stage +50.8 ps, top +17.4 ps, flat `func` +22.5 ps, vector links against the chip's 595 ps clock +36.9 ps (est.) | stage +47.5 ps, top +17.5 ps, flat `func` +15.6 ps, vector links +36.9 ps (est.) | r10, r11, r12 (1.0), r14 (1.1) |
-| hold | met at every corner | stage +13.1 ps, top +10.1 ps, flat +3.8 ps (all at FF, est.) | stage +11.4 ps, top +10.1 ps, flat +7.4 ps (all at FF, est.) | r10, r11, r12 (1.0), r14 (1.1) |
-| throughput | at least 0.70 G packets/s | 0.7072 G packets/s (workload run) | 0.7072 G packets/s | bench (1.0), r14 (1.1) |
-| stage bound | at most 9 cycles | 9 cycles, 8 without stalls | 9 cycles | r12 (1.0), r14 (1.1) |
-| return bound | at most 8 cycles | 6 cycles | 6 cycles | r12 (1.0), r14 (1.1) |
-| resubmit loop | at most 64 vectors, queue of 64 | at most 42 vectors, 5 queue entries (64 out of reach) | at most 42 vectors, 5 queue entries | r12 (1.0), r14 (1.1) |
-| insertion delay | at most 595 ps to every flip-flop, SRAM and the monitor | 558.5 to 587.9 ps at SS, 412.5 to 442.7 at TT, 327.5 to 358.9 at FF (SRAM pins est.) | 558.5 to 588.5 ps at SS, 412.5 to 442.7 at TT, 327.5 to 358.9 at FF (SRAM pins est.) | r12 (1.0), r14 (1.1) |
-| tree aim | every sink at most 590 ps at SS (implementation plan) | 587.9 ps | 588.5 ps | r12 (1.0), r14 (1.1) |
-| skew | within 100 ps | 29.4 ps (SS), 30.2 (TT), 31.4 (FF) | 30.0 ps (SS), 30.2 (TT), 31.4 (FF) | r12 (1.0), r14 (1.1) |
-| port registers | 560 to 595 ps at SS (implementation plan) | 564.6 to 581.3 ps | 564.6 to 581.3 ps | r12 (1.0), r14 (1.1) |
-| monitor interface | met in every mode | worst slack +136.4 ps | +136.4 ps | r12 (1.0), r14 (1.1) |
-| static IR drop | 3% on `VDD`, `VSS` (1% stage, 2% top); 2% on `VDDA` | `VDD` 0.33 + 1.29 = 1.62%, `VSS` 0.34 + 1.77 = 2.11%, `VDDA` 0.19% | `VDD` 0.33 + 1.30 = 1.64%, `VSS` 0.34 + 1.79 = 2.13%, `VDDA` 0.19% | r10, r11, r12 (1.0), r14 (1.1) |
-| stage utilization | 53% | 52.8% of the rows (cells and taps) | 53.4% | r10 (1.0), r14 (1.1) |
-| stage outline | at most 15,000 um2 | 82.080 x 180.360 um, 14,804 um2 | unchanged, 14,804 um2 | r10 (1.0), r14 (1.1) |
-| block outline | about 2.2 to 1, at most 93,000 um2 | 449.604 x 204.120 um, 2.20 to 1, 91,773 um2 | unchanged, 91,773 um2 | r11 (1.0), r14 (1.1) |
-| channels | at most 12 um | 11.856 to 12.000 um | unchanged | r12 (1.0), r14 (1.1) |
-| monitor keep-out | no cells, no other routing below M5 | clear | clear | r12 (1.0), r14 (1.1) |
-| SLVT share | at most 25% of cells | 8.3% of the top's cells, 1.7% of the block's | 8.3% of the top's cells, 1.7% of the block's | r12 (1.0), r14 (1.1) |
-| cells per stage | about 28,000 (planned 37,500) | 19,223 synthesized, `TABLES` = 5 | 19,864 synthesized; the ECO adds 445 and removes 22 | r10 (1.0), r14 (1.1) |
-| cells at the top | about 15,000 (planned 20,000) | 7,671 synthesized | 7,667 synthesized; the ECO adds 14 and removes 10 | r11 (1.0), r14 (1.1) |
-| scan | 16 chains, every scannable flip-flop | 3 chains a stage (2,016 to 2,017 flip-flops), 4 at the top (707 to 709); all shift intact | unchanged chains; all shift intact on the ECO'd netlists | r12 (1.0), r14 (1.1) |
-| coverage | lines and branches at least 90% | stage 100% / 100%, top 100% / 99.2% | stage 100% / 100%, top 100% / 99.2% | r10, r11 (1.0), r14 (1.1) |
-| mutants | at least 85% | stage 30 of 30, top 29 of 30 | stage 30 of 30, top 29 of 30 | r10, r11 (1.0), r14 (1.1) |
-| timing views | (hand-off) | at most 0.13 ps optimistic, 5.09 ps pessimistic against the routed netlists | at most 0.09 ps optimistic, 5.11 ps pessimistic | r12 (1.0), r14 (1.1) |
-| power | (none set) | 299.2 mW at TT on the workload, 63.4 mW a stage | 301.5 mW at TT, 64.0 mW a stage | r10, r11 (1.0), r14 (1.1) |
+| Target | Specification | 1.0 (c40b495) | 1.1 (298973e) | 1.2 (not signed off) | Run |
+|---|---|---|---|---|---|
+| sign-off | SIGNOFF PASS at both levels | PASS `mau_stage` (29 checks with the record), PASS `mau_top` (31 checks with the record) | PASS `mau_stage-eco` (29 checks), PASS `mau_top-eco` (31 checks), with `[frozen]` and the ECO goals | PASS `mau_stage-rel12` (29 checks); `mau_top-rel12` open on `power_mw` alone | r10, r11 (1.0), r14 (1.1), r17 (1.2) |
+| clock at SS, setup | 943 ps | stage +50.8 ps, top +17.4 ps, flat `func` +22.5 ps, vector links against the chip's 595 ps clock +36.9 ps (est.) | stage +47.5 ps, top +17.5 ps, flat `func` +15.6 ps, vector links +36.9 ps (est.) | stage +35.6 ps, top +29.2 ps, flat `func` +30.3 ps, vector links +48.6 ps (est.) | r10, r11, r12 (1.0), r14 (1.1), r17 (1.2) |
+| hold | met at every corner | stage +13.1 ps, top +10.1 ps, flat +3.8 ps (all at FF, est.) | stage +11.4 ps, top +10.1 ps, flat +7.4 ps (all at FF, est.) | stage +10.7 ps, top +10.1 ps, flat +5.7 ps (all at FF, est.) | r10, r11, r12 (1.0), r14 (1.1), r17 (1.2) |
+| throughput | at least 0.70 G packets/s | 0.7072 G packets/s (workload run) | 0.7072 G packets/s | 0.7072 G packets/s | bench (1.0), r14 (1.1), r17 (1.2) |
+| stage bound | at most 9 cycles | 9 cycles, 8 without stalls | 9 cycles | 9 cycles | r12 (1.0), r14 (1.1), r17 (1.2) |
+| return bound | at most 8 cycles | 6 cycles | 6 cycles | 6 cycles | r12 (1.0), r14 (1.1), r17 (1.2) |
+| resubmit loop | at most 64 vectors, queue of 64 | at most 42 vectors, 5 queue entries (64 out of reach) | at most 42 vectors, 5 queue entries | at most 42 vectors, 5 queue entries | r12 (1.0), r14 (1.1), r17 (1.2) |
+| insertion delay | at most 595 ps to every flip-flop, SRAM and the monitor | 558.5 to 587.9 ps at SS, 412.5 to 442.7 at TT, 327.5 to 358.9 at FF (SRAM pins est.) | 558.5 to 588.5 ps at SS, 412.5 to 442.7 at TT, 327.5 to 358.9 at FF (SRAM pins est.) | 558.5 to 587.9 ps at SS, 412.5 to 442.7 at TT, 327.5 to 358.9 at FF (SRAM pins est.) | r12 (1.0), r14 (1.1), r17 (1.2) |
+| tree aim | every sink at most 590 ps at SS (implementation plan) | 587.9 ps | 588.5 ps | 587.9 ps; stage flip-flops' mean +2.5 to +2.6 ps from 1.0 (aim 0 to 2: missed) | r12 (1.0), r14 (1.1), r17 (1.2) |
+| skew | within 100 ps | 29.4 ps (SS), 30.2 (TT), 31.4 (FF) | 30.0 ps (SS), 30.2 (TT), 31.4 (FF) | 29.4 ps (SS), 30.2 (TT), 31.4 (FF) | r12 (1.0), r14 (1.1), r17 (1.2) |
+| port registers | 560 to 595 ps at SS (implementation plan) | 564.6 to 581.3 ps | 564.6 to 581.3 ps | 564.6 to 581.3 ps | r12 (1.0), r14 (1.1), r17 (1.2) |
+| monitor interface | met in every mode | worst slack +136.4 ps | +136.4 ps | +46.5 ps | r12 (1.0), r14 (1.1), r17 (1.2) |
+| static IR drop | 3% on `VDD`, `VSS` (1% stage, 2% top); 2% on `VDDA` | `VDD` 0.33 + 1.29 = 1.62%, `VSS` 0.34 + 1.77 = 2.11%, `VDDA` 0.19% | `VDD` 0.33 + 1.30 = 1.64%, `VSS` 0.34 + 1.79 = 2.13%, `VDDA` 0.19% | `VDD` 0.33 + 1.30 = 1.64%, `VSS` 0.34 + 1.79 = 2.13%, `VDDA` 0.19% | r10, r11, r12 (1.0), r14 (1.1), r17 (1.2) |
+| stage utilization | 53% | 52.8% of the rows (cells and taps) | 53.4% | 53.4% | r10 (1.0), r14 (1.1), r17 (1.2) |
+| stage outline | at most 15,000 um2 | 82.080 x 180.360 um, 14,804 um2 | unchanged, 14,804 um2 | unchanged, 14,804 um2 | r10 (1.0), r14 (1.1), r17 (1.2) |
+| block outline | about 2.2 to 1, at most 93,000 um2 | 449.604 x 204.120 um, 2.20 to 1, 91,773 um2 | unchanged, 91,773 um2 | unchanged, 91,773 um2 | r11 (1.0), r14 (1.1), r17 (1.2) |
+| channels | at most 12 um | 11.856 to 12.000 um | unchanged | unchanged | r12 (1.0), r14 (1.1), r17 (1.2) |
+| monitor keep-out | no cells, no other routing below M5 | clear | clear | clear | r12 (1.0), r14 (1.1), r17 (1.2) |
+| SLVT share | at most 25% of cells | 8.3% of the top's cells, 1.7% of the block's | 8.3% of the top's cells, 1.7% of the block's | 1.0% of the top's cells, 0.6% of the block's | r12 (1.0), r14 (1.1), r17 (1.2) |
+| cells per stage | about 28,000 (planned 37,500) | 19,223 synthesized, `TABLES` = 5 | 19,864 synthesized; the ECO adds 445 and removes 22 | the ECO adds 448 and removes 22; 64 cells changed master | r10 (1.0), r14 (1.1), r17 (1.2) |
+| cells at the top | about 15,000 (planned 20,000) | 7,671 synthesized | 7,667 synthesized; the ECO adds 14 and removes 10 | the ECO adds 15 and removes 10; 2,387 cells changed master | r11 (1.0), r14 (1.1), r17 (1.2) |
+| scan | 16 chains, every scannable flip-flop | 3 chains a stage (2,016 to 2,017 flip-flops), 4 at the top (707 to 709); all shift intact | unchanged chains; all shift intact on the ECO'd netlists | unchanged chains; all shift intact on the 1.2 netlists | r12 (1.0), r14 (1.1), r17 (1.2) |
+| coverage | lines and branches at least 90% | stage 100% / 100%, top 100% / 99.2% | stage 100% / 100%, top 100% / 99.2% | stage 100% / 100%, top 100% / 99.2% | r10, r11 (1.0), r14 (1.1), r17 (1.2) |
+| mutants | at least 85% | stage 30 of 30, top 29 of 30 | stage 30 of 30, top 29 of 30 | stage 30 of 30, top 29 of 30 | r10, r11 (1.0), r14 (1.1), r17 (1.2) |
+| timing views | (hand-off) | at most 0.13 ps optimistic, 5.09 ps pessimistic against the routed netlists | at most 0.09 ps optimistic, 5.11 ps pessimistic | at most 0.18 ps optimistic, 1.98 ps pessimistic | r12 (1.0), r14 (1.1), r17 (1.2) |
+| power | (none set) | 299.2 mW at TT on the workload, 63.4 mW a stage | 301.5 mW at TT, 64.0 mW a stage | 301.61 mW at TT (goal of 1.2: at most 295.5 mW, missed), 64.045 mW a stage | r10, r11 (1.0), r14 (1.1), r17 (1.2) |
 
 
 ## Closed and open
+
+Closed in 1.2: the analysis of 1.1's power and clock shift (r16, in the
+implementation plan); the read-back ECO with every clock wire of 1.0 held
+at both levels, and its check (`make clock-wires`, seen to fail on 1.1); the
+power recovery rounds with their guards; the whole sign-off of both levels
+of 1.2 (stage PASS; top open on the power goal alone), the scan shift
+simulations and the own checks on the 1.2 layouts; the views of 1.2 in
+`views/1.2/` and the hand-off set in `build/rel12/handoff`; the power table
+by supply in the integration notes.
+
+Open in 1.2, with the reason:
+
+- Power: 301.61 mW against the goal of 295.5 mW (pending). The allowed
+  moves can't reach 6 mW of the block's 36 mW of logic (r16, r17).
+- The stage's flip-flops' mean arrival is +2.5 to +2.6 ps from 1.0 at SS,
+  outside the aim of 0 to 2 ps; the insertion own check fails on it. The
+  ECO's new nets beside the held clock wires cause it; a keep-out of one
+  track along every held clock wire has not been run.
+- The monitor's code bus has +46.5 ps of setup at SS (+136.4 in 1.1), since
+  the top's threshold round moved five of its buffers to RVT.
+- Flat hold at FF is +5.7 ps (+7.4 in 1.1) on an unchanged path whose
+  input reference, the registers' mean clock arrival, moved. Flat timing of
+  the read-back step alone was not run, so the guard that recovery lowers
+  no flat hold slack is shown for that path only.
+- The LEF of 1.2 has the lines of 1.0's, but its `VDD` and `VSS` pin blocks
+  stand earlier in the file.
 
 Closed in 1.1: table read-back in the specification, reviewed before the
 RTL patch ([doc/design_review.rst](doc/design_review.rst)); the patches of
@@ -116,13 +146,14 @@ reports; the monitor's views against its data sheet; the scan shift
 simulations; the four-state reset simulation; the floorplan checks; the
 hand-off set; coverage in CI.
 
-Open, with the reason:
+Open in 1.0 and 1.1, with the reason:
 
-- The ECO's routing took up 11 of the stage's clock nets again, and the
-  stage's flip-flops are clocked 7 ps later at SS than in 1.0 (r14). The
-  tree's cells, places and sinks are unchanged and every clock limit
-  passes, but the latest sink is now 1.5 ps inside the tree's aim of
-  590 ps, and flat setup at `out_ready` fell from +22.5 to +15.6 ps.
+- In 1.1, the ECO's routing took up 11 of the stage's clock nets again, and
+  the stage's flip-flops are clocked 7 ps later at SS than in 1.0 (r14).
+  The tree's cells, places and sinks are unchanged and every clock limit
+  passes, but the latest sink is 1.5 ps inside the tree's aim of 590 ps,
+  and flat setup at `out_ready` fell from +22.5 to +15.6 ps. Release 1.2
+  keeps the clock wires.
 - Sign-off's bench takes at most twelve runs, so the `readback` case plays
   in the `config` run's simulation, after the `config` case.
 - The rule for an entry command that a reset cuts off in flight is
@@ -165,22 +196,23 @@ KLayout, Verilator and Python 3.11. The ASAP7 platform is read from
 | Command | What it does |
 |---|---|
 | `make test` | the continuous-integration checks (below); the test command of this repository |
-| `make signoff` | both levels of 1.0 from a clean checkout to GDS, the whole sign-off of each, the scan shift simulations and every own check, then the same for the ECO of 1.1, and both hand-off sets (138 minutes, r15); `SIGNOFF_ARGS=--release` adds the release bars |
+| `make signoff` | both levels of 1.0 from a clean checkout to GDS, the whole sign-off of each, the scan shift simulations and every own check, then the read-back ECO of 1.2 with the clock wires held and its power recovery, the whole sign-off of both 1.2 levels, their scan shift simulations and every own check on them, and both hand-off sets; `SIGNOFF_ARGS=--release` adds the release bars, which 1.2 cannot pass while its power goal is pending |
 | `make gds-stage`, `make gds-top` | each level through routing, ECO and GDS |
 | `make stage-abstract` | the stage's LEF and timing views for SS, TT and FF |
 | `make handoff-views`, `make update-views` | the block's LEF and timing views, and their committed copies in `views/` |
-| `make handoff` | every view for the chip: 1.1 in `build/eco/handoff`, 1.0 in `build/handoff`, after the sign-off runs |
+| `make handoff` | every view for the chip: 1.2 in `build/rel12/handoff`, 1.0 in `build/handoff`, after the sign-off runs |
 | `make signoff-stage`, `make signoff-top` | the whole sign-off of one level |
 | `make own-checks` | flat timing, insertion delay, monitor interface, IR split, bounds, four-state reset, floorplan, timing views, monitor views, port budgets |
 | `make scan-sim-stage`, `make scan-sim-top` | a pattern through every scan chain of the final netlists |
 | `signoff run signoff/mau_top.toml --only bench` | the testbench's twelve runs on the RTL |
-| `make eco-src` | the sources of 1.1: a copy with the patches of `eco/` applied, in `build/eco/src` |
+| `make eco-src` | the sources of 1.1 and 1.2: a copy with the patches of `eco/` applied, in `build/rel12/src` |
 | `make eco-cases`, `make eco-cases-check` | the patch of the generated cases, and a check that every other case is unchanged |
-| `make eco-stage`, `make eco-top` | the read-back ECO on the routed databases of 1.0, with the final views of each level |
-| `make eco-signoff` | the whole sign-off of both ECO'd levels, their scan shift simulations and every own check on them |
+| `make eco-stage`, `make eco-top` | the read-back ECO on the routed databases of 1.0 with the clock routing held, then the power recovery, with the final views of each level |
+| `make eco-signoff` | the whole sign-off of both 1.2 levels, their scan shift simulations and every own check on them |
 | `make eco-update-views` | the committed views of 1.2 in `views/1.2/` |
 | `make eco-recover-stage`, `make eco-recover-top` | the power recovery rounds of 1.2 |
 | `make clock-wires` | every clock net's wires and vias against the routed layouts of 1.0 |
+| `make analysis-power`, `make analysis-clock-coupling` | the power of the 1.2 sign-off runs by supply, group and unit, and the stage's clock arrival of 1.2 against 1.0 split by the nets beside the clock wires (r17) |
 
 `make test` runs the function sign-off (lock, design, bench, mutants and
 coverage) of both levels of 1.0 and of both ECO configurations on the
