@@ -188,4 +188,12 @@ until a clock tree exists. A record of each run stands beside this table.
      - none
      - 0 judged
      - 2,388
-
+   * - `r18 <r18_release_1_2_clean.rst>`_
+     - both
+     - the 1.2 steps from a clean checkout: ECO, recovery, whole sign-off, scan, own checks
+     - as r17
+     - 0
+     - as r17
+     - none
+     - 0 judged
+     - as r17

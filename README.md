@@ -39,8 +39,12 @@ and release 1.1 (commit 298973e) remains the signed-off release.** Release
   that window alone. The ECO's new nets beside the held clock wires account
   for +2.88 ps of it (`make analysis-clock-coupling`, r17).
 - The 1.2 figures come from the working build of the flow of commit
-  da625a3, which later commits leave unchanged (r17); the clean-checkout
-  run of the 1.2 steps is r18.
+  da625a3, which later commits leave unchanged (r17). In a clean checkout
+  (r18), `make eco-signoff` rebuilt the same 1.2 layouts byte for byte and
+  gave the same figures: SIGNOFF PASS `mau_stage-rel12`, SIGNOFF OPEN
+  `mau_top-rel12` on the power goal alone (108 minutes). Its `make handoff`
+  stopped at 1.2's failing insertion report, and a single clean-checkout
+  `make signoff` of 1.2 was not run.
 
 ## Release 1.1
 
@@ -126,6 +130,9 @@ Open in 1.2, with the reason:
   no flat hold slack is shown for that path only.
 - The LEF of 1.2 has the lines of 1.0's, but its `VDD` and `VSS` pin blocks
   stand earlier in the file.
+- From a clean checkout, `make handoff` stops at 1.2's insertion report,
+  whose check fails on the mean window (r18); the working build's hand-off
+  set of 1.2 was written with the report of its own-check run.
 
 Closed in 1.1: table read-back in the specification, reviewed before the
 RTL patch ([doc/design_review.rst](doc/design_review.rst)); the patches of
