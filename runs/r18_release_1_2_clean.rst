@@ -27,7 +27,8 @@ Result
 
 Both runs now pass their ``record`` check against ``runs/signoff.csv``. The
 final DEFs and netlists of both 1.2 levels equal those of the working build
-(r17) byte for byte, and so do the figures. Both scan shift simulations
+(r17) byte for byte, and so does every figure of both reports but the
+time that the RTL simulation took. Both scan shift simulations
 pass. Every own check passes but the insertion check, which fails on the
 stages' mean window alone (+2.5 to +2.6 ps, as in r17). ``make eco-signoff``
 took 108 minutes, the 1.0 build before it about 35.
