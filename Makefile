@@ -162,6 +162,7 @@ $(STAGE_STAMPS)/eco: $(STAGE_DIR)/9_route.odb FORCE
 
 # Synthesis
 $(STAGE_DIR)/synth.v: $(STAGE_STAMPS)/synth
+	@test -z "$(ECO_VIEWS)" || { echo "synthesis: $@ is an ECO's patched netlist; it is made by flow/eco.mk"; exit 1; }
 	$(call synthesize,$(STAGE_DIR)/synth,$(STAGE_SYNTH_ENV))
 	@cp $(STAGE_DIR)/synth/synth.v $@
 
@@ -198,7 +199,12 @@ $(STAGE_DIR)/4_global.odb: $(STAGE_STAMPS)/global
 $(STAGE_DIR)/5_stitch.odb: $(STAGE_STAMPS)/stitch
 	$(call layout_step,flow/stage/scan_stitch.tcl,$(STAGE_DIR)/logs/5_stitch.log,$(STAGE_LAYOUT_ENV) SCAN_PORT_BUFFER=$(STAGE_SCAN_BUFFER))
 
+# The release's rules also run on an ECO's folders (ECO_VIEWS, flow/eco.mk),
+# which take their chains from 1.0 and hold the patched netlist as synth.v:
+# there no rule of the front end may run.
+ifndef ECO_VIEWS
 $(STAGE_DIR)/scan_chains.txt: $(STAGE_DIR)/5_stitch.odb ;
+endif
 
 $(STAGE_DIR)/6_place.odb: $(STAGE_STAMPS)/detail
 	$(call layout_step,flow/stage/place_detail.tcl,$(STAGE_DIR)/logs/6_place.log,$(STAGE_LAYOUT_ENV))

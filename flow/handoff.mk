@@ -53,11 +53,15 @@ HANDOFF_TOP_RUN ?= build/signoff/$(TOP)
 HANDOFF_SDC = constraints/chip/$(TOP)_func.sdc constraints/chip/$(TOP)_shift.sdc
 HANDOFF_REPORTS = $(REPORTS_DIR)/clock_insertion.txt $(REPORTS_DIR)/monitor_interface.txt
 
+# A report whose check fails is handed off as it stands, with its verdict in
+# it, and the hand-off list gives each report's verdict
+# (flow/common/handoff_list.py); make would otherwise delete it with the
+# failing recipe.
 $(REPORTS_DIR)/clock_insertion.txt:
-	$(MAKE) --no-print-directory clock-report
+	$(MAKE) --no-print-directory clock-report || test -s $@
 
 $(REPORTS_DIR)/monitor_interface.txt:
-	$(MAKE) --no-print-directory monitor-report
+	$(MAKE) --no-print-directory monitor-report || test -s $@
 
 handoff: $(HANDOFF_VIEWS) $(TOP_DIR)/final.gds $(TOP_DIR)/$(TOP_FINAL_STEP).v $(STAGE_DIR)/$(STAGE_FINAL_STEP).v \
   $(HANDOFF_SDC) $(HANDOFF_REPORTS)

@@ -59,6 +59,14 @@ def main():
         sys.exit(f"handoff: {args.gds_log} names no black boxes line")
     text = "Hand-off views of mau_top\n\n" + "\n".join(rows) + "\n\n"
     text += f"Cells without layout in mau_top.gds (black boxes): {boxes.group(1)}\n"
+    # Verdict of each report's own check, as the report gives it
+    for name, _ in EXPECTED:
+        path = folder / name
+        if name.startswith("reports/") and name not in missing:
+            verdict = re.search(r"^Verdict: (\S+)", path.read_text(errors="replace"), re.M)
+            if not verdict:
+                sys.exit(f"handoff: {name} gives no verdict")
+            text += f"Check of {name}: {verdict.group(1)}\n"
     (folder / "list.txt").write_text(text)
     print(text, end="")
     if missing:
