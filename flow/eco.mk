@@ -117,6 +117,13 @@ ECO_HELD_SCRIPTS = flow/eco/held.tcl flow/eco/held_route.tcl flow/eco/hold.py fl
   flow/eco/timing.tcl flow/eco/start_cells.tcl
 ECO_ROUNDS_LEF = --lef $(KIT_TECH_LEF)
 
+# Every routing step of both ECO stages keeps one track free on each side of
+# the held clock wires, from M2 up, so that the nets that it lays add little
+# coupling to the clock nets (runs/r17: the ECO's new nets beside the clock
+# wires gave the stage's flip-flops +2.88 ps at SS). Near a pin or a wire that
+# the keep-out shuts in, the router's violation lifts it.
+ECO_CLOCK_KEEP := --clock-keep 1
+
 # Every routed net is held first, so that only the changed nets are routed
 # and no other net comes nearer a clock wire than it was. The held clock
 # nets, as special nets, keep no non-default spacing, which the other nets
@@ -126,10 +133,10 @@ ECO_HELD = --held-first routed --held clock
 
 $(ECO_STAMPS)/route-stage: $(ECO_STAGE_DIR)/11_patch.odb FORCE
 	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< $(ECO_STAGE_DIR)/held/11_patch.def flow/eco/route.tcl $(ECO_HELD_SCRIPTS) \
-	  $(STAGE_CORNERS_SCRIPTS) $(LAYOUT_COMMON) $(STAGE_SDC) --value "env=$(call unquote,$(ECO_STAGE_ENV))"
+	  $(STAGE_CORNERS_SCRIPTS) $(LAYOUT_COMMON) $(STAGE_SDC) --value "env=$(call unquote,$(ECO_STAGE_ENV))" --value "keep=$(ECO_CLOCK_KEEP)"
 
 $(ECO_STAGE_DIR)/12_route.odb: $(ECO_STAMPS)/route-stage
-	$(call eco_rounds,--dir $(ECO_STAGE_DIR) $(ECO_ROUNDS_LEF) $(ECO_HELD) --route-first $(ECO_STAGE_DIR)/held/11_patch \
+	$(call eco_rounds,--dir $(ECO_STAGE_DIR) $(ECO_ROUNDS_LEF) $(ECO_CLOCK_KEEP) $(ECO_HELD) --route-first $(ECO_STAGE_DIR)/held/11_patch \
 	  --routed-name 12_route --finish-script flow/eco/route.tcl --finish-name 12_route,$(ECO_STAGE_ENV))
 
 eco-route-stage: $(ECO_STAGE_DIR)/12_route.odb
@@ -138,10 +145,10 @@ eco-route-stage: $(ECO_STAGE_DIR)/12_route.odb
 $(ECO_STAMPS)/repair-stage: $(ECO_STAGE_DIR)/12_route.odb FORCE
 	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< $(ECO_STAGE_DIR)/12_route.def flow/eco/repair_round.tcl flow/eco/repair_finish.tcl \
 	  $(ECO_HELD_SCRIPTS) $(STAGE_CORNERS_SCRIPTS) $(LAYOUT_COMMON) $(STAGE_SDC) \
-	  --value "env=$(call unquote,$(ECO_STAGE_ENV))"
+	  --value "env=$(call unquote,$(ECO_STAGE_ENV))" --value "keep=$(ECO_CLOCK_KEEP)"
 
 $(ECO_STAGE_DIR)/13_eco.odb: $(ECO_STAMPS)/repair-stage
-	$(call eco_rounds,--dir $(ECO_STAGE_DIR) $(ECO_ROUNDS_LEF) $(ECO_HELD) --start $(ECO_STAGE_DIR)/12_route.def \
+	$(call eco_rounds,--dir $(ECO_STAGE_DIR) $(ECO_ROUNDS_LEF) $(ECO_CLOCK_KEEP) $(ECO_HELD) --start $(ECO_STAGE_DIR)/12_route.def \
 	  --start-guides $(ECO_STAGE_DIR)/12_route.guide --round-script flow/eco/repair_round.tcl --rounds 4 \
 	  --name 13_round --finish-script flow/eco/repair_finish.tcl --finish-name 13_eco,$(ECO_STAGE_ENV))
 
@@ -159,10 +166,10 @@ ECO_STAGE_RECOVER_GUARD := 20
 $(ECO_STAMPS)/recover-stage: $(ECO_STAGE_DIR)/13_eco.odb FORCE
 	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< $(ECO_STAGE_DIR)/13_eco.def flow/eco/recover_round.tcl flow/eco/recover_finish.tcl \
 	  $(ECO_HELD_SCRIPTS) $(STAGE_CORNERS_SCRIPTS) $(LAYOUT_COMMON) $(STAGE_SDC) \
-	  --value "env=$(call unquote,$(ECO_STAGE_ENV)) RECOVER_SETUP_MARGIN=$(ECO_STAGE_RECOVER_MARGIN) RECOVER_SETUP_GUARD=$(ECO_STAGE_RECOVER_GUARD) RECOVER_KEEP_PORT_PATHS=1 RECOVER_SLEW_LIMIT=$(ECO_RECOVER_SLEW_LIMIT)"
+	  --value "env=$(call unquote,$(ECO_STAGE_ENV)) RECOVER_SETUP_MARGIN=$(ECO_STAGE_RECOVER_MARGIN) RECOVER_SETUP_GUARD=$(ECO_STAGE_RECOVER_GUARD) RECOVER_KEEP_PORT_PATHS=1 RECOVER_SLEW_LIMIT=$(ECO_RECOVER_SLEW_LIMIT)" --value "keep=$(ECO_CLOCK_KEEP)"
 
 $(ECO_STAGE_DIR)/14_power.odb: $(ECO_STAMPS)/recover-stage
-	$(call eco_rounds,--dir $(ECO_STAGE_DIR) $(ECO_ROUNDS_LEF) --start $(ECO_STAGE_DIR)/13_eco.def \
+	$(call eco_rounds,--dir $(ECO_STAGE_DIR) $(ECO_ROUNDS_LEF) $(ECO_CLOCK_KEEP) --start $(ECO_STAGE_DIR)/13_eco.def \
 	  --start-guides $(ECO_STAGE_DIR)/13_eco.guide --round-script flow/eco/recover_round.tcl --rounds 4 \
 	  --name 14_round --go-on --held routed --finish-script flow/eco/recover_finish.tcl --finish-name 14_power,\
 	  $(ECO_STAGE_ENV) RECOVER_SETUP_MARGIN=$(ECO_STAGE_RECOVER_MARGIN) RECOVER_SETUP_GUARD=$(ECO_STAGE_RECOVER_GUARD) RECOVER_KEEP_PORT_PATHS=1 RECOVER_SLEW_LIMIT=$(ECO_RECOVER_SLEW_LIMIT))
@@ -237,18 +244,18 @@ $(ECO_TOP_DIR)/11_patch.odb: $(ECO_STAMPS)/patch-top
 
 $(ECO_STAMPS)/route-top: $(ECO_TOP_DIR)/11_patch.odb FORCE
 	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< $(ECO_TOP_DIR)/held/11_patch.def flow/eco/route.tcl $(ECO_HELD_SCRIPTS) \
-	  $(ECO_TOP_SCRIPTS) --value "env=$(call unquote,$(ECO_TOP_ENV))"
+	  $(ECO_TOP_SCRIPTS) --value "env=$(call unquote,$(ECO_TOP_ENV))" --value "keep=$(ECO_CLOCK_KEEP)"
 
 $(ECO_TOP_DIR)/12_route.odb: $(ECO_STAMPS)/route-top
-	$(call eco_rounds,--dir $(ECO_TOP_DIR) $(ECO_ROUNDS_LEF) $(ECO_HELD) --route-first $(ECO_TOP_DIR)/held/11_patch \
+	$(call eco_rounds,--dir $(ECO_TOP_DIR) $(ECO_ROUNDS_LEF) $(ECO_CLOCK_KEEP) $(ECO_HELD) --route-first $(ECO_TOP_DIR)/held/11_patch \
 	  --routed-name 12_route --finish-script flow/eco/route.tcl --finish-name 12_route,$(ECO_TOP_ENV))
 
 $(ECO_STAMPS)/repair-top: $(ECO_TOP_DIR)/12_route.odb FORCE
 	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< $(ECO_TOP_DIR)/12_route.def flow/eco/repair_round.tcl flow/eco/repair_finish.tcl \
-	  $(ECO_HELD_SCRIPTS) $(ECO_TOP_SCRIPTS) --value "env=$(call unquote,$(ECO_TOP_ENV))"
+	  $(ECO_HELD_SCRIPTS) $(ECO_TOP_SCRIPTS) --value "env=$(call unquote,$(ECO_TOP_ENV))" --value "keep=$(ECO_CLOCK_KEEP)"
 
 $(ECO_TOP_DIR)/13_eco.odb: $(ECO_STAMPS)/repair-top
-	$(call eco_rounds,--dir $(ECO_TOP_DIR) $(ECO_ROUNDS_LEF) $(ECO_HELD) --start $(ECO_TOP_DIR)/12_route.def \
+	$(call eco_rounds,--dir $(ECO_TOP_DIR) $(ECO_ROUNDS_LEF) $(ECO_CLOCK_KEEP) $(ECO_HELD) --start $(ECO_TOP_DIR)/12_route.def \
 	  --start-guides $(ECO_TOP_DIR)/12_route.guide --round-script flow/eco/repair_round.tcl --rounds 4 \
 	  --name 13_round --finish-script flow/eco/repair_finish.tcl --finish-name 13_eco,$(ECO_TOP_ENV))
 
@@ -259,10 +266,10 @@ ECO_TOP_RECOVER_GUARD := 10
 $(ECO_STAMPS)/recover-top: $(ECO_TOP_DIR)/13_eco.odb FORCE
 	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< $(ECO_TOP_DIR)/13_eco.def flow/eco/recover_round.tcl flow/eco/recover_finish.tcl \
 	  $(ECO_HELD_SCRIPTS) $(ECO_TOP_SCRIPTS) \
-	  --value "env=$(call unquote,$(ECO_TOP_ENV)) RECOVER_SETUP_MARGIN=$(ECO_TOP_RECOVER_MARGIN) RECOVER_SETUP_GUARD=$(ECO_TOP_RECOVER_GUARD) RECOVER_KEEP_PORT_PATHS=0 RECOVER_SLEW_LIMIT=$(ECO_RECOVER_SLEW_LIMIT)"
+	  --value "env=$(call unquote,$(ECO_TOP_ENV)) RECOVER_SETUP_MARGIN=$(ECO_TOP_RECOVER_MARGIN) RECOVER_SETUP_GUARD=$(ECO_TOP_RECOVER_GUARD) RECOVER_KEEP_PORT_PATHS=0 RECOVER_SLEW_LIMIT=$(ECO_RECOVER_SLEW_LIMIT)" --value "keep=$(ECO_CLOCK_KEEP)"
 
 $(ECO_TOP_DIR)/14_power.odb: $(ECO_STAMPS)/recover-top
-	$(call eco_rounds,--dir $(ECO_TOP_DIR) $(ECO_ROUNDS_LEF) --start $(ECO_TOP_DIR)/13_eco.def \
+	$(call eco_rounds,--dir $(ECO_TOP_DIR) $(ECO_ROUNDS_LEF) $(ECO_CLOCK_KEEP) --start $(ECO_TOP_DIR)/13_eco.def \
 	  --start-guides $(ECO_TOP_DIR)/13_eco.guide --round-script flow/eco/recover_round.tcl --rounds 4 \
 	  --name 14_round --go-on --held routed --finish-script flow/eco/recover_finish.tcl --finish-name 14_power,\
 	  $(ECO_TOP_ENV) RECOVER_SETUP_MARGIN=$(ECO_TOP_RECOVER_MARGIN) RECOVER_SETUP_GUARD=$(ECO_TOP_RECOVER_GUARD) RECOVER_KEEP_PORT_PATHS=0 RECOVER_SLEW_LIMIT=$(ECO_RECOVER_SLEW_LIMIT))

@@ -423,6 +423,9 @@ def main():
         print(f"cones: {len(missing)} endpoints of the patched netlist are not in the layout, such as {missing[:5]}")
         sys.exit(1)
     print(f"cones: {len(changed)} endpoints changed over {args.rounds} rounds of {PATTERNS} patterns")
+    if not changed:
+        # An ECO whose netlist changes nothing was handed the wrong netlist
+        sys.exit("cones: no endpoint of the patched netlist differs from the layout's")
 
     # Find the layout's net at each leaf pin
     leaf_nets = {}

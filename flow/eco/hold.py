@@ -8,7 +8,8 @@ net is a special net: the router neither routes nor moves special wiring.
 The held nets' wiring is then taken back, as it was, from the DEF that went
 in.
 
-  hold.py special --def IN --out SCRATCH [--held clock|routed] [--release BOXES] --list NETS
+  hold.py special --def IN --out SCRATCH [--held clock|routed] [--release BOXES]
+                  [--clock-keep TRACKS] --list NETS
       writes SCRATCH, in which the held nets are special nets with the same
       shapes, and NETS, the nets left for the router (one a line)
   hold.py unrouted --def IN
@@ -20,6 +21,12 @@ in.
 'clock' holds the nets of the clock networks (USE CLOCK) alone; 'routed'
 holds every net that has wiring, so that only the nets without it (the
 changed ones) are routed.
+
+--clock-keep widens every held clock wire from M2 up by that many tracks on
+each side, so that the nets that the router lays keep that many tracks free
+beside the clock wires and add little coupling to them. Near a box of
+--release, where the router found a pin or a wire shut in, the clock wires
+keep their drawn width (and a non-default rule's spacing).
 """
 
 import argparse
@@ -70,12 +77,17 @@ def split_entries(body):
 class Wiring:
     """Regular wiring of one net turned into special wiring statements."""
 
-    def __init__(self, widths, ndr_widths, sides=None):
+    def __init__(self, widths, ndr_widths, sides=None, keep=None, release=None):
         self.widths = widths
         self.ndr_widths = ndr_widths
         self.sides = sides or {}
+        # Keep-out of clock wires, by layer, in database units a side
+        self.keep = keep or {}
+        self.release = release
+        self.kept = 0
+        self.let_go = 0
 
-    def convert(self, name, text, ndr):
+    def convert(self, name, text, ndr, clock=False):
         tokens = text.replace("(", " ( ").replace(")", " ) ").replace(";", " ").split()
         if not tokens or tokens[0] != "ROUTED":
             sys.exit(f"hold: net {name}: wiring is not ROUTED")
@@ -90,10 +102,25 @@ class Wiring:
                 element.append(token)
         elements.append(element)
         for element in elements:
-            statements.extend(self.element(name, element, ndr))
+            statements.extend(self.element(name, element, ndr, clock))
         return statements
 
-    def element(self, name, tokens, ndr):
+    def side(self, layer, ndr, taper, clock, start, end):
+        """How far a held wire stands wider than drawn, on each side."""
+        side = self.sides.get((ndr, layer), 0) if ndr and not taper else 0
+        if clock and self.keep and layer != "M1" and layer not in self.keep:
+            sys.exit(f"hold: clock wire on {layer}, which has no keep-out")
+        keep = self.keep.get(layer, 0) if clock else 0
+        if keep > side:
+            box = (min(start[0], end[0]), min(start[1], end[1]), max(start[0], end[0]), max(start[1], end[1]))
+            if self.release and self.release.hits(box):
+                self.let_go += 1
+            else:
+                self.kept += 1
+                side = keep
+        return side
+
+    def element(self, name, tokens, ndr, clock=False):
         layer = tokens[0]
         if layer not in self.widths:
             sys.exit(f"hold: net {name}: unknown layer {layer}")
@@ -119,7 +146,7 @@ class Wiring:
                 x = point[0] if values[0] == "*" and point else int(values[0])
                 y = point[1] if values[1] == "*" and point else int(values[1])
                 if point is not None:
-                    side = self.sides.get((ndr, layer), 0) if ndr and not taper else 0
+                    side = self.side(layer, ndr, taper, clock, point, (x, y))
                     out.append(self.segment(layer, width, half, point, (x, y), side))
                 point = (x, y)
             elif token == "RECT":
@@ -201,6 +228,37 @@ def ndr_sides(lines, paths):
     return sides
 
 
+def read_lef_spacings(paths):
+    spacings = {}
+    for path in paths:
+        layer = None
+        routing = False
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "LAYER" and len(words) >= 2:
+                    layer, routing = words[1], False
+                elif words[0] == "TYPE" and layer and words[1] == "ROUTING":
+                    routing = True
+                elif words[0] == "SPACING" and layer and routing and layer not in spacings:
+                    spacings[layer] = int(round(float(words[1]) * 1000))
+    return spacings
+
+
+def clock_keep(widths, spacings, tracks):
+    """Keep-out a side of held clock wires: TRACKS tracks (width plus spacing)
+    on every routing layer but M1, where the cells' pins lie. A layer whose
+    LEF entry gives no plain spacing gets none, and a clock wire on it stops
+    the script."""
+    if tracks <= 0:
+        return {}
+    if "M2" not in spacings or "M2" not in widths:
+        sys.exit("hold: no width or spacing of M2 in the LEF files")
+    return {layer: tracks * (widths[layer] + spacings[layer]) for layer in widths if layer != "M1" and layer in spacings}
+
+
 def read_lef_widths(paths):
     widths = {}
     for path in paths:
@@ -260,20 +318,47 @@ def read_release(path, units):
     return boxes
 
 
-def near(routing, boxes, margin):
-    """Whether any wire of a net comes within margin of a box."""
-    for x1, y1, x2, y2 in boxes:
-        left, bottom, right, top = x1 - margin, y1 - margin, x2 + margin, y2 + margin
-        previous = None
-        for x, y in re.findall(r"\( (-?\d+|\*) (-?\d+|\*)", routing):
-            x = previous[0] if x == "*" and previous else int(x) if x != "*" else 0
-            y = previous[1] if y == "*" and previous else int(y) if y != "*" else 0
-            points = [(x, y)] if previous is None else [previous, (x, y)]
-            low_x, high_x = min(p[0] for p in points), max(p[0] for p in points)
-            low_y, high_y = min(p[1] for p in points), max(p[1] for p in points)
-            if low_x <= right and high_x >= left and low_y <= top and high_y >= bottom:
-                return True
-            previous = (x, y)
+class BoxIndex:
+    """Boxes, grown by a margin, in buckets of a grid, for quick overlap tests."""
+
+    STEP = 10000
+
+    def __init__(self, boxes, margin):
+        self.buckets = {}
+        self.count = len(boxes)
+        for x1, y1, x2, y2 in boxes:
+            box = (x1 - margin, y1 - margin, x2 + margin, y2 + margin)
+            for key in self.keys(box):
+                self.buckets.setdefault(key, []).append(box)
+
+    def keys(self, box):
+        for i in range(box[0] // self.STEP, box[2] // self.STEP + 1):
+            for j in range(box[1] // self.STEP, box[3] // self.STEP + 1):
+                yield (i, j)
+
+    def __bool__(self):
+        return self.count > 0
+
+    def hits(self, box):
+        """Whether a box (left, bottom, right, top) meets any grown box."""
+        for key in self.keys(box):
+            for x1, y1, x2, y2 in self.buckets.get(key, ()):
+                if box[0] <= x2 and box[2] >= x1 and box[1] <= y2 and box[3] >= y1:
+                    return True
+        return False
+
+
+def near(routing, index):
+    """Whether any wire of a net meets a box of the index."""
+    previous = None
+    for x, y in re.findall(r"\( (-?\d+|\*) (-?\d+|\*)", routing):
+        x = previous[0] if x == "*" and previous else int(x) if x != "*" else 0
+        y = previous[1] if y == "*" and previous else int(y) if y != "*" else 0
+        points = [(x, y)] if previous is None else [previous, (x, y)]
+        box = (min(p[0] for p in points), min(p[1] for p in points), max(p[0] for p in points), max(p[1] for p in points))
+        if index.hits(box):
+            return True
+        previous = (x, y)
     return False
 
 
@@ -285,7 +370,9 @@ def special(args):
     widths = read_lef_widths(args.lef)
     if not widths:
         sys.exit("hold: no routing layer widths in the LEF files")
-    wiring = Wiring(widths, read_ndr_widths(lines), ndr_sides(lines, args.lef))
+    keep = clock_keep(widths, read_lef_spacings(args.lef), args.clock_keep)
+    index = BoxIndex(release, 2 * units)
+    wiring = Wiring(widths, read_ndr_widths(lines), ndr_sides(lines, args.lef), keep, index)
     s_start, s_end = find_section(lines, "SPECIALNETS")
     n_start, n_end = find_section(lines, "NETS")
     if not s_end < n_start:
@@ -299,7 +386,7 @@ def special(args):
         head, routing = net_parts(entry)
         is_clock = "+ USE CLOCK" in head
         hold = routing is not None and (args.held == "routed" or is_clock)
-        if hold and not is_clock and release and near(routing, release, 2 * units):
+        if hold and not is_clock and index and near(routing, index):
             hold = False
             released += 1
         if not hold:
@@ -312,7 +399,7 @@ def special(args):
         if match:
             ndr = match.group(1)
             head = head[:match.start()].rstrip() + head[match.end():]
-        statements = wiring.convert(name, routing, ndr)
+        statements = wiring.convert(name, routing, ndr, is_clock)
         out = [f"    {head}"]
         # RECT statements stand alone; the rest are paths and vias
         first = True
@@ -336,7 +423,9 @@ def special(args):
     with open(args.list, "w") as handle:
         handle.write("\n".join(free) + "\n")
     print(f"hold: {len(held)} nets held as special nets, {len(free)} left to the router"
-          + (f", {released} of them let go near {len(release)} knots" if release else ""))
+          + (f", {released} of them let go near {len(release)} knots" if release else "")
+          + (f"; clock wires kept {args.clock_keep} track(s) clear: {wiring.kept} segments,"
+             f" {wiring.let_go} near knots at drawn width" if keep else ""))
 
 
 def splice(args):
@@ -393,7 +482,9 @@ def main():
     one.add_argument("--list", required=True)
     one.add_argument("--lef", action="append", required=True)
     one.add_argument("--held", choices=("clock", "routed"), default="routed")
-    one.add_argument("--release", help="boxes in microns, one a line, near which held nets other than clock nets are let go")
+    one.add_argument("--release", help="boxes in microns, one a line, near which held nets other than clock nets are let go"
+                     " and clock wires keep their drawn width")
+    one.add_argument("--clock-keep", type=int, default=0, help="tracks kept free on each side of held clock wires")
     two = sub.add_parser("splice")
     two.add_argument("--def", dest="def_file", required=True)
     two.add_argument("--routed", required=True)

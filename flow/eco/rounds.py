@@ -49,14 +49,16 @@ def held_route(args, prefix, out, previous=None):
     # once the held nets near it are let go, in up to three tries
     release = pathlib.Path(f"{prefix}.release")
     release.unlink(missing_ok=True)
+    # With the clock wires' keep-out, the keep-out is lifted near the knots
+    # too, with the clock nets held alone as well.
     tries = [args.held_first] * 3 if args.held_first == "routed" else [args.held_first] if args.held_first else []
-    tries += [args.held] * (3 if args.held == "routed" else 1)
+    tries += [args.held] * (3 if args.held == "routed" or args.clock_keep else 1)
     for mode in tries:
-        left = route_held(args, prefix, mode, release if mode == "routed" else None)
+        left = route_held(args, prefix, mode, release if mode == "routed" or args.clock_keep else None)
         if left == 0:
             break
         print(f"eco: held routing with {mode} nets held leaves {left} violations")
-        if mode == "routed":
+        if mode == "routed" or args.clock_keep:
             boxes = routed_violations(f"{prefix}.drc.rpt", f"{prefix}.free.txt")
             with open(release, "a") as handle:
                 handle.write("".join(" ".join(box) + "\n" for box in boxes))
@@ -77,7 +79,8 @@ def route_held(args, prefix, mode, release=None):
     for path in (scratch, routed, drc):
         pathlib.Path(path).unlink(missing_ok=True)
     subprocess.run([sys.executable, str(HERE / "hold.py"), "special", "--def", f"{prefix}.def", "--out", scratch,
-                    "--list", free, "--held", mode] + [item for lef in args.lef for item in ("--lef", lef)]
+                    "--list", free, "--held", mode, "--clock-keep", str(args.clock_keep)]
+                   + [item for lef in args.lef for item in ("--lef", lef)]
                    + (["--release", str(release)] if release and release.exists() else []), check=True)
     name = pathlib.Path(prefix).name
     run_session(args, str(HERE / "held_route.tcl"), f"{args.dir}/logs/{name}_held_route.log",
@@ -106,6 +109,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="technology LEF, for the layers' widths")
     parser.add_argument("--held", default="clock", choices=("clock", "routed"))
     parser.add_argument("--held-first", choices=("clock", "routed"), help="nets held in a first try")
+    parser.add_argument("--clock-keep", type=int, default=0, help="tracks kept free beside the held clock wires")
     parser.add_argument("--start", help="routed DEF that the rounds start from")
     parser.add_argument("--start-guides", default="")
     parser.add_argument("--route-first", help="exported layout (without .def) to route before the rounds")
