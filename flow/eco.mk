@@ -117,12 +117,14 @@ ECO_HELD_SCRIPTS = flow/eco/held.tcl flow/eco/held_route.tcl flow/eco/hold.py fl
   flow/eco/timing.tcl flow/eco/start_cells.tcl
 ECO_ROUNDS_LEF = --lef $(KIT_TECH_LEF)
 
-# Every routing step of both ECO stages keeps one track free on each side of
-# the held clock wires, from M2 up, so that the nets that it lays add little
+# A keep-out of TRACKS tracks beside every held clock wire, from M2 up
+# (--clock-keep TRACKS), so that the nets that a routing step lays add little
 # coupling to the clock nets (runs/r17: the ECO's new nets beside the clock
-# wires gave the stage's flip-flops +2.88 ps at SS). Near a pin or a wire that
-# the keep-out shuts in, the router's violation lifts it.
-ECO_CLOCK_KEEP := --clock-keep 1
+# wires gave the stage's flip-flops +2.88 ps at SS). It is off: with one
+# track, the stage's patch left 12 knots with every routed net held, and each
+# try that let go the nets near them left more (25, 82, then 287 with the
+# clock nets alone held), so the ECO did not route (runs/r19).
+ECO_CLOCK_KEEP :=
 
 # Every routed net is held first, so that only the changed nets are routed
 # and no other net comes nearer a clock wire than it was. The held clock

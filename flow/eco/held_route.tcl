@@ -9,7 +9,15 @@ read_def $::env(HELD_SCRATCH_DEF)
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/common/constraints.tcl
 set_propagated_clock [all_clocks]
-read_guides $::env(HELD_GUIDES)
+# With the keep-out along the held clock wires, the guides of the step
+# before lead the nets through tracks that the widened wires now fill, and
+# the router leaves thousands of shorts among them. The global router of the
+# scratch session sees the held wires and lays new guides round them.
+if { [info exists ::env(HELD_GLOBAL_ROUTE)] && $::env(HELD_GLOBAL_ROUTE) } {
+  global_route -allow_congestion -congestion_report_file [string map {.drc.rpt .congestion.rpt} $::env(HELD_DRC)]
+} else {
+  read_guides $::env(HELD_GUIDES)
+}
 
 # Route the nets that have no wires
 # A call that leaves violations is followed by up to two more, which go on
@@ -66,13 +74,28 @@ proc shut_in_pin { message report } {
 
 set report $::env(HELD_DRC)
 file delete $report
-if { [catch { detailed_route -output_drc $report -verbose 1 } message] } {
+# A quick call stops after 12 iterations and leaves its last knots to the
+# caller, which lets go the held nets near them: with the keep-out, the
+# router's further passes took 200 s on the stage and untied none.
+set quick {}
+if { [info exists ::env(HELD_QUICK)] && $::env(HELD_QUICK) } {
+  set quick {-droute_end_iter 12}
+}
+if { [catch { detailed_route -output_drc $report -verbose 1 {*}$quick } message] } {
   shut_in_pin $message $report
   exit
 }
-for { set call 2 } { $call <= 3 && [violations $report] > 0 } { incr call } {
-  puts "eco: [violations $report] violations left, routing call $call"
-  detailed_route -output_drc $report -verbose 1
+# A call that leaves as many as the one before ends the calls: the knot
+# needs held nets let go, which only the caller can do.
+set left [violations $report]
+for { set call 2 } { $call <= 3 && $left > 0 } { incr call } {
+  puts "eco: $left violations left, routing call $call"
+  detailed_route -output_drc $report -verbose 1 {*}$quick
+  set before $left
+  set left [violations $report]
+  if { $left >= $before } {
+    break
+  }
 }
 puts "eco: held routing leaves [violations $report] violations"
 write_def $::env(HELD_ROUTED_DEF)

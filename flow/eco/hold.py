@@ -349,16 +349,25 @@ class BoxIndex:
 
 
 def near(routing, index):
-    """Whether any wire of a net meets a box of the index."""
-    previous = None
-    for x, y in re.findall(r"\( (-?\d+|\*) (-?\d+|\*)", routing):
-        x = previous[0] if x == "*" and previous else int(x) if x != "*" else 0
-        y = previous[1] if y == "*" and previous else int(y) if y != "*" else 0
-        points = [(x, y)] if previous is None else [previous, (x, y)]
-        box = (min(p[0] for p in points), min(p[1] for p in points), max(p[0] for p in points), max(p[1] for p in points))
-        if index.hits(box):
-            return True
-        previous = (x, y)
+    """Whether any wire of a net meets a box of the index.
+
+    Each statement of the wiring (ROUTED, then every NEW) is a path of its
+    own: its first point does not join the last point of the one before.
+    A patch, RECT ( dx1 dy1 dx2 dy2 ), holds offsets from the point before
+    it and no point of its own.
+    """
+    routing = re.sub(r"\bRECT \( [^)]*\)", "", routing)
+    for statement in re.split(r"\bNEW\b", routing):
+        previous = None
+        for x, y in re.findall(r"\( (-?\d+|\*) (-?\d+|\*)", statement):
+            x = previous[0] if x == "*" and previous else int(x) if x != "*" else 0
+            y = previous[1] if y == "*" and previous else int(y) if y != "*" else 0
+            points = [(x, y)] if previous is None else [previous, (x, y)]
+            box = (min(p[0] for p in points), min(p[1] for p in points),
+                   max(p[0] for p in points), max(p[1] for p in points))
+            if index.hits(box):
+                return True
+            previous = (x, y)
     return False
 
 

@@ -53,8 +53,12 @@ def held_route(args, prefix, out, previous=None):
     # too, with the clock nets held alone as well.
     tries = [args.held_first] * 3 if args.held_first == "routed" else [args.held_first] if args.held_first else []
     tries += [args.held] * (3 if args.held == "routed" or args.clock_keep else 1)
-    for mode in tries:
-        left = route_held(args, prefix, mode, release if mode == "routed" or args.clock_keep else None)
+    # Every try but the last leaves its last knots to the next one, which
+    # lets go the nets near them, rather than run the router's further
+    # passes for minutes (with the keep-out, 200 s a try on the stage).
+    for number, mode in enumerate(tries):
+        quick = bool(args.clock_keep) and number < len(tries) - 1
+        left = route_held(args, prefix, mode, release if mode == "routed" or args.clock_keep else None, quick)
         if left == 0:
             break
         print(f"eco: held routing with {mode} nets held leaves {left} violations")
@@ -71,7 +75,7 @@ def held_route(args, prefix, out, previous=None):
     return out
 
 
-def route_held(args, prefix, mode, release=None):
+def route_held(args, prefix, mode, release=None, quick=False):
     scratch = f"{prefix}.scratch.def"
     free = f"{prefix}.free.txt"
     routed = f"{prefix}.routed.def"
@@ -85,7 +89,8 @@ def route_held(args, prefix, mode, release=None):
     name = pathlib.Path(prefix).name
     run_session(args, str(HERE / "held_route.tcl"), f"{args.dir}/logs/{name}_held_route.log",
                 {"HELD_SCRATCH_DEF": scratch, "HELD_GUIDES": f"{prefix}.guide", "HELD_DRC": drc, "HELD_FREE": free,
-                 "HELD_ROUTED_DEF": routed})
+                 "HELD_ROUTED_DEF": routed, "HELD_GLOBAL_ROUTE": "1" if args.clock_keep else "0",
+                 "HELD_QUICK": "1" if quick else "0"})
     return len(routed_violations(drc, free))
 
 
