@@ -23,9 +23,12 @@ keep_restored_cells $kept_file
 
 # Guards of the recovery
 # Setup keeps a margin at each level that leaves flat timing its 10 ps; hold
-# at FF may not fall below the read-back step's own worst.
-set setup_margin $::env(RECOVER_SETUP_MARGIN)
+# at FF may not fall below the read-back step's own worst. Where the
+# read-back step left the worst setup under the margin, the round may not
+# lower it (the stage's began at 24.9 ps against 25, and every change was
+# taken back for that one end).
 set setup_start [eco_worst_slack max]
+set setup_margin [expr { min($::env(RECOVER_SETUP_MARGIN), $setup_start - 0.05) }]
 set hold_start [eco_worst_slack min]
 set slew_start [sta::max_slew_violation_count]
 set hold_floor [expr { min([read_worst_hold $::env(LAYOUT_DIR)/reports/13_eco/slack.txt] - 0.05, $hold_start) }]
