@@ -404,5 +404,15 @@ seeds' gated trees (``clknet_0__06567_`` +8.7 fF, ``clknet_leaf_3__06577_``
 +6.5 fF, ``clknet_0__06566_`` +5.7 fF), where the read-back cones were
 copied. Held wires stand wider only by their non-default rule's extra
 spacing, and leaf nets have no rule, so new nets may run at the least
-spacing beside them. The next step is a keep-out of one track along every
-held clock wire in the routing steps; it has not been run.
+spacing beside them.
+
+A keep-out of one track along every held clock wire, in every routing step
+of both ECO stages, was tried next (``runs/r19``). The stage's patch did not
+route with it: its new nets have to reach pins in the cone areas beside
+19,942 widened clock segments, and each try that let go the held nets near
+the router's knots left more violations (12, 25, 82, then 287 with the
+clock nets alone held). The keep-out is off. In the same run the rule that
+lets go held nets near a knot was corrected (it had let go far more nets
+than its 2 um said), which moves the figure to +3.2 ps: +2.32 ps from the
+new nets and +0.91 ps from the nets routed again. The aim stays missed
+after three attempts; its best figure is r17's +2.5 to +2.6 ps.

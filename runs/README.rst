@@ -197,3 +197,12 @@ until a clock tree exists. A record of each run stands beside this table.
      - none
      - 0 judged
      - as r17
+   * - `r19 <r19_keepout_and_fixes.rst>`_
+     - both
+     - clock keep-out tried (did not route) and switched off; let-go rule and recovery guard corrected; 1.2 from a clean clone: ECO, recovery, whole sign-off (stage PASS, top open on power 301.58 mW), scan, own checks
+     - stage +37.5, top +29.2 (flat +31.0)
+     - 0
+     - stage +11.0, top +10.1 (FF; flat +6.4)
+     - none
+     - 0 judged
+     - 4,216; 2,388

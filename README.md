@@ -17,34 +17,37 @@ thermal and voltage monitor from the analog team sits between stages 2 and
 Release 1.2 has the function of 1.1. Its read-back ECO keeps every clock
 net's wires and vias of 1.0 at both levels, and a power recovery stage then
 gives spare slack back by moving cells to a higher threshold voltage of the
-same footprint (`flow/eco/`, runs r16 and r17). The build folder is
+same footprint (`flow/eco/`, runs r16, r17 and r19). The build folder is
 `build/rel12`. **Release 1.2 is not signed off: its power goal is missed,
 and release 1.1 (commit 298973e) remains the signed-off release.** Release
 1.1 is rebuilt from its own commit; main builds 1.0 and 1.2.
 
-- `mau_stage-rel12`: SIGNOFF PASS (29 checks, `[frozen]`, 448 cells added of
-  652 allowed, none moved).
-- `mau_top-rel12`: every check passes but the goal `power_mw`, 301.61 mW
-  against at most 295.5 mW (`signoff/pending`). The recovery's moves
-  (threshold, sizes, buffers) can give back at most 0.3, 0.7 and 6.1 mW,
-  the last a loose ceiling over buffers that hold and slew need, because
-  213 mW of the block's power are the macros' Liberty power and the
+The 1.2 figures come from r19: a clean clone of commit 68ccc38 ran
+`make signoff` through the whole sign-off of 1.2, which stopped at the
+top's check of the committed 1.2 views; after the views were renewed
+(commit efc5bbf, views only), `make eco-signoff` and `make handoff` ran in
+the same build folder. Later commits change only documents and run records.
+
+- `mau_stage-rel12`: SIGNOFF PASS (30 checks, `[frozen]`, 447 cells added of
+  652 allowed, none moved; setup +37.5 ps at SS, hold +11.0 ps at FF).
+- `mau_top-rel12`: SIGNOFF OPEN, every check passes but the goal `power_mw`,
+  301.58 mW against at most 295.5 mW (`signoff/pending`). The recovery's
+  moves (threshold, sizes, buffers) can give back at most 0.3, 0.7 and
+  6.1 mW, the last a loose ceiling over buffers that hold and slew need,
+  because 213 mW of the block's power are the macros' Liberty power and the
   specification's allowances, and the clock network and registers stay
-  (implementation plan, Clock routing and power recovery). The top's own
-  logic gave back 0.11 mW; each stage took 0.06 mW more than in 1.1.
+  (implementation plan, Clock routing and power recovery).
 - Clock wires of 1.0 kept at both levels (`make clock-wires`: 0 of 579 and 0
   of 229 clock nets differ; the check fails on the 1.1 stage with 11).
-- The stage's flip-flops are still clocked 2.5 to 2.6 ps later at SS than
-  in 1.0, outside the aim of 0 to 2 ps, and the insertion own check fails on
-  that window alone. The ECO's new nets beside the held clock wires account
-  for +2.88 ps of it (`make analysis-clock-coupling`, r17).
-- The 1.2 figures come from the working build of the flow of commit
-  da625a3, which later commits leave unchanged (r17). In a clean checkout
-  (r18), `make eco-signoff` rebuilt the same 1.2 layouts byte for byte and
-  gave the same figures: SIGNOFF PASS `mau_stage-rel12`, SIGNOFF OPEN
-  `mau_top-rel12` on the power goal alone (108 minutes). Its `make handoff`
-  stopped at 1.2's failing insertion report, and a single clean-checkout
-  `make signoff` of 1.2 was not run.
+- The stage's flip-flops are clocked +3.2 ps later at SS than in 1.0,
+  outside the aim of 0 to 2 ps, and the insertion own check fails on that
+  window alone. The ECO's new nets beside the held clock wires account for
+  +2.32 ps of the +3.22 ps that the analysis extraction gives, the nets that
+  it routes again for the rest (`make analysis-clock-coupling`, r19). Three
+  attempts were made: the clock nets held as special nets (+30.7 ps, r17),
+  held wires widened by their rule's extra spacing (+2.5 to +2.6 ps, r17,
+  with a let-go rule that r19 found wrong), and a keep-out of one track along
+  every held clock wire, with which the stage's patch did not route (r19).
 
 ## Release 1.1
 
@@ -75,32 +78,32 @@ Open).
 
 | Target | Specification | 1.0 (c40b495) | 1.1 (298973e) | 1.2 (not signed off) | Run |
 |---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels | PASS `mau_stage` (29 checks with the record), PASS `mau_top` (31 checks with the record) | PASS `mau_stage-eco` (29 checks), PASS `mau_top-eco` (31 checks), with `[frozen]` and the ECO goals | PASS `mau_stage-rel12` (29 checks); `mau_top-rel12` open on `power_mw` alone | r10, r11 (1.0), r14 (1.1), r17 (1.2) |
-| clock at SS, setup | 943 ps | stage +50.8 ps, top +17.4 ps, flat `func` +22.5 ps, vector links against the chip's 595 ps clock +36.9 ps (est.) | stage +47.5 ps, top +17.5 ps, flat `func` +15.6 ps, vector links +36.9 ps (est.) | stage +35.6 ps, top +29.2 ps, flat `func` +30.3 ps, vector links +48.6 ps (est.) | r10, r11, r12 (1.0), r14 (1.1), r17 (1.2) |
-| hold | met at every corner | stage +13.1 ps, top +10.1 ps, flat +3.8 ps (all at FF, est.) | stage +11.4 ps, top +10.1 ps, flat +7.4 ps (all at FF, est.) | stage +10.7 ps, top +10.1 ps, flat +5.7 ps (all at FF, est.) | r10, r11, r12 (1.0), r14 (1.1), r17 (1.2) |
-| throughput | at least 0.70 G packets/s | 0.7072 G packets/s (workload run) | 0.7072 G packets/s | 0.7072 G packets/s | bench (1.0), r14 (1.1), r17 (1.2) |
-| stage bound | at most 9 cycles | 9 cycles, 8 without stalls | 9 cycles | 9 cycles | r12 (1.0), r14 (1.1), r17 (1.2) |
-| return bound | at most 8 cycles | 6 cycles | 6 cycles | 6 cycles | r12 (1.0), r14 (1.1), r17 (1.2) |
-| resubmit loop | at most 64 vectors, queue of 64 | at most 42 vectors, 5 queue entries (64 out of reach) | at most 42 vectors, 5 queue entries | at most 42 vectors, 5 queue entries | r12 (1.0), r14 (1.1), r17 (1.2) |
-| insertion delay | at most 595 ps to every flip-flop, SRAM and the monitor | 558.5 to 587.9 ps at SS, 412.5 to 442.7 at TT, 327.5 to 358.9 at FF (SRAM pins est.) | 558.5 to 588.5 ps at SS, 412.5 to 442.7 at TT, 327.5 to 358.9 at FF (SRAM pins est.) | 558.5 to 587.9 ps at SS, 412.5 to 442.7 at TT, 327.5 to 358.9 at FF (SRAM pins est.) | r12 (1.0), r14 (1.1), r17 (1.2) |
-| tree aim | every sink at most 590 ps at SS (implementation plan) | 587.9 ps | 588.5 ps | 587.9 ps; stage flip-flops' mean +2.5 to +2.6 ps from 1.0 (aim 0 to 2: missed) | r12 (1.0), r14 (1.1), r17 (1.2) |
-| skew | within 100 ps | 29.4 ps (SS), 30.2 (TT), 31.4 (FF) | 30.0 ps (SS), 30.2 (TT), 31.4 (FF) | 29.4 ps (SS), 30.2 (TT), 31.4 (FF) | r12 (1.0), r14 (1.1), r17 (1.2) |
-| port registers | 560 to 595 ps at SS (implementation plan) | 564.6 to 581.3 ps | 564.6 to 581.3 ps | 564.6 to 581.3 ps | r12 (1.0), r14 (1.1), r17 (1.2) |
-| monitor interface | met in every mode | worst slack +136.4 ps | +136.4 ps | +46.5 ps | r12 (1.0), r14 (1.1), r17 (1.2) |
-| static IR drop | 3% on `VDD`, `VSS` (1% stage, 2% top); 2% on `VDDA` | `VDD` 0.33 + 1.29 = 1.62%, `VSS` 0.34 + 1.77 = 2.11%, `VDDA` 0.19% | `VDD` 0.33 + 1.30 = 1.64%, `VSS` 0.34 + 1.79 = 2.13%, `VDDA` 0.19% | `VDD` 0.33 + 1.30 = 1.64%, `VSS` 0.34 + 1.79 = 2.13%, `VDDA` 0.19% | r10, r11, r12 (1.0), r14 (1.1), r17 (1.2) |
-| stage utilization | 53% | 52.8% of the rows (cells and taps) | 53.4% | 53.4% | r10 (1.0), r14 (1.1), r17 (1.2) |
-| stage outline | at most 15,000 um2 | 82.080 x 180.360 um, 14,804 um2 | unchanged, 14,804 um2 | unchanged, 14,804 um2 | r10 (1.0), r14 (1.1), r17 (1.2) |
-| block outline | about 2.2 to 1, at most 93,000 um2 | 449.604 x 204.120 um, 2.20 to 1, 91,773 um2 | unchanged, 91,773 um2 | unchanged, 91,773 um2 | r11 (1.0), r14 (1.1), r17 (1.2) |
-| channels | at most 12 um | 11.856 to 12.000 um | unchanged | unchanged | r12 (1.0), r14 (1.1), r17 (1.2) |
-| monitor keep-out | no cells, no other routing below M5 | clear | clear | clear | r12 (1.0), r14 (1.1), r17 (1.2) |
-| SLVT share | at most 25% of cells | 8.3% of the top's cells, 1.7% of the block's | 8.3% of the top's cells, 1.7% of the block's | 1.0% of the top's cells, 0.6% of the block's | r12 (1.0), r14 (1.1), r17 (1.2) |
-| cells per stage | about 28,000 (planned 37,500) | 19,223 synthesized, `TABLES` = 5 | 19,864 synthesized; the ECO adds 445 and removes 22 | the ECO adds 448 and removes 22; 64 cells changed master | r10 (1.0), r14 (1.1), r17 (1.2) |
-| cells at the top | about 15,000 (planned 20,000) | 7,671 synthesized | 7,667 synthesized; the ECO adds 14 and removes 10 | the ECO adds 15 and removes 10; 2,387 cells changed master | r11 (1.0), r14 (1.1), r17 (1.2) |
-| scan | 16 chains, every scannable flip-flop | 3 chains a stage (2,016 to 2,017 flip-flops), 4 at the top (707 to 709); all shift intact | unchanged chains; all shift intact on the ECO'd netlists | unchanged chains; all shift intact on the 1.2 netlists | r12 (1.0), r14 (1.1), r17 (1.2) |
-| coverage | lines and branches at least 90% | stage 100% / 100%, top 100% / 99.2% | stage 100% / 100%, top 100% / 99.2% | stage 100% / 100%, top 100% / 99.2% | r10, r11 (1.0), r14 (1.1), r17 (1.2) |
-| mutants | at least 85% | stage 30 of 30, top 29 of 30 | stage 30 of 30, top 29 of 30 | stage 30 of 30, top 29 of 30 | r10, r11 (1.0), r14 (1.1), r17 (1.2) |
-| timing views | (hand-off) | at most 0.13 ps optimistic, 5.09 ps pessimistic against the routed netlists | at most 0.09 ps optimistic, 5.11 ps pessimistic | at most 0.18 ps optimistic, 1.98 ps pessimistic | r12 (1.0), r14 (1.1), r17 (1.2) |
-| power | (none set) | 299.2 mW at TT on the workload, 63.4 mW a stage | 301.5 mW at TT, 64.0 mW a stage | 301.61 mW at TT (goal of 1.2: at most 295.5 mW, missed), 64.045 mW a stage | r10, r11 (1.0), r14 (1.1), r17 (1.2) |
+| sign-off | SIGNOFF PASS at both levels | PASS `mau_stage` (29 checks with the record), PASS `mau_top` (31 checks with the record) | PASS `mau_stage-eco` (29 checks), PASS `mau_top-eco` (31 checks), with `[frozen]` and the ECO goals | PASS `mau_stage-rel12` (30 checks); `mau_top-rel12` open on `power_mw` alone | r10, r11 (1.0), r14 (1.1), r19 (1.2) |
+| clock at SS, setup | 943 ps | stage +50.8 ps, top +17.4 ps, flat `func` +22.5 ps, vector links against the chip's 595 ps clock +36.9 ps (est.) | stage +47.5 ps, top +17.5 ps, flat `func` +15.6 ps, vector links +36.9 ps (est.) | stage +37.5 ps, top +29.2 ps, flat `func` +31.0 ps, vector links +48.6 ps (est.) | r10, r11, r12 (1.0), r14 (1.1), r19 (1.2) |
+| hold | met at every corner | stage +13.1 ps, top +10.1 ps, flat +3.8 ps (all at FF, est.) | stage +11.4 ps, top +10.1 ps, flat +7.4 ps (all at FF, est.) | stage +11.0 ps, top +10.1 ps, flat +6.4 ps (all at FF, est.) | r10, r11, r12 (1.0), r14 (1.1), r19 (1.2) |
+| throughput | at least 0.70 G packets/s | 0.7072 G packets/s (workload run) | 0.7072 G packets/s | 0.7072 G packets/s | bench (1.0), r14 (1.1), r19 (1.2) |
+| stage bound | at most 9 cycles | 9 cycles, 8 without stalls | 9 cycles | 9 cycles | r12 (1.0), r14 (1.1), r19 (1.2) |
+| return bound | at most 8 cycles | 6 cycles | 6 cycles | 6 cycles | r12 (1.0), r14 (1.1), r19 (1.2) |
+| resubmit loop | at most 64 vectors, queue of 64 | at most 42 vectors, 5 queue entries (64 out of reach) | at most 42 vectors, 5 queue entries | at most 42 vectors, 5 queue entries | r12 (1.0), r14 (1.1), r19 (1.2) |
+| insertion delay | at most 595 ps to every flip-flop, SRAM and the monitor | 558.5 to 587.9 ps at SS, 412.5 to 442.7 at TT, 327.5 to 358.9 at FF (SRAM pins est.) | 558.5 to 588.5 ps at SS, 412.5 to 442.7 at TT, 327.5 to 358.9 at FF (SRAM pins est.) | 558.5 to 587.9 ps at SS, 412.5 to 442.7 at TT, 327.5 to 358.9 at FF (SRAM pins est.) | r12 (1.0), r14 (1.1), r19 (1.2) |
+| tree aim | every sink at most 590 ps at SS (implementation plan) | 587.9 ps | 588.5 ps | 587.9 ps; stage flip-flops' mean +3.2 ps from 1.0 (aim 0 to 2: missed) | r12 (1.0), r14 (1.1), r19 (1.2) |
+| skew | within 100 ps | 29.4 ps (SS), 30.2 (TT), 31.4 (FF) | 30.0 ps (SS), 30.2 (TT), 31.4 (FF) | 29.4 ps (SS), 30.2 (TT), 31.4 (FF) | r12 (1.0), r14 (1.1), r19 (1.2) |
+| port registers | 560 to 595 ps at SS (implementation plan) | 564.6 to 581.3 ps | 564.6 to 581.3 ps | 564.6 to 581.3 ps | r12 (1.0), r14 (1.1), r19 (1.2) |
+| monitor interface | met in every mode | worst slack +136.4 ps | +136.4 ps | +46.5 ps | r12 (1.0), r14 (1.1), r19 (1.2) |
+| static IR drop | 3% on `VDD`, `VSS` (1% stage, 2% top); 2% on `VDDA` | `VDD` 0.33 + 1.29 = 1.62%, `VSS` 0.34 + 1.77 = 2.11%, `VDDA` 0.19% | `VDD` 0.33 + 1.30 = 1.64%, `VSS` 0.34 + 1.79 = 2.13%, `VDDA` 0.19% | `VDD` 0.33 + 1.30 = 1.64%, `VSS` 0.34 + 1.79 = 2.13%, `VDDA` 0.19% | r10, r11, r12 (1.0), r14 (1.1), r19 (1.2) |
+| stage utilization | 53% | 52.8% of the rows (cells and taps) | 53.4% | 53.4% | r10 (1.0), r14 (1.1), r19 (1.2) |
+| stage outline | at most 15,000 um2 | 82.080 x 180.360 um, 14,804 um2 | unchanged, 14,804 um2 | unchanged, 14,804 um2 | r10 (1.0), r14 (1.1), r19 (1.2) |
+| block outline | about 2.2 to 1, at most 93,000 um2 | 449.604 x 204.120 um, 2.20 to 1, 91,773 um2 | unchanged, 91,773 um2 | unchanged, 91,773 um2 | r11 (1.0), r14 (1.1), r19 (1.2) |
+| channels | at most 12 um | 11.856 to 12.000 um | unchanged | unchanged | r12 (1.0), r14 (1.1), r19 (1.2) |
+| monitor keep-out | no cells, no other routing below M5 | clear | clear | clear | r12 (1.0), r14 (1.1), r19 (1.2) |
+| SLVT share | at most 25% of cells | 8.3% of the top's cells, 1.7% of the block's | 8.3% of the top's cells, 1.7% of the block's | 1.0% of the top's cells, 0.6% of the block's | r12 (1.0), r14 (1.1), r19 (1.2) |
+| cells per stage | about 28,000 (planned 37,500) | 19,223 synthesized, `TABLES` = 5 | 19,864 synthesized; the ECO adds 445 and removes 22 | the ECO adds 447 and removes 22; 76 cells changed master | r10 (1.0), r14 (1.1), r19 (1.2) |
+| cells at the top | about 15,000 (planned 20,000) | 7,671 synthesized | 7,667 synthesized; the ECO adds 14 and removes 10 | the ECO adds 15 and removes 10; 2,387 cells changed master | r11 (1.0), r14 (1.1), r19 (1.2) |
+| scan | 16 chains, every scannable flip-flop | 3 chains a stage (2,016 to 2,017 flip-flops), 4 at the top (707 to 709); all shift intact | unchanged chains; all shift intact on the ECO'd netlists | unchanged chains; all shift intact on the 1.2 netlists | r12 (1.0), r14 (1.1), r19 (1.2) |
+| coverage | lines and branches at least 90% | stage 100% / 100%, top 100% / 99.2% | stage 100% / 100%, top 100% / 99.2% | stage 100% / 100%, top 100% / 99.2% | r10, r11 (1.0), r14 (1.1), r19 (1.2) |
+| mutants | at least 85% | stage 30 of 30, top 29 of 30 | stage 30 of 30, top 29 of 30 | stage 30 of 30, top 29 of 30 | r10, r11 (1.0), r14 (1.1), r19 (1.2) |
+| timing views | (hand-off) | at most 0.13 ps optimistic, 5.09 ps pessimistic against the routed netlists | at most 0.09 ps optimistic, 5.11 ps pessimistic | at most 0.18 ps optimistic, 2.01 ps pessimistic | r12 (1.0), r14 (1.1), r19 (1.2) |
+| power | (none set) | 299.2 mW at TT on the workload, 63.4 mW a stage | 301.5 mW at TT, 64.0 mW a stage | 301.58 mW at TT (goal of 1.2: at most 295.5 mW, missed), 64.037 mW a stage | r10, r11 (1.0), r14 (1.1), r19 (1.2) |
 
 
 ## Closed and open
@@ -111,28 +114,35 @@ at both levels, and its check (`make clock-wires`, seen to fail on 1.1); the
 power recovery rounds with their guards; the whole sign-off of both levels
 of 1.2 (stage PASS; top open on the power goal alone), the scan shift
 simulations and the own checks on the 1.2 layouts; the views of 1.2 in
-`views/1.2/` and the hand-off set in `build/rel12/handoff`; the power table
-by supply in the integration notes.
+`views/1.2/` and the hand-off set in `build/rel12/handoff`, which a clean
+checkout now writes (r19); the power table by supply in the integration
+notes; the one-track keep-out along the held clock wires, tried and
+switched off (r19).
 
 Open in 1.2, with the reason:
 
-- Power: 301.61 mW against the goal of 295.5 mW (pending). The allowed
-  moves can't reach 6 mW of the block's 36 mW of logic (r16, r17).
-- The stage's flip-flops' mean arrival is +2.5 to +2.6 ps from 1.0 at SS,
-  outside the aim of 0 to 2 ps; the insertion own check fails on it. The
-  ECO's new nets beside the held clock wires cause it; a keep-out of one
-  track along every held clock wire has not been run.
+- Power: 301.58 mW against the goal of 295.5 mW (pending). The allowed
+  moves can't reach 6 mW of the block's 36 mW of logic (r16, r17, r19).
+- The stage's flip-flops' mean arrival is +3.2 ps from 1.0 at SS, outside
+  the aim of 0 to 2 ps; the insertion own check fails on it. The ECO's new
+  nets beside the held clock wires give +2.32 ps of it and the nets that it
+  routes again +0.91 ps (r19). The best figure, +2.5 to +2.6 ps, came from
+  r17's flow, whose rule let go far more held nets near each knot than it
+  said; with the rule corrected the figure is +3.2 ps. The keep-out of one
+  track did not route (r19). Three attempts are made; the miss stays.
 - The monitor's code bus has +46.5 ps of setup at SS (+136.4 in 1.1), since
   the top's threshold round moved five of its buffers to RVT.
-- Flat hold at FF is +5.7 ps (+7.4 in 1.1) on an unchanged path whose
-  input reference, the registers' mean clock arrival, moved. Flat timing of
-  the read-back step alone was not run, so the guard that recovery lowers
-  no flat hold slack is shown for that path only.
+- Flat hold at FF is +6.4 ps (+7.4 in 1.1). Flat timing of the read-back
+  step alone was not run, so the guard that recovery lowers no flat hold
+  slack is judged at each level by the flow and not flat.
 - The LEF of 1.2 has the lines of 1.0's, but its `VDD` and `VSS` pin blocks
   stand earlier in the file.
-- From a clean checkout, `make handoff` stops at 1.2's insertion report,
-  whose check fails on the mean window (r18); the working build's hand-off
-  set of 1.2 was written with the report of its own-check run.
+- The 1.2 figures come from one clean clone, but not from a single
+  `make signoff` call: that call stopped at the top's check of the views of
+  1.2 committed before r19, and `make eco-signoff` and `make handoff` ran
+  again in the same build folder after the views were renewed (r19).
+- `runs/signoff.csv` holds r17's rows for the 1.2 configurations; r19's
+  runs pass their `record` check against them and were not recorded again.
 
 Closed in 1.1: table read-back in the specification, reviewed before the
 RTL patch ([doc/design_review.rst](doc/design_review.rst)); the patches of
