@@ -43,18 +43,17 @@ to ``build/rel12/reports``. Release 1.2 adds two targets:
   sink and holds each stage's mean flip-flop arrival at SS within 0 to 2 ps
   of the 1.0 report (``--reference build/reports/clock_insertion.txt``).
 
-On the 1.2 layouts (r17), every check passes but the insertion check, which
-fails on the mean window alone: the stages' flip-flops are +2.5 to +2.6 ps
-from 1.0, while every sink is within 590 ps (latest 587.9 ps) and the port
-registers within 564.6 to 581.3 ps. The clock wire check passes at both
-levels (0 of 579 and 0 of 229 nets differ). The figures that moved from 1.1
-are flat setup in ``func`` at SS (+30.3 ps), flat hold at FF (+5.7 ps, on
-the same path as in 1.1, whose input reference moved with the registers'
-mean arrival), the monitor interface (+46.5 ps on the code bus, +136.4 in
-1.1, after the top's threshold round) and the timing views (at most
-0.18 ps optimistic and 1.98 ps pessimistic). The IR sums are ``VDD``
-1.638%, ``VSS`` 2.132% and ``VDDA`` 0.192%, and the stage is 53.4%
-utilized.
+On the 1.2 layouts (r19), every check passes but the insertion check, which
+fails on the mean window alone: the stages' flip-flops are +3.2 ps from
+1.0 (+2.5 to +2.6 ps in r17), while every sink is within 590 ps (latest
+587.9 ps) and the port registers within 564.6 to 581.3 ps. The clock wire
+check passes at both levels (0 of 579 and 0 of 229 nets differ). The
+figures that moved from 1.1 are flat setup in ``func`` at SS (+31.0 ps),
+flat hold at FF (+6.4 ps, +7.4 in 1.1), the monitor interface (+46.5 ps on
+the code bus, +136.4 in 1.1, after the top's threshold round) and the
+timing views (at most 0.18 ps optimistic and 2.01 ps pessimistic). The IR
+sums are ``VDD`` 1.638%, ``VSS`` 2.132% and ``VDDA`` 0.192%, and the stage
+is 53.4% utilized.
 
 Running the checks
 ------------------

@@ -90,7 +90,7 @@ swaps cells with spare slack to a higher threshold voltage of the same
 footprint. Ports, pins, outline, placement and clock tree are those of 1.0,
 so the LEF of 1.2 has the lines of 1.0's LEF, with the ``VDD`` and ``VSS``
 pin blocks earlier in the file, and only the timing views and the netlists
-change. Release 1.2 is not signed off: its power goal is missed (301.61 mW
+change. Release 1.2 is not signed off: its power goal is missed (301.58 mW
 against 295.5 mW at TT), and release 1.1 remains the signed-off release. ``make handoff`` writes the set of 1.2 in
 ``build/rel12/handoff`` beside the set of 1.0, and ``views/1.2/`` holds the
 committed LEF and timing views of 1.2 (``make eco-update-views`` renews
@@ -795,7 +795,7 @@ Power by supply
 
 Average power at TT (0.70 V, 25 C) on the testbench's workload, release
 1.2, from the whole sign-off runs of ``mau_stage-rel12`` and
-``mau_top-rel12`` (r17; ``make analysis-power`` splits them). The standard
+``mau_top-rel12`` (r19; ``make analysis-power`` splits them). The standard
 cells' figure is sign-off's power of the placed cells with the workload's
 activity. The SRAM rows are the specification's allowances, 2.5 mW a
 256x64 bank and 1.2 mW a 64x64 queue SRAM, since the SRAMs' models carry no
@@ -812,8 +812,8 @@ measured power. The monitor's row is its data sheet's 0.4 mW.
    * - ``VDD``
      - standard cells: clock network, registers, logic and repair buffers
      - 19.84 (3.62, 8.61, 7.61)
-     - 88.76 (4 stages 79.38, top 9.38)
-     - sign-off, r17
+     - 88.72 (4 stages 79.34, top 9.38)
+     - sign-off, r19
    * - ``VDD``
      - table banks, 8 a stage
      - 20.00
@@ -827,7 +827,7 @@ measured power. The monitor's row is its data sheet's 0.4 mW.
    * - ``VDD``
      - total
      - 39.84
-     - 174.76
+     - 174.72
      -
    * - ``VDDA``
      - monitor
@@ -835,8 +835,8 @@ measured power. The monitor's row is its data sheet's 0.4 mW.
      - 0.40
      - monitor's data sheet
 
-Sign-off's ``power_mw`` is 64.045 mW a stage and 301.61 mW for the block
-(r17). It adds each macro's allowance to the power of the macro's own
+Sign-off's ``power_mw`` is 64.037 mW a stage and 301.58 mW for the block
+(r19). It adds each macro's allowance to the power of the macro's own
 Liberty model: 24.20 mW for a stage's banks, 29.25 mW for the queue SRAMs
 and 0.40 mW for the monitor's view, which states the data sheet's current
 as leakage. The table above counts each macro once. ``VDD`` and ``VSS``
