@@ -162,7 +162,6 @@ $(STAGE_STAMPS)/eco: $(STAGE_DIR)/9_route.odb FORCE
 
 # Synthesis
 $(STAGE_DIR)/synth.v: $(STAGE_STAMPS)/synth
-	@test -z "$(ECO_VIEWS)" || { echo "synthesis: $@ is an ECO's patched netlist; it is made by flow/eco.mk"; exit 1; }
 	$(call synthesize,$(STAGE_DIR)/synth,$(STAGE_SYNTH_ENV))
 	@cp $(STAGE_DIR)/synth/synth.v $@
 
@@ -199,12 +198,7 @@ $(STAGE_DIR)/4_global.odb: $(STAGE_STAMPS)/global
 $(STAGE_DIR)/5_stitch.odb: $(STAGE_STAMPS)/stitch
 	$(call layout_step,flow/stage/scan_stitch.tcl,$(STAGE_DIR)/logs/5_stitch.log,$(STAGE_LAYOUT_ENV) SCAN_PORT_BUFFER=$(STAGE_SCAN_BUFFER))
 
-# The release's rules also run on an ECO's folders (ECO_VIEWS, flow/eco.mk),
-# which take their chains from 1.0 and hold the patched netlist as synth.v:
-# there no rule of the front end may run.
-ifndef ECO_VIEWS
 $(STAGE_DIR)/scan_chains.txt: $(STAGE_DIR)/5_stitch.odb ;
-endif
 
 $(STAGE_DIR)/6_place.odb: $(STAGE_STAMPS)/detail
 	$(call layout_step,flow/stage/place_detail.tcl,$(STAGE_DIR)/logs/6_place.log,$(STAGE_LAYOUT_ENV))
@@ -347,18 +341,17 @@ signoff-function:
 	signoff run signoff/$(STAGE).toml --only $(SIGNOFF_FUNCTION)
 	signoff run signoff/mau_top.toml --only $(SIGNOFF_FUNCTION)
 
-CI_TARGETS := signoff-function eco-function ci-stage signoff-early-stage signoff-early-top
+CI_TARGETS := signoff-function ci-stage signoff-early-stage signoff-early-top
 
 # Top level
 
 -include flow/top.mk
 -include flow/handoff.mk
--include flow/eco.mk
 
 # Own checks of the hand-off, which use the top's settings
 include scripts/checks.mk
 
-# Whole sign-off of both levels, from a clean checkout, then of the ECO
+# Whole sign-off of both levels, from a clean checkout, then the hand-off
 # Each step is a make call of its own, so that the two sign-off runs never go
 # side by side, even under -j. The top's run takes most of the machine's
 # memory, and its check of the levels reads the stage's finished run.
@@ -369,7 +362,6 @@ signoff:
 	$(MAKE) signoff-top
 	$(MAKE) scan-sim-stage scan-sim-top
 	$(MAKE) own-checks
-	$(MAKE) eco-signoff
 	$(MAKE) handoff
 
 ci: $(CI_TARGETS)

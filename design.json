@@ -62,7 +62,7 @@
    "+test=reset +seed=5",
    "+test=monitor +seed=6",
    "+test=resubmit +seed=7",
-   "+test=config +seed=8",
+   "+test=config +seed=8 +then=readback",
    "+test=random +seed=9",
    "+test=settings +seed=10",
    "+test=queue_limit +seed=12"

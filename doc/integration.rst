@@ -929,3 +929,356 @@ Sign-off's DRC reads a sample of windows at each level, and its LVS traces
 metal and vias to the cells' pins without extracting devices, because the
 kit has no LVS deck. The SRAMs and the monitor are black boxes in both.
 Antennas are not checked, because the kit has no antenna rules.
+
+Release history
+---------------
+
+Main builds release 2.0 alone. The earlier releases are rebuilt from their
+own commits: 1.0 from c40b495, 1.1 from 298973e and the unreleased 1.2 from
+02c76a9, each with the ``make signoff`` of that commit. Their figures and
+open items follow as their own records give them; the runs named are those
+of ``runs/``. The text of each release below is that of the README at
+02c76a9, so that "main" and ``make`` there mean that commit.
+
+Release 1.2 (not signed off)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 has the function of 1.1. Its read-back ECO keeps every clock
+net's wires and vias of 1.0 at both levels, and a power recovery stage then
+gives spare slack back by moving cells to a higher threshold voltage of the
+same footprint (``flow/eco/``, runs r16, r17, r19 and r20). The build folder is
+``build/rel12``. Release 1.2 is not signed off: its power goal is missed,
+and release 1.1 (commit 298973e) remains the signed-off release. Release
+1.1 is rebuilt from its own commit; main builds 1.0 and 1.2.
+
+The 1.2 figures come from r20: in a clean clone of commit 4bc5a2e with an
+empty build folder, one ``make signoff`` call built and signed off 1.0
+(SIGNOFF PASS ``mau_stage``, 29 checks, and ``mau_top``, 31 checks; every own
+check of 1.0 passes), then built 1.2 and ran its whole sign-off, scan shift simulations and
+every own check (1 h 20 min); it exits 2 because the insertion own check of
+1.2 fails on its mean window alone (below). ``make handoff`` then wrote both
+hand-off sets. The layouts equal r19's byte for byte. Later commits change
+only documents and run records.
+
+- ``mau_stage-rel12``: SIGNOFF PASS (30 checks, ``[frozen]``, 447 cells added of
+  652 allowed, none moved; setup +37.5 ps at SS, hold +11.0 ps at FF).
+- ``mau_top-rel12``: SIGNOFF OPEN, every check passes but the goal ``power_mw``,
+  301.58 mW against at most 295.5 mW (``signoff/pending``). The recovery's
+  moves (threshold, sizes, buffers) can give back at most 0.3, 0.7 and
+  6.1 mW, the last a loose ceiling over buffers that hold and slew need,
+  because 213 mW of the block's power are the macros' Liberty power and the
+  specification's allowances, and the clock network and registers stay
+  (implementation plan, Clock routing and power recovery).
+- Clock wires of 1.0 kept at both levels (``make clock-wires``: 0 of 579 and 0
+  of 229 clock nets differ; the check fails on the 1.1 stage with 11).
+- The recovery lowers no hold slack at FF against the read-back step
+  (``hold-guard`` in ``make eco-own-checks``): stage +10.973 ps, top
+  +10.068 ps and flat +6.4 ps, equal before and after, with the read-back
+  step timed by sign-off's own extraction and flat (r20).
+- Flat timing: setup +31.0 ps in ``func`` at SS, hold +6.4 ps at FF; every
+  clock sink 558.5 to 587.9 ps at SS, port registers 564.6 to 581.3 ps.
+- The stage's flip-flops are clocked +3.2 ps later at SS than in 1.0,
+  outside the aim of 0 to 2 ps, and the insertion own check fails on that
+  window alone. The ECO's new nets beside the held clock wires account for
+  +2.32 ps of the +3.22 ps that the analysis extraction gives, the nets that
+  it routes again for the rest (``make analysis-clock-coupling``, r19). Three
+  attempts were made: the clock nets held as special nets (+30.7 ps, r17),
+  held wires widened by their rule's extra spacing (+2.5 to +2.6 ps, r17,
+  with a let-go rule that r19 found wrong), and a keep-out of one track along
+  every held clock wire, with which the stage's patch did not route (r19).
+  A fourth try, twice the spacing on every net that a routing step lays,
+  did not route either (3,305 and then 25,102 violations; r20).
+
+Release 1.1 and 1.0
+~~~~~~~~~~~~~~~~~~~
+
+This is release 1.1, commit 298973e. It adds one configuration command to release 1.0:
+opcode 7 reads a word of a stage's table bank back into the reply, so that
+software can check what it wrote (interface specification, Table
+read-back). The change is a functional ECO on the routed layouts of 1.0:
+the 1.0 RTL and scripts are unchanged and ``make`` still rebuilds the 1.0
+databases, the change stands as patches in ``eco/``, and the ECO's scripts
+(``flow/eco/``) copy the changed logic cones into the routed databases with
+every start cell in its place. Ports, pins, outline, placement and clock
+tree are those of 1.0, and the block's LEF is unchanged.
+
+Both ECO'd levels are signed off: ``signoff run`` prints SIGNOFF PASS for
+``mau_stage-eco`` and ``mau_top-eco``, with the locked limits of 1.0, a
+``[frozen]`` table against the 1.0 layouts and the ECO's goals (cells added at
+most 1.5 times the copied cells, no start cell moved). The scan shift
+simulations and every own check pass on the ECO'd layouts. The 1.1 figures
+come from r14. A ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout
+of 298973e rebuilt 1.0 and the ECO, and all four release runs printed
+SIGNOFF PASS with the same figures and the same ECO'd layouts (r15, 138
+minutes). Later commits change only documents and run records.
+
+Release 1.0 (commit c40b495) keeps its own sign-off configurations,
+views and figures (r10 to r13), and ``make signoff`` still signs it off before
+the ECO. Figures marked (est.) rest on the SRAMs' typical-only views (see
+Open).
+
+.. list-table:: Figures of 1.0, 1.1 and 1.2
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - 1.0 (c40b495)
+     - 1.1 (298973e)
+     - 1.2 (not signed off)
+     - Run
+   * - sign-off
+     - SIGNOFF PASS at both levels
+     - PASS ``mau_stage`` (29 checks with the record), PASS ``mau_top`` (31 checks with the record)
+     - PASS ``mau_stage-eco`` (29 checks), PASS ``mau_top-eco`` (31 checks), with ``[frozen]`` and the ECO goals
+     - PASS ``mau_stage-rel12`` (30 checks); ``mau_top-rel12`` open on ``power_mw`` alone
+     - r10, r11 (1.0), r14 (1.1), r19, r20 (1.2)
+   * - clock at SS, setup
+     - 943 ps
+     - stage +50.8 ps, top +17.4 ps, flat ``func`` +22.5 ps, vector links against the chip's 595 ps clock +36.9 ps (est.)
+     - stage +47.5 ps, top +17.5 ps, flat ``func`` +15.6 ps, vector links +36.9 ps (est.)
+     - stage +37.5 ps, top +29.2 ps, flat ``func`` +31.0 ps, vector links +48.6 ps (est.)
+     - r10, r11, r12 (1.0), r14 (1.1), r19, r20 (1.2)
+   * - hold
+     - met at every corner
+     - stage +13.1 ps, top +10.1 ps, flat +3.8 ps (all at FF, est.)
+     - stage +11.4 ps, top +10.1 ps, flat +7.4 ps (all at FF, est.)
+     - stage +11.0 ps, top +10.1 ps, flat +6.4 ps (all at FF, est.)
+     - r10, r11, r12 (1.0), r14 (1.1), r19, r20 (1.2)
+   * - throughput
+     - at least 0.70 G packets/s
+     - 0.7072 G packets/s (workload run)
+     - 0.7072 G packets/s
+     - 0.7072 G packets/s
+     - bench (1.0), r14 (1.1), r19, r20 (1.2)
+   * - stage bound
+     - at most 9 cycles
+     - 9 cycles, 8 without stalls
+     - 9 cycles
+     - 9 cycles
+     - r12 (1.0), r14 (1.1), r19, r20 (1.2)
+   * - return bound
+     - at most 8 cycles
+     - 6 cycles
+     - 6 cycles
+     - 6 cycles
+     - r12 (1.0), r14 (1.1), r19, r20 (1.2)
+   * - resubmit loop
+     - at most 64 vectors, queue of 64
+     - at most 42 vectors, 5 queue entries (64 out of reach)
+     - at most 42 vectors, 5 queue entries
+     - at most 42 vectors, 5 queue entries
+     - r12 (1.0), r14 (1.1), r19, r20 (1.2)
+   * - insertion delay
+     - at most 595 ps to every flip-flop, SRAM and the monitor
+     - 558.5 to 587.9 ps at SS, 412.5 to 442.7 at TT, 327.5 to 358.9 at FF (SRAM pins est.)
+     - 558.5 to 588.5 ps at SS, 412.5 to 442.7 at TT, 327.5 to 358.9 at FF (SRAM pins est.)
+     - 558.5 to 587.9 ps at SS, 412.5 to 442.7 at TT, 327.5 to 358.9 at FF (SRAM pins est.)
+     - r12 (1.0), r14 (1.1), r19, r20 (1.2)
+   * - tree aim
+     - every sink at most 590 ps at SS (implementation plan)
+     - 587.9 ps
+     - 588.5 ps
+     - 587.9 ps; stage flip-flops' mean +3.2 ps from 1.0 (aim 0 to 2: missed)
+     - r12 (1.0), r14 (1.1), r19, r20 (1.2)
+   * - skew
+     - within 100 ps
+     - 29.4 ps (SS), 30.2 (TT), 31.4 (FF)
+     - 30.0 ps (SS), 30.2 (TT), 31.4 (FF)
+     - 29.4 ps (SS), 30.2 (TT), 31.4 (FF)
+     - r12 (1.0), r14 (1.1), r19, r20 (1.2)
+   * - port registers
+     - 560 to 595 ps at SS (implementation plan)
+     - 564.6 to 581.3 ps
+     - 564.6 to 581.3 ps
+     - 564.6 to 581.3 ps
+     - r12 (1.0), r14 (1.1), r19, r20 (1.2)
+   * - monitor interface
+     - met in every mode
+     - worst slack +136.4 ps
+     - +136.4 ps
+     - +46.5 ps
+     - r12 (1.0), r14 (1.1), r19, r20 (1.2)
+   * - static IR drop
+     - 3% on ``VDD``, ``VSS`` (1% stage, 2% top); 2% on ``VDDA``
+     - ``VDD`` 0.33 + 1.29 = 1.62%, ``VSS`` 0.34 + 1.77 = 2.11%, ``VDDA`` 0.19%
+     - ``VDD`` 0.33 + 1.30 = 1.64%, ``VSS`` 0.34 + 1.79 = 2.13%, ``VDDA`` 0.19%
+     - ``VDD`` 0.33 + 1.30 = 1.64%, ``VSS`` 0.34 + 1.79 = 2.13%, ``VDDA`` 0.19%
+     - r10, r11, r12 (1.0), r14 (1.1), r19, r20 (1.2)
+   * - stage utilization
+     - 53%
+     - 52.8% of the rows (cells and taps)
+     - 53.4%
+     - 53.4%
+     - r10 (1.0), r14 (1.1), r19, r20 (1.2)
+   * - stage outline
+     - at most 15,000 um2
+     - 82.080 x 180.360 um, 14,804 um2
+     - unchanged, 14,804 um2
+     - unchanged, 14,804 um2
+     - r10 (1.0), r14 (1.1), r19, r20 (1.2)
+   * - block outline
+     - about 2.2 to 1, at most 93,000 um2
+     - 449.604 x 204.120 um, 2.20 to 1, 91,773 um2
+     - unchanged, 91,773 um2
+     - unchanged, 91,773 um2
+     - r11 (1.0), r14 (1.1), r19, r20 (1.2)
+   * - channels
+     - at most 12 um
+     - 11.856 to 12.000 um
+     - unchanged
+     - unchanged
+     - r12 (1.0), r14 (1.1), r19, r20 (1.2)
+   * - monitor keep-out
+     - no cells, no other routing below M5
+     - clear
+     - clear
+     - clear
+     - r12 (1.0), r14 (1.1), r19, r20 (1.2)
+   * - SLVT share
+     - at most 25% of cells
+     - 8.3% of the top's cells, 1.7% of the block's
+     - 8.3% of the top's cells, 1.7% of the block's
+     - 1.0% of the top's cells, 0.6% of the block's
+     - r12 (1.0), r14 (1.1), r19, r20 (1.2)
+   * - cells per stage
+     - about 28,000 (planned 37,500)
+     - 19,223 synthesized, ``TABLES`` = 5
+     - 19,864 synthesized; the ECO adds 445 and removes 22
+     - the ECO adds 447 and removes 22; 76 cells changed master
+     - r10 (1.0), r14 (1.1), r19, r20 (1.2)
+   * - cells at the top
+     - about 15,000 (planned 20,000)
+     - 7,671 synthesized
+     - 7,667 synthesized; the ECO adds 14 and removes 10
+     - the ECO adds 15 and removes 10; 2,387 cells changed master
+     - r11 (1.0), r14 (1.1), r19, r20 (1.2)
+   * - scan
+     - 16 chains, every scannable flip-flop
+     - 3 chains a stage (2,016 to 2,017 flip-flops), 4 at the top (707 to 709); all shift intact
+     - unchanged chains; all shift intact on the ECO'd netlists
+     - unchanged chains; all shift intact on the 1.2 netlists
+     - r12 (1.0), r14 (1.1), r19, r20 (1.2)
+   * - coverage
+     - lines and branches at least 90%
+     - stage 100% / 100%, top 100% / 99.2%
+     - stage 100% / 100%, top 100% / 99.2%
+     - stage 100% / 100%, top 100% / 99.2%
+     - r10, r11 (1.0), r14 (1.1), r19, r20 (1.2)
+   * - mutants
+     - at least 85%
+     - stage 30 of 30, top 29 of 30
+     - stage 30 of 30, top 29 of 30
+     - stage 30 of 30, top 29 of 30
+     - r10, r11 (1.0), r14 (1.1), r19, r20 (1.2)
+   * - timing views
+     - (hand-off)
+     - at most 0.13 ps optimistic, 5.09 ps pessimistic against the routed netlists
+     - at most 0.09 ps optimistic, 5.11 ps pessimistic
+     - at most 0.18 ps optimistic, 2.01 ps pessimistic
+     - r12 (1.0), r14 (1.1), r19, r20 (1.2)
+   * - power
+     - (none set)
+     - 299.2 mW at TT on the workload, 63.4 mW a stage
+     - 301.5 mW at TT, 64.0 mW a stage
+     - 301.58 mW at TT (goal of 1.2: at most 295.5 mW, missed), 64.037 mW a stage
+     - r10, r11 (1.0), r14 (1.1), r19, r20 (1.2)
+
+Closed and open in 1.0 to 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Closed in 1.2: the analysis of 1.1's power and clock shift (r16, in the
+implementation plan); the read-back ECO with every clock wire of 1.0 held
+at both levels, and its check (``make clock-wires``, seen to fail on 1.1); the
+power recovery rounds with their guards; the whole sign-off of both levels
+of 1.2 (stage PASS; top open on the power goal alone), the scan shift
+simulations and the own checks on the 1.2 layouts; the views of 1.2 in
+``views/1.2/`` and the hand-off set in ``build/rel12/handoff``, which a clean
+checkout now writes (r19); the power table by supply in the integration
+notes; the one-track keep-out along the held clock wires, tried and
+switched off (r19); one ``make signoff`` call from a clean checkout through
+1.0 and 1.2 at one commit, and the recovery's hold guard at each level and
+in flat timing against the read-back step alone (r20); the stage's rows of
+1.2 in ``runs/signoff.csv`` (r20), and the top's from a whole run of the
+same layouts (power 301.582 mW).
+
+Open in 1.2, with the reason:
+
+- Power: 301.58 mW against the goal of 295.5 mW (pending). The allowed
+  moves can't reach 6 mW of the block's 36 mW of logic (r16, r17, r19).
+- The stage's flip-flops' mean arrival is +3.2 ps from 1.0 at SS, outside
+  the aim of 0 to 2 ps; the insertion own check fails on it. The ECO's new
+  nets beside the held clock wires give +2.32 ps of it and the nets that it
+  routes again +0.91 ps (r19). The best figure, +2.5 to +2.6 ps, came from
+  r17's flow, whose rule let go far more held nets near each knot than it
+  said; with the rule corrected the figure is +3.2 ps. The keep-out of one
+  track did not route (r19), nor did twice the spacing on the nets that the
+  ECO lays (r20). Four attempts are made; the miss stays.
+- The monitor's code bus has +46.5 ps of setup at SS (+136.4 in 1.1), since
+  the top's threshold round moved five of its buffers to RVT.
+- Flat hold at FF is +6.4 ps (+7.4 in 1.1); the read-back step alone has
+  the same +6.4 ps (r20), so the change comes from 1.2's read-back step,
+  not from the recovery.
+- The LEF of 1.2 has the lines of 1.0's, but its ``VDD`` and ``VSS`` pin blocks
+  stand earlier in the file.
+- ``make signoff`` exits 2, since the insertion own check of 1.2 fails on the
+  mean window; every step before it has run, and ``make handoff`` is then
+  called on its own (r20).
+
+Closed in 1.1: table read-back in the specification, reviewed before the
+RTL patch (doc/design_review.rst); the patches of
+RTL, model, cases and testbench with the ``readback`` case; the ECO scripts of
+both levels on the routed databases of 1.0; the whole sign-off of both ECO'd
+levels with ``[frozen]`` and the ECO goals; scan and own checks on the ECO'd
+layouts; the views of 1.1 in ``views/1.1/``; the function checks of the ECO
+in CI.
+
+Closed in 1.0: the specification, reference model and testbench, with a run that
+drives the resubmit loop to its fullest; the RTL of both levels at full
+size, frozen; constraints by mode, and the chip's constraints; synthesis,
+floorplans at 53% utilization, scan chains, clock trees, routing, ECO and
+GDS of both levels; the block's LEF and timing views, checked against the
+routed netlists; the whole sign-off of both levels with the release bars;
+flat timing, insertion-delay, monitor-interface, IR-split and port-budget
+reports; the monitor's views against its data sheet; the scan shift
+simulations; the four-state reset simulation; the floorplan checks; the
+hand-off set; coverage in CI.
+
+Open in 1.0 and 1.1, with the reason:
+
+- In 1.1, the ECO's routing took up 11 of the stage's clock nets again, and
+  the stage's flip-flops are clocked 7 ps later at SS than in 1.0 (r14).
+  The tree's cells, places and sinks are unchanged and every clock limit
+  passes, but the latest sink is 1.5 ps inside the tree's aim of 590 ps,
+  and flat setup at ``out_ready`` fell from +22.5 to +15.6 ps. Release 1.2
+  keeps the clock wires.
+- Sign-off's bench takes at most twelve runs, so the ``readback`` case plays
+  in the ``config`` run's simulation, after the ``config`` case.
+- The rule for an entry command that a reset cuts off in flight is
+  specified, and not tested against the rule, because the model is not
+  cycle accurate.
+
+- The bank and queue SRAMs have typical views only, timed with 10% derates
+  at every corner, and one set of extraction rules serves every corner.
+  Every slack of a path through an SRAM pin and the insertion figures at
+  SRAM clock pins are estimates, which bind the setup and hold limits, the
+  insertion cap and the SRAM lead.
+- The latest clock sink is 2.1 ps inside the tree's aim of 590 ps, the
+  flat hold at the parser link's inputs is +3.8 ps at FF, and the latest
+  stage latency equals its 9-cycle bound. All pass, with little margin.
+- The top's timing view asks for 5.09 ps more hold at ``out_ready`` than the
+  netlist at SS, because the layout tool times one cell of that path faster
+  than the sign-off timer. It errs on the safe side.
+- Two mutants of the top survive. Both touch only the queue's south SRAM
+  write enable and show only with a full queue, which the ports cannot
+  bring about (doc/verification.rst). One branch of
+  the top, in the bookkeeping of the return-bound assertion, cannot be
+  reached.
+- Sign-off's DRC ran on a sample of windows at each level, and LVS traced
+  metal to pins without extracting devices, because the kit has no LVS
+  deck. The SRAMs and the monitor are black boxes.
+- The monitor's views are the project's reading of its data sheet. The
+  assumptions that its owners must confirm are listed in the integration
+  notes.
+
+No sign-off check of 1.0 or 1.1 is waived or pending. ``signoff/pending`` holds the power goal of 1.2.
+

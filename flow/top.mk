@@ -133,7 +133,6 @@ $(TOP_STAMPS)/eco: $(TOP_DIR)/9_route.odb FORCE
 
 # Synthesis, with the stages, queue SRAMs and monitor as library cells
 $(TOP_DIR)/synth.v: $(TOP_STAMPS)/synth
-	@test -z "$(ECO_VIEWS)" || { echo "synthesis: $@ is an ECO's patched netlist; it is made by flow/eco.mk"; exit 1; }
 	$(call synthesize,$(TOP_DIR)/synth,$(TOP_SYNTH_ENV))
 	@cp $(TOP_DIR)/synth/synth.v $@
 
@@ -278,10 +277,7 @@ signoff-top: $(TOP_DIR)/final.gds $(TOP_DIR)/final.def check-power-sources-top
 
 # The stitch also writes the chains, one line each: ports, length and the
 # flip-flops from scan_in to scan_out.
-# Not on an ECO's folders, which take the chains of 1.0 (flow/eco.mk)
-ifndef ECO_VIEWS
 $(TOP_DIR)/scan_chains.txt: $(TOP_DIR)/5_stitch.odb ;
-endif
 
 # Static drop of the final layout, the flow's own estimate
 TOP_DROP_STEP ?= $(TOP_FINAL_STEP)

@@ -53,6 +53,7 @@ OP_MAP = 3
 OP_ACTION = 4
 OP_ENTRY = 5
 OP_MONITOR = 6
+OP_READ = 7
 
 # Action word
 ACTION_WRITE = 1 << 0
@@ -81,6 +82,16 @@ class SramContentsUnknown(Exception):
         self.bank = bank
         self.row = row
         self.key = key
+
+
+class UnwrittenRead(Exception):
+    """A read-back of a row that nothing has written since power-up."""
+
+    def __init__(self, stage, bank, row):
+        super().__init__(f"stage {stage} bank {bank} row {row} read before any write")
+        self.stage = stage
+        self.bank = bank
+        self.row = row
 
 
 class Vector:
@@ -188,7 +199,7 @@ class ConfigFields:
     def malformed(self):
         if self.magic != CONFIG_MAGIC:
             return True
-        if self.opcode > OP_MONITOR:
+        if self.opcode > OP_READ:
             return True
         if self.opcode in (OP_OFFSET, OP_SEED, OP_ACTION) and self.table >= TABLES:
             return True
@@ -245,6 +256,13 @@ class Stage:
             self.banks[fields.bank][fields.row] = make_word(fields.value48, fields.value16)
         else:
             raise ValueError(f"opcode {fields.opcode} is not a stage command")
+
+    def read_back(self, fields, vector):
+        word = self.banks[fields.bank][fields.row]
+        if word is None:
+            raise UnwrittenRead(self.stage_id, fields.bank, fields.row)
+        vector.set_bits(32, 48, word >> 16)
+        vector.set_bits(80, 16, word & DATUM_MASK)
 
     # Lookup
 
@@ -314,7 +332,10 @@ class Stage:
             fields = ConfigFields(vector)
             if fields.opcode in (OP_NOP, OP_MONITOR) or fields.stage != self.stage_id:
                 return vector
-            self.configure(fields)
+            if fields.opcode == OP_READ:
+                self.read_back(fields, vector)
+            else:
+                self.configure(fields)
             vector.flags |= FLAG_DONE
             return vector
         if vector.flags & FLAG_BYPASS:
@@ -469,13 +490,40 @@ def self_test():
     # Malformed vectors
     for command in (
         config_vector(OP_NOP, magic=0xC4),
-        config_vector(7),
+        config_vector(8),
+        config_vector(15, stage, bank=6),
+        config_vector(OP_READ, stage, bank=6, magic=0xC4),
         config_vector(OP_SEED, table=TABLES),
         config_vector(OP_OFFSET, value16=27),
         config_vector(OP_MAP, value16=3 << 4),
     ):
         reply, _ = mau.process(command)
         check(reply.flags & FLAG_ERROR and not reply.flags & FLAG_DONE, f"malformed {command!r}", failures)
+        check(reply.data == command.data, f"malformed {command!r} passes unchanged", failures)
+
+    # Read-back of the entry, from its own stage only
+    row = row_from_range(hash_key(key, 0x55AA), RANGE_HALF, 1)
+    state = [list(bank) for bank in mau.stages[stage].banks]
+    reply, passes = mau.process(config_vector(OP_READ, stage, bank=6, row=row, value48=KEY_MASK, value16=0x1234))
+    check(reply.get_bits(32, 48) == key and reply.get_bits(80, 16) == 0xBEEF, "read returns key and datum", failures)
+    check(reply.flags & FLAG_DONE and not reply.flags & FLAG_ERROR and passes == 1, "read done", failures)
+    check(mau.stages[stage].banks == state, "read changes no word", failures)
+    for other in range(STAGES):
+        if other != stage:
+            mau.process(config_vector(OP_ENTRY, other, bank=6, row=row, value48=0x1111 * (other + 1), value16=other))
+    command = config_vector(OP_READ, stage, pass_index=3, table=7, bank=6, row=row)
+    command.set_bits(96, 32, 0xDEADBEEF)
+    reply, _ = mau.process(command)
+    check(reply.get_bits(32, 48) == key and reply.get_bits(96, 32) == 0xDEADBEEF, "read by stage only", failures)
+    mau.process(config_vector(OP_ENTRY, stage, bank=6, row=row, value48=key ^ 1, value16=0x0BAD))
+    reply, _ = mau.process(config_vector(OP_READ, stage, bank=6, row=row))
+    check(reply.get_bits(32, 48) == key ^ 1 and reply.get_bits(80, 16) == 0x0BAD, "read behind a write", failures)
+    mau.process(config_vector(OP_ENTRY, stage, bank=6, row=row, value48=key, value16=0xBEEF))
+    try:
+        mau.process(config_vector(OP_READ, stage, bank=5, row=row))
+        check(False, "read of an unwritten row refused", failures)
+    except UnwrittenRead:
+        pass
 
     # Fourth-pass request
     for table in range(TABLES):
@@ -488,6 +536,8 @@ def self_test():
     mau.reset()
     check(mau.stages[1].banks[6][row_from_range(hash_key(key, 0x55AA), RANGE_HALF, 1)] is not None,
           "SRAM kept through reset", failures)
+    reply, _ = mau.process(config_vector(OP_READ, stage, bank=6, row=row))
+    check(reply.get_bits(32, 48) == key and reply.get_bits(80, 16) == 0xBEEF, "read after reset", failures)
     out, passes = mau.process(vector)
     check(out == mau.arbitrate(vector.copy()) and passes == 1, "settings cleared by reset", failures)
 

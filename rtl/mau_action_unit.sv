@@ -80,7 +80,7 @@ module mau_action_unit
   assign lookup = ~in_vector[FLAGS_LSB + FLAG_CONFIG] & ~in_vector[FLAGS_LSB + FLAG_BYPASS];
   assign table_hits = in_table_hits & {TABLES{lookup}};
   assign any_hit = |table_hits;
-  assign done = command[OP_OFFSET] | command[OP_SEED] | command[OP_MAP] | command[OP_ACTION] | command[OP_ENTRY];
+  assign done = command[OP_OFFSET] | command[OP_SEED] | command[OP_MAP] | command[OP_ACTION] | command[OP_ENTRY] | command[OP_READ];
 
   // Collect resubmit and drop requests
   always_comb begin

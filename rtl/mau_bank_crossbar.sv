@@ -32,7 +32,10 @@ module mau_bank_crossbar
   logic [KEY_BITS-1:0]                     command_value48;
   logic [15:0]                             command_value16;
   logic                                    lookup;
+  logic                                    command_read;
+  logic [BANKS-1:0]                        entry;
   logic [BANKS-1:0]                        read;
+  logic [BANKS-1:0]                        fetch;
   logic [BANKS-1:0]                        write;
   logic [BANKS-1:0][ROW_BITS-1:0]          row;
   logic [BANKS-1:0][KEY_BITS-1:0]          bank_keys;
@@ -58,6 +61,9 @@ module mau_bank_crossbar
   // Look up plain vectors only
   assign lookup = in_valid & ~in_vector[FLAGS_LSB + FLAG_CONFIG] & ~in_vector[FLAGS_LSB + FLAG_BYPASS];
 
+  // Tell a read (opcode 7) from an entry (opcode 5)
+  assign command_read = in_vector[9];
+
   // Route each table's hash and key to its banks
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
@@ -69,8 +75,10 @@ module mau_bank_crossbar
         bank_keys[b] = bank_keys[b] | ({KEY_BITS{in_bank_tables[b][t]}} & in_keys[t]);
       end
 
+      entry[b] = in_valid & in_bank_writes[b];
       read[b] = lookup & (|in_bank_tables[b]);
-      write[b] = in_valid & in_bank_writes[b];
+      fetch[b] = read[b] | (entry[b] & command_read);
+      write[b] = entry[b] & ~command_read;
       bank_lookups[b] = lookup ? in_bank_tables[b] : '0;
 
       case (in_bank_sizes[b])
@@ -78,7 +86,7 @@ module mau_bank_crossbar
         RANGE_HALF: row[b] = {in_bank_bases[b][0], hash[6:0]};
         default: row[b] = {in_bank_bases[b], hash[5:0]};
       endcase
-      if (write[b]) begin
+      if (entry[b]) begin
         row[b] = command_row;
       end
     end
@@ -94,11 +102,11 @@ module mau_bank_crossbar
       .clk(clk),
       .test_enable(test_enable),
       .load(advance),
-      .data_in({read[b], row[b]}),
+      .data_in({fetch[b], row[b]}),
       .data_out({shadow_read[b], shadow_address[b]})
     );
 
-    assign bank_enable[b] = ~test_enable & ~reset & (advance ? read[b] | write[b] : shadow_read[b]);
+    assign bank_enable[b] = ~test_enable & ~reset & (advance ? fetch[b] | write[b] : shadow_read[b]);
     assign bank_write[b] = advance & write[b];
     assign bank_address[b] = advance ? row[b] : shadow_address[b];
 

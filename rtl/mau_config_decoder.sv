@@ -45,7 +45,7 @@ module mau_config_decoder
   // Check the command
   assign table_command = (opcode == OP_OFFSET) | (opcode == OP_SEED) | (opcode == OP_ACTION);
   assign well_formed = (magic == CONFIG_MAGIC)
-                     & (opcode <= OP_MONITOR)
+                     & (opcode <= OP_READ)
                      & ~(table_command & (table_index >= TABLE_LIMIT))
                      & ~((opcode == OP_OFFSET) & (offset > OFFSET_LIMIT))
                      & ~((opcode == OP_MAP) & (size == RANGE_RESERVED));

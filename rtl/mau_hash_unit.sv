@@ -116,12 +116,13 @@ module mau_hash_unit
     end
   end
 
-  // Select the bank of an entry command one rank ahead of the crossbar
+  // Select the bank of an entry or read command one rank ahead of the crossbar
   // The select then comes straight from a flip-flop, which keeps the stage
-  // and command compare off the path to the SRAM address pins.
+  // and command compare off the path to the SRAM address pins. The crossbar
+  // tells a read from an entry by opcode bit 1.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      bank_writes[b] = command[OP_ENTRY] & (command_bank == 3'(b));
+      bank_writes[b] = (command[OP_ENTRY] | command[OP_READ]) & (command_bank == 3'(b));
     end
   end
 

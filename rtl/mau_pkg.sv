@@ -45,6 +45,7 @@ package mau_pkg;
   localparam logic [3:0] OP_ACTION = 4'd4;
   localparam logic [3:0] OP_ENTRY = 4'd5;
   localparam logic [3:0] OP_MONITOR = 4'd6;
+  localparam logic [3:0] OP_READ = 4'd7;
 
   // Resubmit queue
   localparam int QUEUE_DEPTH = 64;

@@ -256,6 +256,7 @@ module mau_stage
     .reset(reset),
     .test_enable(scan_en),
     .advance(advance),
+    .stage_id(stage_id_reg),
     .in_valid(rank4_valid),
     .in_vector(rank4_vector),
     .in_bank_lookups(rank4_bank_lookups),

@@ -31,7 +31,7 @@ OWN_CHECKS_EXTRA ?=
 OWN_CHECKS := flat-timing clock-report monitor-report ir-split bounds fourstate check-top-layout timing-model monitor-views port-budgets \
   $(OWN_CHECKS_EXTRA)
 
-.PHONY: own-checks $(OWN_CHECKS) clock-wires hold-guard placed-views
+.PHONY: own-checks $(OWN_CHECKS) placed-views
 
 # Flat timing of both levels at every corner, in each mode
 flat-timing:
@@ -96,40 +96,6 @@ port-budgets:
 	  --limits signoff/$(TOP).limits.toml --signoff-settings signoff/$(TOP).toml \
 	  --scratch $(CHECKS_DIR)/port_budgets --report $(REPORTS_DIR)/port_budgets.txt \
 	  --excerpt $(REPORTS_DIR)/port_budgets.rst $(PORT_BUDGETS_OPTIONS)
-
-# Clock wires and vias of both levels against the routed layouts of 1.0
-CLOCK_WIRES_STAGE_REFERENCE ?= build/$(STAGE)/final.def
-CLOCK_WIRES_TOP_REFERENCE ?= build/$(TOP)/final.def
-
-clock-wires:
-	@mkdir -p $(REPORTS_DIR)
-	$(PYTHON) scripts/clock_wires.py --reference $(CLOCK_WIRES_STAGE_REFERENCE) --layout $(CHECKS_STAGE_DEF) \
-	  --label $(STAGE) --report $(REPORTS_DIR)/clock_wires_$(STAGE).txt
-	$(PYTHON) scripts/clock_wires.py --reference $(CLOCK_WIRES_TOP_REFERENCE) --layout $(CHECKS_TOP_DEF) \
-	  --label $(TOP) --report $(REPORTS_DIR)/clock_wires_$(TOP).txt
-
-# Hold guard of the power recovery, on the layouts of release 1.2
-# The read-back step alone (13_eco) is timed by sign-off's own extraction and
-# slack check at each level, and flat at the fast corner in every mode; its
-# worst hold slacks are the floor for those of the final layout, whose
-# sign-off runs and flat timing report the other checks have made.
-HOLD_GUARD_RELEASE ?= rel12
-HOLD_GUARD_STEP ?= 13_eco
-HOLD_GUARD_DIR = $(CHECKS_DIR)/hold_guard
-
-hold-guard:
-	@mkdir -p $(HOLD_GUARD_DIR) $(REPORTS_DIR)
-	signoff run signoff/$(STAGE)_$(HOLD_GUARD_RELEASE).toml -D step=$(HOLD_GUARD_STEP) --only parasitics,slack \
-	  --out $(HOLD_GUARD_DIR)/$(STAGE) > $(HOLD_GUARD_DIR)/$(STAGE).log 2>&1 || { tail -20 $(HOLD_GUARD_DIR)/$(STAGE).log; exit 1; }
-	signoff run signoff/$(TOP)_$(HOLD_GUARD_RELEASE).toml -D step=$(HOLD_GUARD_STEP) --only parasitics,slack \
-	  --out $(HOLD_GUARD_DIR)/$(TOP) > $(HOLD_GUARD_DIR)/$(TOP).log 2>&1 || { tail -20 $(HOLD_GUARD_DIR)/$(TOP).log; exit 1; }
-	$(PYTHON) scripts/flat_timing.py --stage $(HOLD_GUARD_DIR)/$(STAGE) --top $(HOLD_GUARD_DIR)/$(TOP) --sdc $(TOP_SDC) \
-	  --jobs $(CHECKS_JOBS) --corners FF --scratch $(HOLD_GUARD_DIR)/flat --report $(REPORTS_DIR)/flat_timing_$(HOLD_GUARD_STEP).txt
-	$(PYTHON) scripts/hold_guard.py --corner FF \
-	  --level stage $(HOLD_GUARD_DIR)/$(STAGE)/report.json $(CHECKS_STAGE_RUN)/report.json \
-	  --level top $(HOLD_GUARD_DIR)/$(TOP)/report.json $(CHECKS_TOP_RUN)/report.json \
-	  --flat $(REPORTS_DIR)/flat_timing_$(HOLD_GUARD_STEP).txt $(REPORTS_DIR)/flat_timing.txt \
-	  --report $(REPORTS_DIR)/hold_guard.txt
 
 # Every check, each run even when one before it failed
 own-checks:
