@@ -32,13 +32,6 @@ define layout_step
 	  || { tail -25 $(2); exit 1; }
 endef
 
-# Rounds of an ECO whose routing holds the clock nets
-# $(1) options of flow/eco/rounds.py, $(2) environment of the sessions
-define eco_rounds
-	@env $(2) $(PYTHON) flow/eco/rounds.py \
-	  --tool '$(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) -log {log} {script}' $(1)
-endef
-
 # Equivalence of a netlist with its RTL
 # $(1) work folder, $(2) top, $(3) RTL sources, $(4) netlist, $(5) hints folder of synthesis,
 # $(6) Liberty files, $(7) ports held at 0, $(8) output ports taken off both sides
