@@ -20,6 +20,7 @@
   "rtl/mau_hash_unit.sv",
   "rtl/mau_bank_crossbar.sv",
   "rtl/mau_bank_ram.sv",
+  "rtl/mau_sram_clock_gate.sv",
   "rtl/mau_way_compare.sv",
   "rtl/mau_hit_select.sv",
   "rtl/mau_action_unit.sv",

@@ -73,6 +73,7 @@ module mau_resubmit_queue
   for (genvar ram = 0; ram < QUEUE_RAMS; ram++) begin : g_ram
     mau_queue_ram u_ram (
       .clk(clk),
+      .test_enable(test_enable),
       .write(ram < NORTH_RAMS ? write_north : write_south),
       .write_address(write_address),
       .write_data(write_data[ram*WORD_BITS +: WORD_BITS]),

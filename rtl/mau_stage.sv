@@ -178,6 +178,7 @@ module mau_stage
   // Place the banks
   mau_bank_ram u_bank0 (
     .clk(clk),
+    .test_enable(scan_en),
     .enable(bank_enable[0]),
     .write(bank_write[0]),
     .address(bank_address[0]),
@@ -187,6 +188,7 @@ module mau_stage
 
   mau_bank_ram u_bank1 (
     .clk(clk),
+    .test_enable(scan_en),
     .enable(bank_enable[1]),
     .write(bank_write[1]),
     .address(bank_address[1]),
@@ -196,6 +198,7 @@ module mau_stage
 
   mau_bank_ram u_bank2 (
     .clk(clk),
+    .test_enable(scan_en),
     .enable(bank_enable[2]),
     .write(bank_write[2]),
     .address(bank_address[2]),
@@ -205,6 +208,7 @@ module mau_stage
 
   mau_bank_ram u_bank3 (
     .clk(clk),
+    .test_enable(scan_en),
     .enable(bank_enable[3]),
     .write(bank_write[3]),
     .address(bank_address[3]),
@@ -214,6 +218,7 @@ module mau_stage
 
   mau_bank_ram u_bank4 (
     .clk(clk),
+    .test_enable(scan_en),
     .enable(bank_enable[4]),
     .write(bank_write[4]),
     .address(bank_address[4]),
@@ -223,6 +228,7 @@ module mau_stage
 
   mau_bank_ram u_bank5 (
     .clk(clk),
+    .test_enable(scan_en),
     .enable(bank_enable[5]),
     .write(bank_write[5]),
     .address(bank_address[5]),
@@ -232,6 +238,7 @@ module mau_stage
 
   mau_bank_ram u_bank6 (
     .clk(clk),
+    .test_enable(scan_en),
     .enable(bank_enable[6]),
     .write(bank_write[6]),
     .address(bank_address[6]),
@@ -241,6 +248,7 @@ module mau_stage
 
   mau_bank_ram u_bank7 (
     .clk(clk),
+    .test_enable(scan_en),
     .enable(bank_enable[7]),
     .write(bank_write[7]),
     .address(bank_address[7]),
