@@ -220,3 +220,59 @@ changed specification alone. The ECO's runs are recorded in ``runs/r14``.
      - The rank table lists the vector at ranks 5 and 6, and the read-back
        text gives rank 5 its own reason.
      - ``readback`` (reads held at rank 4 and at rank 5 in every stage)
+
+Gated SRAM clocks (release 2.0)
+-------------------------------
+
+These rows cover the SRAM clock gates of release 2.0, before any layout run
+of it. Make targets name the runs still pending.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The register gates' ``ICGx1_ASAP7_75t_R`` cannot drive an SRAM
+       clock pin: into 25 fF and 2 fF of wire its rising slew is 237 ps at
+       TT and 385 ps at SS, against the 60 ps limit on clock pins.
+     - serious
+     - Each SRAM clock pin has a gate of its own, ``ICGx8DC_ASAP7_75t_R``
+       (53 ps at SS, 33 ps at TT), in the wrapper ``mau_sram_clock_gate``.
+     - sign-off's ``clocks`` check at TT (run pending, ``make
+       signoff-stage`` and ``make signoff-top``); the insertion-delay
+       report at SS and FF (run pending, ``make clock-report``)
+   * - G2
+     - A tree that levels the gate's clock pin with the flip-flops leaves
+       the SRAM pin one gate delay late, 44 ps at SS and 22 ps at FF, out of
+       the SRAM window and short of hold at the SRAM inputs.
+     - serious
+     - Both tree scripts find each SRAM pin behind its gate, clock the
+       gate's pin ahead of the flip-flops by the gate's delay at SS, and
+       leave the SRAM gates out of the levelling of the register gates.
+     - the insertion-delay report listing every SRAM pin and its gate
+       (run pending, ``make clock-report``); hold at FF at the SRAM inputs
+       (run pending, ``make signoff-stage``, ``make signoff-top`` and
+       ``make flat-timing``); the floorplan check's utilization (run
+       pending, ``make check-top-layout``)
+   * - G3
+     - Gating a queue SRAM's read clock is safe only if the design does not
+       take read data as used in the cycle after its read. The prefetch
+       register loads the read word many cycles later and relies on the
+       unclocked SRAM keeping it. Counting the monitor's 0.4 mW among the
+       SRAMs' power also overstates what the gates can reach, since the
+       SRAMs' own Liberty power is 126.05 mW without it.
+     - minor
+     - The implementation plan (Gated SRAM clocks) states that only the
+       banks use their read data in the next cycle, that the queue relies
+       on the SRAM holding its read word, and gives the SRAMs' power
+       without the monitor.
+     - ``resubmit``, ``queue_limit`` and ``workload`` on the RTL with the
+       gates (``make bounds``: all twelve runs pass, up to 5 entries in
+       the queue and 7 with its read registers); on the netlists, run
+       pending (sign-off's ``gatesim`` in ``make signoff-stage`` and
+       ``make signoff-top``)

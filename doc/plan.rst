@@ -419,3 +419,290 @@ layers' spacing on every net that a routing step lays, the fourth try
 (``runs/r20``), did not route either: 3,305 violations with every routed net
 held, then 25,102 once the nets near them were let go. The aim stays missed
 after four attempts; its best figure is r17's +2.5 to +2.6 ps.
+
+Gated SRAM clocks (release 2.0)
+-------------------------------
+
+Release 2.0 rebuilds the function of release 1.1 from RTL to GDS with the
+clock of every SRAM gated by that SRAM's own enable. The kit's SRAM models
+charge 1.345 pJ on each rising and each falling clock edge whatever the
+enables are, so a clock pin that runs every cycle draws 2.853 mW at 943 ps.
+In release 1.1 the 42 SRAM clock pins drew 119.8 mW. The SRAMs' whole
+Liberty power was 126.05 mW, and the monitor's 0.40 mW of leakage is not
+part of that figure. The goal of 2.0 is at most 290.0 mW for the block at
+TT on the workload.
+
+.. list-table:: SRAM clock gates
+   :header-rows: 1
+
+   * - Clock pin
+     - Gates
+     - Enable at the gate's ``ENA``
+   * - ``clk`` of each bank (``mau_bank_ram``)
+     - 32, 8 in each stage
+     - ``bank_enable`` of the crossbar, which also drives the bank's
+       ``ce_in``
+   * - ``wclk`` of each queue SRAM (``mau_queue_ram``)
+     - 5
+     - ``write_north`` (SRAMs 0 to 2) or ``write_south`` (SRAMs 3 and 4)
+   * - ``rclk`` of each queue SRAM
+     - 5
+     - ``read_enable``
+
+Each gate is an ``ICGx8DC_ASAP7_75t_R`` in ``mau_sram_clock_gate`` with
+``scan_en`` on its test enable, and it drives one SRAM clock pin and
+nothing else.
+
+Gate cell
+~~~~~~~~~
+
+An SRAM clock pin is 25 fF in the SRAM's Liberty. Into that pin and 2 fF of
+wire, the register gates' ``ICGx1_ASAP7_75t_R`` gives a rising slew of
+385 ps at SS and 237 ps at TT, against the 60 ps limit on clock pins.
+``ICGx6p67DC_ASAP7_75t_R`` still gives 62 ps at SS. ``ICGx8DC_ASAP7_75t_R``
+gives 53 ps, so it is the gate used. Its ``CLK`` pin is 5.6 fF, so the
+tree's leaves carry less load than with the SRAM pins on them.
+
+.. list-table:: Gates into one SRAM clock pin and 2 fF of wire, 20 ps at
+   ``CLK`` (OpenSTA ``report_dcalc``, the kit's Liberty)
+   :header-rows: 1
+
+   * - Cell
+     - Corner
+     - ``CLK`` to ``GCLK``, rise / fall (ps)
+     - ``GCLK`` slew, rise / fall (ps)
+     - ``ENA`` setup, rising / falling (ps)
+   * - ``ICGx8DC``
+     - SS
+     - 44.4 / 40.8
+     - 52.7 / 37.9
+     - 115.5 / 79.2
+   * - ``ICGx8DC``
+     - TT
+     - 30.7 / 29.3
+     - 32.9 / 25.6
+     - 74.7 / 55.7
+   * - ``ICGx8DC``
+     - FF
+     - 22.4 / 22.1
+     - 22.9 / 18.9
+     - 52.3 / 42.2
+   * - ``ICGx6p67DC``
+     - SS
+     - 48.1 / 43.3
+     - 62.1 / 44.3
+     - 115.2 / 79.2
+   * - ``ICGx6p67DC``
+     - TT
+     - 32.8 / 30.9
+     - 38.6 / 29.9
+     - 74.7 / 55.7
+   * - ``ICGx6p67DC``
+     - FF
+     - 23.7 / 23.1
+     - 26.7 / 22.1
+     - 51.7 / 42.2
+   * - ``ICGx1``
+     - SS
+     - 192.1 / 151.5
+     - 384.8 / 269.1
+     - 64.1 / 49.1
+   * - ``ICGx1``
+     - TT
+     - 121.0 / 103.2
+     - 237.1 / 182.0
+     - 45.0 / 35.6
+   * - ``ICGx1``
+     - FF
+     - 81.7 / 74.3
+     - 161.0 / 133.4
+     - 30.4 / 26.3
+
+With 40 ps at ``CLK`` the ``ICGx8DC``'s rise delay grows to 49.7 ps at SS,
+34.6 ps at TT and 24.8 ps at FF, and its slew changes by less than 0.5 ps.
+
+Clock arrival of the gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM pins keep the windows of Clocking above: every sink at most 595 ps
+at SS and 590 ps by the tree's aim, and every SRAM pin at most 20 ps ahead
+of the flip-flops. Since the SRAM pin now lies behind its gate, the gate's
+clock pin must be clocked ahead of the flip-flops by the gate's rise delay
+at SS, about 45 ps (44.4 ps at 20 ps of input slew, 49.7 ps at 40 ps). The
+stage's tree does this for the 32 bank gates and the top's tree for the 10
+queue gates. Both tree scripts find each SRAM pin behind its gate, give the
+gate's clock pin a target earlier by the gate's delay, and leave the SRAM
+gates out of the levelling of the register gates. A gate whose clock pin is
+levelled with the flip-flops puts its SRAM pin 44 ps late at SS and 22 ps
+late at FF.
+
+The gate gets faster from SS to FF than the tree does. Its delay at FF is
+0.50 of its delay at SS, while a ``BUFx12f_ASAP7_75t_L``'s is 0.585 (0.58
+for ``BUFx8``, 0.54 for ``BUFx4``), and the whole tree of 1.0 came to about
+0.60 (every sink 558.5 to 587.9 ps at SS and 327.5 to 358.9 ps at FF in
+r12). Where buffers make up the 44.4 ps advance at SS, it shrinks to about
+26 ps at FF while the gate takes 22.4 ps, so an SRAM pin stands about 4 ps
+further ahead of the flip-flops at FF than at SS. Wire speeds up less than
+buffers from SS to FF, so an advance made partly of wire leaves the SRAM
+pin further ahead still. Aim the SRAM pins at SS so that the
+insertion-delay report at FF shows them within the 20 ps lead. Hold at the
+SRAM inputs at FF gains whatever lead the SRAM pins have.
+
+Enable timing
+~~~~~~~~~~~~~
+
+The gate's latch closes at the rising edge of the gate's own clock pin, so
+its enable is timed by the clock-gating check at SS, with 5% OCV, against
+an edge about 45 ps earlier than the flip-flops'.
+
+A bank's ``bank_enable`` is the net that drives its ``ce_in``. It is
+combinational, from rank 3's registers (the map and hash outputs), the
+advance flip-flop, the stage's synchronized reset and the crossbar's shadow
+registers, through the crossbar. The SRAM's own input register is rank 4,
+and no flip-flop of the stage holds the chip enable. At the top, the write
+gates' enables come from the return channels' ``out_valid`` registers, and
+the read gates' enable from the queue's count and its fetch and head flags,
+with ``pop`` from pass arbitration.
+
+.. list-table:: Clock-gating check budget of a bank gate at SS
+   :header-rows: 1
+
+   * - Term
+     - ps
+   * - Period
+     - 943
+   * - Gate clock pin ahead of the launching flip-flops
+     - -45
+   * - ``ENA`` setup, rising enable
+     - -115.5
+   * - Setup uncertainty
+     - -28
+   * - OCV, 5% of the launch and gate clock paths below the stage's clock
+       pin (about 290 and 245 ps)
+     - -27
+   * - Left for clock to output, logic and wire
+     - 728
+
+The same path into the SRAM's ``ce_in`` (setup 50 ps) had about 838 ps, so
+the gate's check is about 110 ps tighter than the check that the path met
+before. On the 1.2 layouts (sign-off runs ``mau_stage-rel12`` and
+``mau_top-rel12``, ``func``, SS) the worst ``ce_in`` setup slacks are
+63.9 ps (``u_bank4``), 72.7 ps (``u_bank6``) and 122.7 ps (``u_bank5``),
+each from ``u_hash_unit.u_rank.data_out[622]``. Note that with the
+placement of 1.2, ``u_bank4`` and ``u_bank6`` would miss the gate's check
+by about 46 and 37 ps. The queue's worst are 172.8 ps (``wen_in``) and
+186.6 ps (``ren_in``), which leave about 63 and 77 ps.
+
+Test enable
+~~~~~~~~~~~
+
+``scan_en`` opens every gate in ``shift``, so every SRAM clock runs while
+every SRAM enable is held low (``bank_enable``, ``write_north``,
+``write_south`` and ``read_enable`` each include ``~scan_en``). The SRAMs
+then neither read nor write, and keep their contents and their read words
+through the shift. In ``func`` ``scan_en`` is low and each gate follows its
+enable alone.
+
+Read data
+~~~~~~~~~
+
+A bank's read data is used in the cycle after its read, by the way compare
+and the read-back mux of rank 5. The queue's read word is not. The prefetch
+register loads it when ``load_head`` is asserted, which can be many cycles
+after the read while the head waits for ``pop``. The queue relies on the
+SRAM keeping its read word while it is not read, with its read clock
+stopped in ``func`` and running with ``ren_in`` low in ``shift``.
+
+Expected power
+~~~~~~~~~~~~~~
+
+``make sram-activity`` runs the workload on the RTL at 943 ps with a probe
+in every SRAM gate, and counts the cycles in which each gate is open. The
+run is 10,016 cycles. Sign-off's power check takes the workload's activity
+over the whole run, since the top's sign-off settings set no power window.
+
+.. list-table:: SRAM gates open in the workload run (``make sram-activity``)
+   :header-rows: 1
+
+   * - Group
+     - Clock pins
+     - Open cycles
+     - Fraction
+   * - Banks of ``u_stage1``
+     - 8
+     - 73,851
+     - 0.9217
+   * - Banks of ``u_stage2``
+     - 8
+     - 73,845
+     - 0.9216
+   * - Banks of ``u_stage3``
+     - 8
+     - 73,838
+     - 0.9215
+   * - Banks of ``u_stage4``
+     - 8
+     - 73,849
+     - 0.9216
+   * - Queue writes, north (SRAMs 0 to 2)
+     - 3
+     - 9,216
+     - 0.3067
+   * - Queue writes, south (SRAMs 3 and 4)
+     - 2
+     - 6,144
+     - 0.3067
+   * - Queue reads
+     - 5
+     - 15,360
+     - 0.3067
+
+The banks are idle through the configuration at the start of the run
+(about 712 cycles) and open in 99.1% of the cycles after it. Each queue
+port opens 3,072 times, once for each returning vector. A gated clock pin
+draws 2 x 1.345 pJ in each open cycle. The SRAMs' other Liberty power
+(leakage, data pins and output nets) does not change with the gates, and
+is taken from the per-instance power of the 1.2 sign-off runs, which
+matches r16 within 3 uW a stage. The 42 gates add about 0.18 mW net
+(OpenSTA ``report_power`` at TT: 18.3 uW for a gate held open, 0.6 uW held
+closed). Against that, each leaf net that drove a 25 fF SRAM pin in 1.1
+now drives a 5.6 fF gate pin.
+
+.. list-table:: Power by SRAM group, TT, workload (mW)
+   :header-rows: 1
+
+   * - Group
+     - Release 1.1 (r16)
+     - Release 2.0, expected
+   * - Bank clock pins (32)
+     - 91.28
+     - 84.13
+   * - Banks' other Liberty power
+     - 5.52
+     - 5.52
+   * - Queue clock pins (10)
+     - 28.53
+     - 8.75
+   * - Queue SRAMs' other Liberty power
+     - 0.72
+     - 0.72
+   * - Monitor, Liberty power
+     - 0.40
+     - 0.40
+   * - SRAM gates and their leaf nets
+     - 0
+     - 0.18
+   * - Other standard cells
+     - 88.64
+     - 88.64
+   * - Allowances of the specification
+     - 86.40
+     - 86.40
+   * - Block
+     - 301.49
+     - 274.7
+
+The stage's figure falls from 63.99 to 62.26 mW and the top's own figure
+from 45.54 to 25.72 mW. If a power window were set to the traffic alone,
+the banks would be open in 99.1% of the cycles and the queue ports in
+33.0%, and the block would come to about 281.8 mW.
