@@ -90,8 +90,12 @@ $(TOP_STAMPS)/synth: $(TOP_MACRO_LIBS_SS) FORCE
 	@$(PYTHON) $(STAMPS_SCRIPT) $@ $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(TOP_MACRO_LIBS_SS) \
 	  --value "env=$(call unquote,$(TOP_SYNTH_ENV))"
 
+# Pin placement of release 1.0, which every later release keeps
+flow/top/pins.tcl: views/1.0/$(TOP).lef flow/top/pins_from_lef.py
+	$(PYTHON) flow/top/pins_from_lef.py $< $@
+
 $(TOP_STAMPS)/floorplan: $(TOP_DIR)/synth.v $(TOP_STAGE_LEF) FORCE
-	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< flow/top/floorplan.tcl $(LAYOUT_COMMON) $(TOP_SDC) \
+	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< flow/top/floorplan.tcl flow/top/pins.tcl $(LAYOUT_COMMON) $(TOP_SDC) \
 	  $(TOP_STAGE_LEF) $(MONITOR_LEF) --value "env=$(call unquote,$(TOP_LAYOUT_ENV))"
 
 $(TOP_STAMPS)/scan: $(TOP_DIR)/1_floorplan.odb FORCE

@@ -83,6 +83,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties the top's scan_out bits low"
 
+# Power of release 2.0 at TT on the workload, with every SRAM clock gated
+# by its own enable (1.1: 301.5 mW)
+[[goal]]
+figure = "power_mw"
+max = 290.0
+
 # The block's views for the chip, written by make handoff
 [[rebuilt]]
 committed = "views/mau_top.lef"

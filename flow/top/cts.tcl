@@ -46,7 +46,36 @@ foreach iterm [$port_net getITerms] {
   }
   $iterm disconnect
 }
-puts "cts: [llength $stage_pins] stage pins, [llength $ram_pins] SRAM pins and the monitor held back"
+
+# Take the SRAM gates off the net
+# Each SRAM clock pin runs through a gate of its own. The gates are hung on
+# the tree by script, as the SRAMs were, and the SRAM pins behind them are
+# what the tree balances.
+set ram_gates {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "fakeregfile_64x64" } {
+    continue
+  }
+  foreach name { wclk rclk } {
+    set gate ""
+    foreach iterm [[[$inst findITerm $name] getNet] getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set gate [$iterm getInst]
+      }
+    }
+    if { $gate eq "" || ![string match ICG* [[$gate getMaster] getName]] } {
+      error "cts: [$inst getName]/$name has no clock gate in front of it"
+    }
+    set gate_clock [$gate findITerm CLK]
+    if { [$gate_clock getNet] ne $port_net } {
+      error "cts: gate [$gate getName] of [$inst getName]/$name is not on clk"
+    }
+    $gate_clock disconnect
+    lappend ram_pins $gate_clock
+    dict set ram_gates [$gate getName] [list [$inst getName] $name]
+  }
+}
+puts "cts: [llength $stage_pins] stage pins, [llength $ram_pins] SRAM gates and the monitor held back"
 
 # Build the flip-flops' tree
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
@@ -60,11 +89,17 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
 estimate_parasitics -placement
 set gated {}
 foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
+  if { [dict exists $ram_gates [[$block findInst [get_full_name $gate]] getName]] } {
+    continue
+  }
   set sinks {}
   foreach pin [get_fanout -from [get_pins -of_objects $gate -filter "direction == output"] -endpoints_only -flat] {
     if { [string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]] } {
       lappend sinks $pin
     }
+  }
+  if { $sinks eq {} } {
+    error "cts: gate [get_full_name $gate] clocks no flip-flop"
   }
   dict set gated [get_full_name $gate] $sinks
 }
@@ -202,62 +237,40 @@ foreach net { stage_trunk stage_trunk_west stage_trunk_east monitor_clock } {
   assign_ndr -ndr clock_trunk -net $net
 }
 
-# Hang the SRAMs on the flip-flops' tree
-# The five SRAMs stand in one column. A feed buffer beside the column takes
-# the clock from the tree where the nearest ungated leaf is fed, and drives a
-# leaf of each SRAM, so the SRAMs cost the tree one load. A leaf behind a clock
-# gate would stop the SRAMs with its registers, so it never counts.
-proc driver_of { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-proc ungated { net } {
-  while { [set driver [driver_of $net]] ne "" } {
-    if { ![string match BUF* [[$driver getMaster] getName]] } {
-      return 0
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return 1
-}
+# Hang the SRAM gates on a branch of their own
+# The five SRAMs stand in one column. Each gate stands beside its SRAM's clock
+# pin, and a leaf beside each SRAM clocks its write and read gates. A feed
+# buffer beside the column drives the leaves, and a trunk from a tap on the
+# delay line drives the feed, so that the SRAMs load no net of the
+# flip-flops' tree and their tap is set like the others.
 set rams {}
 foreach iterm $ram_pins {
-  dict lappend rams [$iterm getInst] $iterm
+  set gate [$iterm getInst]
+  lassign [dict get $ram_gates [$gate getName]] ram_name pin_name
+  set ram [$block findInst $ram_name]
+  set box [[$ram findITerm $pin_name] getBBox]
+  $gate setLocation [expr {[$box xMin] - [[$gate getMaster] getWidth] - round(0.5 * $dbu)}] \
+    [expr {([$box yMin] + [$box yMax]) / 2 - [[$gate getMaster] getHeight] / 2}]
+  dict lappend rams $ram $iterm
 }
-set ram_boxes [lmap iterm $ram_pins { $iterm getBBox }]
+set ram_boxes [concat {*}[lmap ram [dict keys $rams] { list [[$ram findITerm wclk] getBBox] [[$ram findITerm rclk] getBBox] }]]
 set ram_x [expr {[tcl::mathfunc::min {*}[lmap box $ram_boxes { $box xMin }]] / double($dbu)}]
 set ram_y [expr {([tcl::mathfunc::min {*}[lmap box $ram_boxes { $box yMin }]] + [tcl::mathfunc::max {*}[lmap box $ram_boxes { $box yMax }]]) / 2.0 / $dbu}]
-set best ""
-foreach pin $free_pins {
-  set net [[[$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm CLK] getNet]
-  set leaf [driver_of $net]
-  if { $leaf eq "" || ![ungated $net] } {
-    continue
-  }
-  set box [$leaf getBBox]
-  set gap [expr {abs([$box xMin] / double($dbu) - $ram_x) + abs([$box yMin] / double($dbu) - $ram_y)}]
-  if { $best eq "" || $gap < [lindex $best 0] } {
-    set best [list $gap $leaf]
-  }
-}
+set ram_trunk [new_net ram_trunk]
+set ram_tap [clock_buffer clock_tap_rams BUFx12f_ASAP7_75t_L [expr {$clock_x + 6.0}] 2.0 $port_net $ram_trunk $south_middle]
 set ram_feed_net [new_net ram_feed]
-set ram_feed [clock_buffer ram_feed_buffer BUFx8_ASAP7_75t_L [expr {$ram_x - 4.0}] $ram_y \
-  [[[lindex $best 1] findITerm A] getNet] $ram_feed_net]
+set ram_feed [clock_buffer ram_feed_buffer BUFx8_ASAP7_75t_L [expr {$ram_x - 10.0}] $ram_y $ram_trunk $ram_feed_net]
 dict for { ram iterms } $rams {
-  set box [[lindex $iterms 0] getBBox]
+  set box [[$ram findITerm wclk] getBBox]
   set name [regsub -all {[^A-Za-z0-9_]+} [$ram getName] _]
   set net [new_net ram_clock_$name]
-  clock_buffer ram_leaf_$name BUFx8_ASAP7_75t_L [expr {[$box xMin] / double($dbu) - 2.0}] \
-    [expr {[$box yMin] / double($dbu)}] $ram_feed_net $net
+  clock_buffer ram_leaf_$name BUFx8_ASAP7_75t_L [expr {$ram_x - 8.0}] [expr {[$box yMin] / double($dbu)}] $ram_feed_net $net
   foreach iterm $iterms {
     $iterm connect $net
   }
 }
-puts "cts: [dict size $rams] SRAMs fed from [[[[lindex $best 1] findITerm A] getNet] getName]"
+assign_ndr -ndr clock_trunk -net ram_trunk
+puts "cts: [dict size $rams] SRAMs with [llength $ram_pins] gates on their own branch"
 
 # Measure the line and the monitor branch
 estimate_parasitics -placement
@@ -381,39 +394,46 @@ proc trim { prefix from to } {
   }
 }
 
+# Set the SRAMs' tap
+# The SRAM pins are timed through their gates, so each gate's clock pin
+# stands ahead of the flip-flops by the gate's delay. The pins aim 6 ps behind
+# the flip-flops' mean at SS: routing brings them about 6 ps earlier than
+# this estimate, and the gates' smaller share of the delay at FF takes them
+# about 11 ps earlier still, against a limit of 20 ps ahead.
+set ram_sinks [get_pins -of_objects [get_cells -filter "ref_name == fakeregfile_64x64" *] -filter "name =~ *clk"]
+set ram_target [expr {$flop_target + 6.0}]
+set ram_tap_index 0
+proc settle_rams { last } {
+  global ram_tap ram_sinks ram_target line_nets ram_tap_index
+  set best ""
+  for { set tap 0 } { $tap <= $last } { incr tap } {
+    connect_tap [list [$ram_tap findITerm A]] [lindex $line_nets $tap]
+    estimate_parasitics -placement
+    set miss [expr {abs([mean_arrival $ram_sinks ss] - $ram_target)}]
+    if { $best eq "" || $miss < [lindex $best 0] } {
+      set best [list $miss $tap]
+    }
+  }
+  set ram_tap_index [lindex $best 1]
+  connect_tap [list [$ram_tap findITerm A]] [lindex $line_nets $ram_tap_index]
+  puts [format "cts: SRAMs on tap %d, %.1f ps from their target" $ram_tap_index [lindex $best 0]]
+}
+
 # Settle, trim and settle again on the final loads
 settle_taps [expr {$line_length - 1}]
 settle_monitor [expr {$line_length - 1}] $pad_length
-set line_used [tcl::mathfunc::max $flop_tap $stage_tap $monitor_tap]
+settle_rams [expr {$line_length - 1}]
+set line_used [tcl::mathfunc::max $flop_tap $stage_tap $monitor_tap $ram_tap_index]
 trim clock_delay_ $line_length $line_used
 trim monitor_delay_ $pad_length $monitor_pads
 settle_taps $line_used
 settle_monitor $line_used $monitor_pads
-trim clock_delay_ $line_used [tcl::mathfunc::max $flop_tap $stage_tap $monitor_tap]
+settle_rams $line_used
+trim clock_delay_ $line_used [tcl::mathfunc::max $flop_tap $stage_tap $monitor_tap $ram_tap_index]
+set line_used [tcl::mathfunc::max $flop_tap $stage_tap $monitor_tap $ram_tap_index]
 trim monitor_delay_ $pad_length $monitor_pads
-puts [format "cts: taps %d for the flip-flops, %d for the stages, %d with %d buffers for the monitor" \
-  $flop_tap $stage_tap $monitor_tap $monitor_pads]
-
-# Feed the SRAMs from the level of the tree that brings their pins nearest
-# the flip-flops' mean
-set ram_sinks [get_pins -of_objects [get_cells -filter "ref_name == fakeregfile_64x64" *] -filter "name =~ *clk"]
-set feed_pin [$ram_feed findITerm A]
-set best ""
-for { set level 0 } { $level < 8 } { incr level } {
-  estimate_parasitics -placement
-  set miss [expr {[mean_arrival $ram_sinks ss] - [mean_arrival $flops ss]}]
-  puts [format "cts: SRAMs from %s, %+.1f ps from the flip-flops' mean" [[$feed_pin getNet] getName] $miss]
-  if { $best eq "" || abs($miss) < abs([lindex $best 0]) } {
-    set best [list $miss [$feed_pin getNet]]
-  }
-  set driver [driver_of [$feed_pin getNet]]
-  if { $driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [regexp {^clock_(delay|tap)} [$driver getName]] } {
-    break
-  }
-  connect_tap [list $feed_pin] [[$driver findITerm A] getNet]
-}
-connect_tap [list $feed_pin] [lindex $best 1]
-puts [format "cts: SRAMs fed from %s, %+.1f ps from the flip-flops' mean" [[lindex $best 1] getName] [lindex $best 0]]
+puts [format "cts: taps %d for the flip-flops, %d for the stages, %d for the SRAMs, %d with %d buffers for the monitor" \
+  $flop_tap $stage_tap $ram_tap_index $monitor_tap $monitor_pads]
 
 # Size a tap buffer to bring its branch nearest its target
 # A line cell moves a branch by about 26 ps at SS, and the tap buffer's size
@@ -435,7 +455,8 @@ proc size_tap { inst pins target } {
   return $best
 }
 foreach { buffer pins target tap_name } [list $flop_tap_buffer $flops $flop_target flop_tap \
-                                             $stage_root $stage_sinks $stage_target stage_tap] {
+                                             $stage_root $stage_sinks $stage_target stage_tap \
+                                             $ram_tap $ram_sinks $ram_target ram_tap_index] {
   set kept ""
   set tap [set $tap_name]
   foreach candidate [list $tap [expr {$tap + 1}] [expr {$tap - 1}]] {

@@ -180,15 +180,34 @@ foreach inst [concat $stages $queue_rams] {
 tapcell -distance 25 -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
   -halo_width_x 0 -halo_width_y 0 -row_min_width 2.0
 
-# Ports
-# Vector in and in_ready on the west edge, vector out on the east edge, and
-# clk and rst_n in the middle of the south edge under the gap, with scan.
-set clock_x [snap [expr {($gap_left + $gap_right) / 2}] $track]
-place_pin -pin_name clk -layer M5 -location [list $clock_x 0] -force_to_die_boundary
-place_pin -pin_name rst_n -layer M5 -location [list [expr {$clock_x - 1.92}] 0] -force_to_die_boundary
-set_io_pin_constraint -pin_names [get_ports {in_*}] -region left:*
-set_io_pin_constraint -pin_names [get_ports {out_*}] -region right:*
-set_io_pin_constraint -pin_names [get_ports {scan_*}] -region bottom:*
-place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks
+# Place the ports as in release 1.0
+# Vector in and in_ready sit on the west edge, vector out on the east edge,
+# and clk and rst_n in the middle of the south edge under the gap, with
+# scan. Each pin takes its place and shape from the released LEF, so that the
+# chip only swaps views. The shapes are drawn in the database, since the pin
+# placer snapped the centre of a 0.069 um M6 pin and widened it to 0.070 um.
+proc set_pin_shape { name layer x0 y0 x1 y1 } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set bterm [$block findBTerm $name]
+  if { $bterm eq "NULL" } {
+    error "floorplan: no port $name"
+  }
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] \
+    [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  $bpin setPlacementStatus PLACED
+}
+source $::env(FLOW_DIR)/top/pins.tcl
+set placed 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if { [$bterm getSigType] ni { POWER GROUND } && [llength [$bterm getBPins]] > 0 } {
+    incr placed
+  }
+}
+puts "floorplan: $placed signal pins placed"
 
 write_db $::env(LAYOUT_DIR)/1_floorplan.odb
