@@ -299,6 +299,98 @@ the insertion cap and skew, and the SRAM lead.
        400 ps: ``the top's constraints give in_* 380 ps (max) in func, the
        locked limit states 400 ps``
 
+Insertion delay
+---------------
+
+From release 2.0 every SRAM clock pin is clocked through a gate of its own
+(``mau_sram_clock_gate``, one ``ICGx8DC_ASAP7_75t_R``). Each bank's ``clk``
+is driven by ``u_bankN/u_clock_gate/u_icg`` of its stage, and each queue
+SRAM's ``wclk`` and ``rclk`` by ``u_queue/g_ram[k].u_ram/u_write_gate/u_icg``
+and ``.../u_read_gate/u_icg``. ``make clock-report`` times the flat block at
+SS, TT and FF and reports the insertion delay of every sink from the ``clk``
+pin, midway between the early and the late arrival. The group table has a
+line for the bank pins of each stage, for the queue write pins and for the
+queue read pins, beside the flip-flop, port register and monitor groups.
+
+The script traces each of the 42 SRAM clock pins back through buffers and
+inverters to the first clock gate. For every pin and corner the report
+lists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Meaning
+   * - clock gate
+     - the gate that the trace reached, or ``none`` and the pin where the
+       trace ended
+   * - buffers
+     - buffers and inverters between the gate and the SRAM pin
+   * - gate CLK
+     - arrival at the gate's ``CLK`` pin
+   * - SRAM pin
+     - arrival at the SRAM clock pin
+   * - delay
+     - SRAM pin minus gate ``CLK``
+   * - advance
+     - mean arrival of the flip-flops of the SRAM's own level (its stage, or
+       the top for the queue) minus gate ``CLK``
+
+A summary line for each corner gives the number of gated pins, the smallest
+and largest advance and the largest gate delay. The report fails on any of
+these limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - Value
+     - Corners
+   * - every sink
+     - at most 595 ps, skew at most 100 ps
+     - SS, TT, FF
+   * - every flip-flop
+     - 545 to 595 ps
+     - SS
+   * - port registers
+     - 560 to 595 ps
+     - SS
+   * - SRAM pin ahead of its level's flip-flop mean
+     - at most 20 ps
+     - SS, TT, FF
+   * - SRAM pin (``--sram-aim``)
+     - at most 590 ps
+     - SS
+   * - monitor internal clock from the flip-flop mean
+     - within 30 ps
+     - SS, FF
+   * - gate in front of each SRAM pin (``--gated``, on by default)
+     - its own gate
+     - all
+
+The SRAM limits are taken at the SRAM pin, so they include the gate's
+delay. The own gate is found by name, beside the SRAM in its wrapper (for
+example ``u_bank0.u_clock_gate.u_icg`` for ``u_bank0.u_ram/clk``). A pin
+whose trace ends at the clock port, at a register gate (``mau_clock_gate``)
+or at the other port's gate of the same SRAM fails, and register gates never
+appear in the SRAM list. Layouts from before 2.0 have no SRAM gates, so you
+time them with ``--no-gated``::
+
+    make clock-report CHECKS_STAGE_RUN=<stage run> CHECKS_TOP_RUN=<top run> CLOCK_REPORT_OPTIONS=--no-gated
+
+On the 1.2 sign-off runs the report passes with ``--no-gated`` (SRAM pins
+559.7 to 582.9 ps at SS). Without it, it fails on all 42 pins, for example
+``SRAM pin u_queue.g_ram[0].u_ram.u_ram/rclk has no clock gate in front (the
+trace ends at port clk)``. A copy of the 1.2 netlists and parasitics with an
+``ICGx8DC_ASAP7_75t_R`` put in front of every SRAM pin gives gate delays of
+40.4 to 44.6 ps at SS and advances of 1.5 to 45.9 ps, and fails on ``SS: 32
+SRAM pins later than the aim of 590 ps, latest u_stage2/u_bank5.u_ram/clk at
+612.3 ps``, because the 1.2 tree was not built for the gates. With
+``g_ram[0]``'s ``rclk`` moved onto its write gate it fails on ``SRAM pin
+u_queue.g_ram[0].u_ram.u_ram/rclk is clocked through
+u_queue.g_ram[0].u_ram.u_write_gate.u_icg (ICGx8DC_ASAP7_75t_R), not its own
+gate u_queue.g_ram[0].u_ram.u_read_gate.u_icg``.
+
 Clock windows at SS
 -------------------
 
@@ -340,6 +432,52 @@ flip-flops 6 ps earlier than the stages and repairs setup as ``func`` does
      - +9.7
      - +8.8
      - +3.8
+
+LEF pins
+--------
+
+The chip takes release 2.0 by swapping the block's views, so the outline,
+the pin names and the pin shapes must equal those of release 1.0.
+``make lef-pins`` compares the hand-off LEF (``build/handoff/mau_top.lef``)
+with the 1.0 LEF, kept as ``views/1.0/mau_top.lef`` (from commit c40b495)
+because ``views/`` holds the current release's views. It compares:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rule
+   * - ``CLASS``, ``SIZE`` and ``ORIGIN`` of the macro
+     - equal (a missing ``ORIGIN`` counts as ``0 0``)
+   * - pin names
+     - the same set, so a renamed, added or removed pin fails
+   * - ``DIRECTION``, ``USE`` and number of ports of each pin
+     - equal
+   * - port shapes of each pin
+     - the same set of layers with their ``RECT``, ``POLYGON``, ``PATH`` and
+       ``VIA`` shapes, in any order, and the same definition of each via
+   * - ``OBS`` and other statements (``FOREIGN``, ``SHAPE``, antenna figures)
+     - listed as notes, never a fault
+
+The order of the pin blocks does not matter, so a pin that only stands
+elsewhere in the file passes. The check fails on a file that is missing,
+empty or cut short, and on any line of the macro, a pin, a port or the
+blockage that it cannot read. The report goes to
+``build/reports/lef_pins.txt`` with the verdict and the number of pins and
+shapes compared (586 pins and 776 shapes for 1.0). ``LEF_PINS_REFERENCE``
+names another reference and ``LEF_PINS_OPTIONS`` passes further options.
+
+The check passes on the 1.0 LEF against itself, on the hand-off LEFs of 1.0
+and 1.2 and on a copy with the ``clk`` pin block moved to the end of the
+macro. It was seen to fail on a copy with ``clk`` shifted by one M5 track
+(0.048 um) and on a copy with ``in_ready`` renamed:
+
+.. code-block:: text
+
+    pin clk (line 71): M5 RECT 234.000 0 234.024 0.084 is not in the reference
+    pin clk (line 71): reference's M5 RECT 233.952 0 233.976 0.084 is missing
+    pin in_rdy (line 2255) is not in the reference
+    pin in_ready of the reference (line 2255) is missing
 
 Margins and limits of the checks
 --------------------------------

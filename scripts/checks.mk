@@ -1,6 +1,8 @@
 # Own checks of the hand-off
 
 include tools/checks.mk
+-include scripts/gate_checks.mk
+-include scripts/power.mk
 
 CHECKS_DIR := build/checks
 REPORTS_DIR := build/reports
@@ -23,13 +25,14 @@ CHECKS_LAYOUT_OPTIONS ?=
 TIMING_MODEL_OPTIONS ?=
 MONITOR_VIEWS_OPTIONS ?=
 PORT_BUDGETS_OPTIONS ?=
+LEF_PINS_OPTIONS ?=
 
 FLAT_ARGS = --stage $(CHECKS_STAGE_RUN) --top $(CHECKS_TOP_RUN) --sdc $(TOP_SDC) --jobs $(CHECKS_JOBS)
 layout_layers = $(patsubst $(1)=%,%,$(filter $(1)=%,$(TOP_LAYOUT_ENV)))
 
 OWN_CHECKS_EXTRA ?=
 OWN_CHECKS := flat-timing clock-report monitor-report ir-split bounds fourstate check-top-layout timing-model monitor-views port-budgets \
-  $(OWN_CHECKS_EXTRA)
+  lef-pins $(OWN_CHECKS_EXTRA)
 
 .PHONY: own-checks $(OWN_CHECKS) placed-views
 
@@ -96,6 +99,13 @@ port-budgets:
 	  --limits signoff/$(TOP).limits.toml --signoff-settings signoff/$(TOP).toml \
 	  --scratch $(CHECKS_DIR)/port_budgets --report $(REPORTS_DIR)/port_budgets.txt \
 	  --excerpt $(REPORTS_DIR)/port_budgets.rst $(PORT_BUDGETS_OPTIONS)
+
+# Outline and pins of the hand-off LEF against release 1.0
+LEF_PINS_REFERENCE ?= views/1.0/$(TOP).lef
+
+lef-pins:
+	$(PYTHON) scripts/lef_pins.py $(HANDOFF_DIR)/$(TOP).lef --reference $(LEF_PINS_REFERENCE) --macro $(TOP) \
+	  --report $(REPORTS_DIR)/lef_pins.txt $(LEF_PINS_OPTIONS)
 
 # Every check, each run even when one before it failed
 own-checks:

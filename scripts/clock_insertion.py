@@ -3,6 +3,7 @@
 
 import argparse
 import pathlib
+import re
 import statistics
 import sys
 
@@ -11,19 +12,58 @@ from flat_common import CheckError, number, read_table, say
 
 TAG = "clock insertion"
 COLUMNS = ("kind", "pin", "port", "early", "late")
+GATE_COLUMNS = ("pin", "gate", "cell", "buffers", "stop", "early", "late")
 STAGES = flat_common.STAGES
 SRAM_PINS = 8 * 4 + 5 * 2
 MONITOR_LATENCY = 110.0
+
+# SRAM groups and their pin counts
+SRAM_GROUPS = {**{f"{stage} bank SRAM pins": 8 for stage in STAGES},
+               "queue write SRAM pins": 5, "queue read SRAM pins": 5}
+
+# Own gate of each SRAM clock pin, beside the SRAM in its wrapper
+# (u_bank0.u_clock_gate.u_icg clocks u_bank0.u_ram/clk)
+GATE_OF_PIN = {"clk": "u_clock_gate", "wclk": "u_write_gate", "rclk": "u_read_gate"}
+
+
+def sram_group(pin):
+    level = pin.split("/")[0]
+    if level in STAGES and pin.endswith("/clk"):
+        return f"{level} bank SRAM pins"
+    if level not in STAGES and pin.endswith("/wclk"):
+        return "queue write SRAM pins"
+    if level not in STAGES and pin.endswith("/rclk"):
+        return "queue read SRAM pins"
+    raise CheckError(f"SRAM clock pin {pin} belongs to no SRAM group")
+
+
+def level_of(pin):
+    return pin.split("/")[0] if pin.split("/")[0] in STAGES else "top"
+
+
+def own_gate(pin):
+    """Instance name of the gate that the RTL puts in front of an SRAM clock pin."""
+    instance, _, port = pin.rpartition("/")
+    parent = re.match(r"(.*)[./][^./]+$", instance)
+    if not parent or port not in GATE_OF_PIN:
+        raise CheckError(f"SRAM clock pin {pin} has no gate that the RTL names")
+    separator = instance[len(parent.group(1))]
+    return f"{parent.group(1)}{separator}{GATE_OF_PIN[port]}{separator}u_icg"
+
+
+def origin_of(rows, where):
+    sources = [row for row in rows if row["kind"] == "source"]
+    if len(sources) != 1:
+        raise CheckError(f"{where}: {len(sources)} arrivals at the clk pin, expected one")
+    return (number(sources[0]["early"], where) + number(sources[0]["late"], where)) / 2
 
 
 def groups_of(rows, where):
     """Insertion delay of each sink from the clk pin, midway between early and late, by contributor."""
     groups = {"top flip-flops": [], "port registers": [], "SRAM clock pins": [], "monitor internal clock": []}
     groups.update({f"{stage} flip-flops": [] for stage in STAGES})
-    sources = [row for row in rows if row["kind"] == "source"]
-    if len(sources) != 1:
-        raise CheckError(f"{where}: {len(sources)} arrivals at the clk pin, expected one")
-    origin = (number(sources[0]["early"], where) + number(sources[0]["late"], where)) / 2
+    groups.update({name: [] for name in SRAM_GROUPS})
+    origin = origin_of(rows, where)
     for row in rows:
         if row["kind"] == "source":
             continue
@@ -36,11 +76,45 @@ def groups_of(rows, where):
                 groups["port registers"].append((arrival, pin))
         elif row["kind"] == "sram":
             groups["SRAM clock pins"].append((arrival, pin))
+            groups[sram_group(pin)].append((arrival, pin))
         elif row["kind"] == "monitor":
             groups["monitor internal clock"].append((arrival + MONITOR_LATENCY, f"{pin} + {MONITOR_LATENCY:g} ps"))
         else:
             raise CheckError(f"{where}: unknown sink kind {row['kind']}")
     return groups
+
+
+def gates_of(rows, gate_rows, where):
+    """Clock gate in front of each SRAM clock pin and the arrival at its CLK pin, by SRAM pin."""
+    origin = origin_of(rows, where)
+    gates = {}
+    for row in gate_rows:
+        if row["pin"] in gates:
+            raise CheckError(f"{where}: SRAM pin {row['pin']} is traced twice")
+        clock = None
+        if row["gate"] != "-":
+            clock = (number(row["early"], where) + number(row["late"], where)) / 2 - origin
+        gates[row["pin"]] = {"gate": None if row["gate"] == "-" else row["gate"], "cell": row["cell"],
+                             "buffers": int(number(row["buffers"], where)), "stop": row["stop"], "clock": clock}
+    pins = {row["pin"] for row in rows if row["kind"] == "sram"}
+    if set(gates) != pins:
+        raise CheckError(f"{where}: the traced SRAM pins differ from the timed ones "
+                         f"({len(set(gates) ^ pins)} differ)")
+    return gates
+
+
+def gate_faults(gates, args):
+    """Faults of the gates in front of the SRAM clock pins, which every corner shares."""
+    faults = []
+    for pin, item in sorted(gates.items()):
+        if item["gate"] is None:
+            if args.gated:
+                faults.append(f"SRAM pin {pin} has no clock gate in front (the trace ends at {item['stop']})")
+            continue
+        own = own_gate(pin)
+        if re.sub(r"[./]", "/", item["gate"]) != re.sub(r"[./]", "/", own):
+            faults.append(f"SRAM pin {pin} is clocked through {item['gate']} ({item['cell']}), not its own gate {own}")
+    return faults
 
 
 def figures(values):
@@ -49,7 +123,7 @@ def figures(values):
             "skew": max(times) - min(times), "first": min(values)[1], "last": max(values)[1]}
 
 
-def judge(corner, groups, args):
+def judge(corner, groups, gates, args):
     """Faults of one corner against the plan's targets."""
     faults = []
     for name, values in groups.items():
@@ -59,6 +133,9 @@ def judge(corner, groups, args):
         return faults, {}
     if len(groups["SRAM clock pins"]) != SRAM_PINS:
         faults.append(f"{corner}: {len(groups['SRAM clock pins'])} SRAM clock pins, expected {SRAM_PINS}")
+    for name, count in SRAM_GROUPS.items():
+        if len(groups[name]) != count:
+            faults.append(f"{corner}: {len(groups[name])} {name}, expected {count}")
     flops = [item for name, values in groups.items() if name.endswith("flip-flops") for item in values]
     every = flops + groups["SRAM clock pins"] + groups["monitor internal clock"]
     summary = {name: figures(values) for name, values in groups.items()}
@@ -76,6 +153,10 @@ def judge(corner, groups, args):
         if ports["min"] < args.port_window[0] or ports["max"] > args.port_window[1]:
             faults.append(f"{corner}: port registers at {ports['min']:.1f} to {ports['max']:.1f} ps, "
                           f"outside {args.port_window[0]:g} to {args.port_window[1]:g}")
+        late = sorted(item for item in groups["SRAM clock pins"] if item[0] > args.sram_aim)
+        if late:
+            faults.append(f"{corner}: {len(late)} SRAM pins later than the aim of {args.sram_aim:g} ps, "
+                          f"latest {late[-1][1]} at {late[-1][0]:.1f} ps")
 
     # Limits at every corner
     if summary["every sink"]["max"] > args.insertion:
@@ -101,14 +182,27 @@ def judge(corner, groups, args):
     level_means["top"] = summary["top flip-flops"]["mean"]
     worst_lead = None
     for arrival, pin in groups["SRAM clock pins"]:
-        level = pin.split("/")[0] if pin.split("/")[0] in STAGES else "top"
-        lead = level_means[level] - arrival
+        lead = level_means[level_of(pin)] - arrival
         if worst_lead is None or lead > worst_lead[0]:
             worst_lead = (lead, pin)
     summary["SRAM lead"] = worst_lead
     if worst_lead[0] > args.sram_lead:
         faults.append(f"{corner}: SRAM pin {worst_lead[1]} is {worst_lead[0]:.1f} ps ahead of its flip-flops' mean, "
                       f"over {args.sram_lead:g}")
+
+    # Gate of each SRAM pin, its delay and its CLK pin's advance on the level's flip-flops
+    arrivals = {pin: arrival for arrival, pin in groups["SRAM clock pins"]}
+    rows = []
+    order = list(SRAM_GROUPS)
+    for pin in sorted(arrivals, key=lambda pin: (order.index(sram_group(pin)), pin)):
+        item = gates[pin]
+        row = {"pin": pin, "gate": item["gate"], "stop": item["stop"], "buffers": item["buffers"],
+               "clock": item["clock"], "arrival": arrivals[pin], "delay": None, "advance": None}
+        if item["gate"] is not None:
+            row["delay"] = arrivals[pin] - item["clock"]
+            row["advance"] = level_means[level_of(pin)] - item["clock"]
+        rows.append(row)
+    summary["SRAM gates"] = rows
 
     # Monitor at the slow and fast corners
     monitor = summary["monitor internal clock"]["mean"]
@@ -117,6 +211,22 @@ def judge(corner, groups, args):
         faults.append(f"{corner}: monitor internal clock {monitor:.1f} ps is {monitor - flop_mean:+.1f} ps "
                       f"from the flip-flops' mean {flop_mean:.1f}, over {args.monitor:g}")
     return faults, summary
+
+
+def rounded(value, digits=1):
+    """A figure as the report prints it, without a negative zero."""
+    return f"{round(value, digits) + 0.0:.{digits}f}"
+
+
+def sram_gate_line(rows):
+    """One line on the gates of one corner."""
+    gated = [row for row in rows if row["gate"] is not None]
+    if not gated:
+        return f"SRAM gates: 0 of {len(rows)} SRAM clock pins gated"
+    advances = [row["advance"] for row in gated]
+    slowest = max(gated, key=lambda row: row["delay"])
+    return (f"SRAM gates: {len(gated)} of {len(rows)} SRAM clock pins gated, advance {rounded(min(advances))} to "
+            f"{rounded(max(advances))} ps, largest gate delay {rounded(slowest['delay'])} ps ({slowest['gate']})")
 
 
 def reference_means(path, corner):
@@ -147,6 +257,9 @@ def main():
     parser.add_argument("--skew", type=float, default=100.0, help="skew over every sink, ps")
     parser.add_argument("--sram-lead", type=float, default=20.0, help="SRAM pin ahead of its level's flip-flops, ps")
     parser.add_argument("--monitor", type=float, default=30.0, help="monitor internal clock from the flip-flops' mean, ps")
+    parser.add_argument("--sram-aim", type=float, default=590.0, help="latest SRAM clock pin at the slow corner, ps")
+    parser.add_argument("--gated", action=argparse.BooleanOptionalAction, default=True,
+                        help="every SRAM clock pin must have its own clock gate in front")
     parser.add_argument("--reference", help="an earlier report, whose stage flip-flop means at the slow corner hold")
     parser.add_argument("--mean-window", type=float, nargs=2, default=(0.0, 2.0),
                         help="shift of each stage's flip-flop mean from the reference's, ps")
@@ -162,15 +275,30 @@ def main():
 
     faults = list(session_faults)
     summaries = {}
+    traces = {}
     for corner in corners:
         where = folders[("func", corner)] / "arrivals.tsv"
-        found, summary = judge(corner, groups_of(read_table(where, COLUMNS), where), args)
+        rows = read_table(where, COLUMNS)
+        gates_file = folders[("func", corner)] / "gates.tsv"
+        gates = gates_of(rows, read_table(gates_file, GATE_COLUMNS), gates_file)
+        traces[corner] = {pin: item["gate"] for pin, item in gates.items()}
+        found, summary = judge(corner, groups_of(rows, where), gates, args)
         faults += found
         summaries[corner] = summary
         if summary:
             every = summary["every sink"]
             say(TAG, f"{corner}: {every['count']} sinks at {every['min']:.1f} to {every['max']:.1f} ps, "
                      f"skew {every['skew']:.1f} ps, monitor {summary['monitor offset']:+.1f} ps from the flip-flops")
+            say(TAG, f"{corner}: {sram_gate_line(summary['SRAM gates'])}")
+
+    # Gates of the SRAM clock pins, once for every corner
+    for corner in corners[1:]:
+        if traces[corner] != traces[corners[0]]:
+            faults.append(f"{corner}: the SRAM pins' gates differ from those traced at {corners[0]}")
+    gates_found = gate_faults(gates, args)
+    faults += gates_found
+    say(TAG, f"{sum(gate is not None for gate in traces[corners[-1]].values())} of {len(traces[corners[-1]])} "
+             f"SRAM clock pins gated, {len(gates_found)} gate faults")
 
     # Report
     lines = ["Clock insertion delay of mau_top, flat, func mode", "",
@@ -178,7 +306,7 @@ def main():
              "Insertion delay of the rising edge from the clk pin, midway between early and late, in ps.",
              f"The monitor's internal clock is its pin's arrival plus {MONITOR_LATENCY:g} ps.", ""]
     order = ["top flip-flops", *[f"{stage} flip-flops" for stage in STAGES], "port registers",
-             "SRAM clock pins", "monitor internal clock", "every flip-flop", "every sink"]
+             "SRAM clock pins", *SRAM_GROUPS, "monitor internal clock", "every flip-flop", "every sink"]
     for corner in corners:
         summary = summaries[corner]
         if not summary:
@@ -197,10 +325,24 @@ def main():
         if shifts:
             lines.append(f"  stage flip-flop means from the reference's: {', '.join(shifts)} ps")
         lines.append("")
+        lines.append(f"  {'SRAM clock pin':<36} {'clock gate':<44} {'buffers':>7} {'gate CLK':>8} {'SRAM pin':>8} "
+                     f"{'delay':>7} {'advance':>8}")
+        for row in summary["SRAM gates"]:
+            if row["gate"] is None:
+                lines.append(f"  {row['pin']:<36} {'none, from ' + row['stop']:<44} {row['buffers']:>7} {'-':>8} "
+                             f"{row['arrival']:>8.1f} {'-':>7} {'-':>8}")
+            else:
+                lines.append(f"  {row['pin']:<36} {row['gate']:<44} {row['buffers']:>7} {row['clock']:>8.1f} "
+                             f"{row['arrival']:>8.1f} {row['delay']:>7.1f} {rounded(row['advance']):>8}")
+        lines.append(f"  {sram_gate_line(summary['SRAM gates'])}")
+        lines.append("")
     targets = [f"every flip-flop {args.flop_window[0]:g} to {args.flop_window[1]:g} ps at {args.slow}",
                f"port registers {args.port_window[0]:g} to {args.port_window[1]:g} ps at {args.slow}",
                f"every sink at most {args.insertion:g} ps, skew at most {args.skew:g} ps, at every corner",
                f"SRAM clock pins at most {args.sram_lead:g} ps ahead of their level's flip-flops' mean, at every corner",
+               f"SRAM clock pins at most {args.sram_aim:g} ps at {args.slow}",
+               "every SRAM clock pin behind its own clock gate" if args.gated else
+               "SRAM clock pins without a gate allowed (--no-gated)",
                f"monitor internal clock within {args.monitor:g} ps of the flip-flops' mean at {args.slow} and {args.fast}"]
     if args.reference:
         targets.append(f"each stage's flip-flop mean {args.mean_window[0]:g} to {args.mean_window[1]:g} ps from the "
@@ -227,6 +369,13 @@ def main():
         rows.append([name[0].upper() + name[1:]] + cells)
     skews = [f"{summaries[corner]['every sink']['skew']:.0f}" if summaries[corner] else "not measured" for corner in corners]
     rows.append(["Skew over every sink"] + skews)
+    for label, key in (("SRAM gate delay", "delay"), ("SRAM gate advance", "advance")):
+        cells = []
+        for corner in corners:
+            values = [row[key] for row in summaries[corner].get("SRAM gates", []) if row[key] is not None] \
+                if summaries[corner] else []
+            cells.append(f"{rounded(min(values), 0)} to {rounded(max(values), 0)}" if values else "not measured")
+        rows.append([label] + cells)
     excerpt = [".. list-table:: Insertion delay from the ``clk`` pin (ps)", "   :header-rows: 1", "",
                "   * - Sinks"] + [f"     - {corner}" for corner in corners]
     for row in rows:

@@ -41,6 +41,69 @@ foreach {kind pin} $macro_pins {
   puts $out "$kind\t[get_full_name $pin]\t0\t[get_property $pin arrival_min_rise]\t[get_property $pin arrival_max_rise]"
 }
 
+# Trace each SRAM clock pin back through buffers to the first clock gate
+# A trace that ends at a port, at any other cell or at a net without one
+# driver leaves the pin ungated, and the report names where it ended.
+proc clock_driver { pin } {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return {}
+  }
+  set drivers {}
+  set pins [$net connected_pin_iterator]
+  while {[$pins has_next]} {
+    set other [$pins next]
+    if {[$other is_driver]} {
+      lappend drivers $other
+    }
+  }
+  $pins finish
+  return $drivers
+}
+
+set gates [open $reports/gates.tsv w]
+foreach {kind pin} $macro_pins {
+  if {$kind ne "sram"} {
+    continue
+  }
+  set gate ""
+  set buffers 0
+  set from $pin
+  while {1} {
+    set driver [clock_driver $from]
+    if {[llength $driver] != 1} {
+      set stop "[llength $driver] drivers at [get_full_name $from]"
+      break
+    }
+    set stop [get_full_name $driver]
+    if {[$driver is_top_level_port]} {
+      set stop "port $stop"
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      set gate $cell
+      break
+    }
+    set lib_cell [get_lib_cells -of_objects $cell]
+    if {![get_property $lib_cell is_buffer] && ![get_property $lib_cell is_inverter]} {
+      break
+    }
+    set from [get_pins -of_objects $cell -filter "direction == input"]
+    incr buffers
+  }
+  set name [get_full_name $pin]
+  if {$gate eq ""} {
+    puts $gates "$name\t-\t-\t$buffers\t$stop\t-\t-"
+  } else {
+    set gate_clock [get_pins [get_full_name $gate]/CLK]
+    set early [get_property $gate_clock arrival_min_rise]
+    set late [get_property $gate_clock arrival_max_rise]
+    puts $gates "$name\t[get_full_name $gate]\t[get_property $gate ref_name]\t$buffers\t$stop\t$early\t$late"
+  }
+}
+close $gates
+
 # Write the arrival at the clk pin, from which insertion counts
 set source [sta::get_port_pin [get_ports clk]]
 puts $out "source\tclk\t0\t[get_property $source arrival_min_rise]\t[get_property $source arrival_max_rise]"
