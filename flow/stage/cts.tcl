@@ -223,7 +223,7 @@ read_sdc $::env(SDC_FILE)
 # in flat timing of the block.
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+repair_hold 10
 
 # Legalize
 detailed_placement

@@ -37,7 +37,7 @@ if { [worst_slack max] < 5.0 } {
   repair_timing -setup -setup_margin 5
 }
 if { [worst_slack min] < 8.0 } {
-  repair_timing -hold -hold_margin 10
+  repair_hold 10
 }
 
 # Place new and resized cells alone

@@ -18,7 +18,7 @@ estimate_parasitics -global_routing
 report_step_timing $reports/before_repair
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 15
+repair_hold 15
 
 # Legalize the new cells and route their nets again
 global_route -start_incremental
