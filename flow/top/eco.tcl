@@ -20,16 +20,21 @@ proc extract { name } {
 extract 10_eco_before
 timing_summary $reports/timing_before.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical_before.txt
+# Repair below a margin of 5 ps
+# Sign-off's extraction read a clock gate's enable from out_ready 1.8 ps
+# below this step's own, so a path that passes here by less than the margin
+# is repaired too.
+set margin 5.0
 set misses 0
 foreach corner { ss ff } {
   foreach side { max min } {
-    if { [worst_slack_at $corner $side] < 0 } {
+    if { [worst_slack_at $corner $side] < $margin } {
       incr misses
     }
   }
 }
 set electrical [file size $reports/electrical_before.txt]
-puts "eco: $misses corner checks missed, [expr {$electrical > 0 ? {limits broken} : {limits met}}]"
+puts "eco: $misses corner checks under the margin, [expr {$electrical > 0 ? {limits broken} : {limits met}}]"
 
 # Repair what the route left
 # Setup is repaired with scan_en held low, as in func (see the global route step).
@@ -44,9 +49,9 @@ if { $misses > 0 || $electrical > 0 } {
   global_route -start_incremental
   repair_design
   set_case_analysis 0 [get_ports scan_en]
-  repair_timing -setup -setup_margin 2
+  repair_timing -setup -setup_margin $margin
   unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin 2
+  repair_timing -hold -hold_margin $margin
   detailed_placement
   set touched [dict create]
   foreach inst [$block getInsts] {
