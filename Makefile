@@ -350,6 +350,7 @@ CI_TARGETS := signoff-function ci-stage signoff-early-stage signoff-early-top
 
 # Own checks of the hand-off, which use the top's settings
 include scripts/checks.mk
+-include scripts/analysis.mk
 
 # Whole sign-off of both levels, from a clean checkout, then the hand-off
 # Each step is a make call of its own, so that the two sign-off runs never go

@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
-"""Power of a release by group, unit and cell"""
+"""Block power by level, group, SRAM group, unit and cell"""
 
 import argparse
 import collections
-import gzip
+import hashlib
 import json
 import os
 import pathlib
@@ -14,26 +14,27 @@ import time
 
 TAG = "power breakdown"
 KIT = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
-RELEASES = {"1.1": ("eco", "build/eco", "13_eco"), "1.2": ("rel12", "build/rel12", "14_power")}
-
-
-def levels_of(release):
-    suffix, folder, step = RELEASES[release]
-    levels = {}
-    for level, top in (("stage", "mau_stage"), ("top", "mau_top")):
-        run = f"build/signoff/{top}-{suffix}"
-        reported = json.loads(pathlib.Path(run, "report.json").read_text())["figures"]["power_mw"]
-        levels[level] = {"run": run, "def": f"{folder}/{top}/final.def", "netlist": f"{folder}/{top}/{step}.v",
-                         "top": top, "reported": round(reported, 3)}
-    return levels
-MACROS = ("fakeram_256x64", "fakeregfile_64x64", "tv_monitor", "mau_stage")
+FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 REGISTERS = ("SDF", "DFF", "DHL", "DLL", "ASYNC_DFF")
-FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
-SUPPLY = 0.7
+BANK = "fakeram_256x64"
+QUEUE = "fakeregfile_64x64"
+MONITOR = "tv_monitor"
+STAGE = "mau_stage"
+GATE_CELL = "ICGx8DC_ASAP7_75t_"
 STAGES = 4
 
-# The power session, run in sta with the sign-off run's activity and TT parasitics
+# SRAMs of each level, their clock pins and the gate beside each pin
+LEVELS = {
+    "stage": {"top": STAGE, "sram": BANK, "group": "bank SRAMs", "count": 8, "gates": {"clk": "u_clock_gate.u_icg"}},
+    "top": {"top": "mau_top", "sram": QUEUE, "group": "queue SRAMs", "count": 5,
+            "gates": {"wclk": "u_write_gate.u_icg", "rclk": "u_read_gate.u_icg"}},
+}
+GROUPS = ("bank SRAMs", "queue SRAMs", "SRAM gates", "monitor", "stage abstracts", "clock network", "registers",
+          "logic", "tap/filler")
+STAGE_NOTE = re.compile(r"each mau_stage counts with the ([\d.]+) mW of its own run")
+
+# Power of every instance, then of the SRAMs with one class of clock pin stopped at a time
 SESSION = r"""
 namespace eval ::so {}
 foreach lib $::env(POWER_LIBS) {
@@ -44,44 +45,72 @@ link_design $::env(POWER_TOP)
 read_spef $::env(POWER_SPEF)
 set_cmd_units -time ns -capacitance pF -resistance kOhm
 source $::env(POWER_PORTS)
+source $::env(POWER_ACTIVITY)
+puts "session: loaded"
 
-# Map instance names to objects
-set cells {}
-foreach cell [get_cells *] {
-  dict set cells [string map {\\ {}} [get_full_name $cell]] $cell
+proc plain {object} {
+  string map {\\ {}} [get_full_name $object]
 }
 
-proc total {label} {
-  source $::env(POWER_ACTIVITY)
-  with_output_to_variable text { report_power -digits 8 }
-  foreach line [split $text "\n"] {
-    if {[regexp {^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> internal switching leakage sum]} {
-      puts "power: $label\t$internal\t$switching\t$leakage\t$sum"
-    }
-  }
+proc emit {tag cell} {
+  puts [join [list $tag [plain $cell] [get_property $cell ref_name] {*}[sta::instance_power $cell [sta::cmd_scene]]] \t]
 }
 
-# Swap the masters of each case, then put them back
-total baseline
-foreach case $::env(POWER_CASES) {
-  set swaps {}
-  set list [open $::env(POWER_FOLDER)/$case.swaps]
-  foreach line [split [read $list] "\n"] {
-    if {$line eq ""} {
+# Every leaf instance
+foreach cell [sta::network_leaf_instances] {
+  emit power $cell
+}
+
+# SRAM clock pins, their activity and drivers
+set srams [get_cells -quiet * -filter "ref_name == $::env(POWER_SRAM)"]
+set pins {}
+foreach sram $srams {
+  foreach pin [get_pins -of_objects $sram] {
+    set port [get_property $pin lib_pin_name]
+    if {$port ni $::env(POWER_CLOCK_PINS)} {
       continue
     }
-    lassign [split $line "\t"] name master
-    set cell [dict get $cells $name]
-    lappend swaps $cell [get_property $cell ref_name]
-    replace_cell $cell [lindex [get_lib_cells */$master] 0]
+    set name [string map {\\ {} / .} [get_full_name $pin]]
+    lassign [get_property $pin activity] density duty origin
+    set activity [list $density $duty]
+    if {[info exists ::so::activity($name)]} {
+      set activity $::so::activity($name)
+    }
+    set net [get_nets -of_objects $pin]
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    set driver -
+    set master -
+    if {[llength $drivers] == 1} {
+      set driver [plain [[lindex $drivers 0] instance]]
+      set master [get_property [[lindex $drivers 0] instance] ref_name]
+    }
+    puts [join [list pin [plain $sram] $port {*}$activity $origin [llength $drivers] $driver $master [llength $loads]] \t]
+    dict lappend pins $port $pin $activity
   }
-  total $case
-  foreach {cell master} $swaps {
-    replace_cell $cell [lindex [get_lib_cells */$master] 0]
+}
+
+# Stop one class of clock pin, read the SRAMs, then restore it
+foreach port $::env(POWER_CLOCK_PINS) {
+  if {![dict exists $pins $port]} {
+    continue
+  }
+  foreach {pin activity} [dict get $pins $port] {
+    sta::set_power_pin_activity $pin 0 0
+  }
+  foreach sram $srams {
+    emit "stopped_$port" $sram
+  }
+  foreach {pin activity} [dict get $pins $port] {
+    sta::set_power_pin_activity $pin {*}$activity
   }
 }
 puts "session: done"
 """
+
+
+class BreakdownError(Exception):
+    pass
 
 
 def say(text):
@@ -92,12 +121,46 @@ def plain(name):
     return name.replace("\\", "")
 
 
+def need(path, what):
+    path = pathlib.Path(path)
+    if not path.exists():
+        raise BreakdownError(f"{what} {path} is missing")
+    return path
+
+
+def sign_off(run, level):
+    """Report, power figure and notes of one finished sign-off run."""
+    need(run, f"{level}: sign-off run")
+    report = json.loads(need(pathlib.Path(run) / "report.json", f"{level}: sign-off report").read_text())
+    if not report.get("verdict"):
+        raise BreakdownError(f"{level}: {run}/report.json has no verdict, so the run has not finished")
+    power = report.get("figures", {}).get("power_mw")
+    if power is None:
+        raise BreakdownError(f"{level}: {run}/report.json has no power_mw (not run: "
+                             f"{', '.join(report.get('not_run', [])) or 'none'})")
+    notes = report.get("checks", {}).get("power", {}).get("notes", [])
+    return {"report": report, "power_mw": power, "notes": notes, "verdict": report["verdict"],
+            "period_ns": report["figures"].get("period_ns")}
+
+
+def instances_table(run, level):
+    """Per-instance power of the sign-off run, in W."""
+    rows = {}
+    path = need(pathlib.Path(run) / "power" / "instances.tsv", f"{level}: instance power of sign-off")
+    with open(path) as stream:
+        next(stream)
+        for line in stream:
+            name, cell, internal, switching, leakage, total = line.rstrip("\n").split("\t")
+            rows[name] = {"cell": cell, "total": float(total)}
+    return rows
+
+
 def output_pins(lefs):
     """Output pin names of each LEF macro."""
     found = collections.defaultdict(set)
     for path in lefs:
         macro = pin = None
-        for line in open(path):
+        for line in open(need(path, "LEF")):
             words = line.split()
             if not words:
                 continue
@@ -142,36 +205,36 @@ def clock_drivers(path, masters, outputs):
     return drivers
 
 
-def read_power(run):
-    rows = []
-    with open(pathlib.Path(run) / "power" / "instances.tsv") as stream:
-        next(stream)
-        for line in stream:
-            name, cell, internal, switching, leakage, total = line.rstrip("\n").split("\t")
-            rows.append({"name": name, "cell": cell, "internal": float(internal), "switching": float(switching),
-                         "leakage": float(leakage), "total": float(total)})
-    return rows
+def digest(path):
+    sha = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            sha.update(block)
+    return sha.hexdigest()
 
 
-def group_of(row, clock):
-    cell = row["cell"]
-    if cell in MACROS:
-        return "macros"
-    if cell.startswith(PHYSICAL):
-        return "tap/filler"
-    if row["name"] in clock:
-        return "clock network"
-    if cell.startswith(REGISTERS):
-        return "registers"
-    return "combinational"
+def clock_pin_energy(libs, sram, port):
+    """Mean energy of one edge at the SRAM's clock pin, pJ, from its Liberty."""
+    for lib in libs:
+        text = pathlib.Path(lib).read_text()
+        cell = re.search(r"cell\s*\(\s*\"?%s\"?\s*\)(.*?)(?=\n\s*cell\s*\(|\Z)" % re.escape(sram), text, re.S)
+        if not cell:
+            continue
+        pin = re.search(r"pin\s*\(\s*%s\s*\)(.*?)(?=\n\s*(?:pin|bus)\s*\()" % re.escape(port), cell.group(1), re.S)
+        if not pin:
+            return None
+        values = []
+        for table in re.findall(r"(?:rise|fall)_power\s*\([^)]*\)\s*\{(.*?)\}", pin.group(1), re.S):
+            for quoted in re.findall(r"values\s*\((.*?)\)", table, re.S):
+                values += [float(value) for value in re.findall(r"[-\d.eE+]+", quoted)]
+        return sum(values) / len(values) if values else None
+    return None
 
 
 def unit_of(row):
     name = row["name"]
     if "." in name:
         return name.split(".")[0]
-    if row["cell"] in MACROS:
-        return name
     match = re.match(r"([A-Za-z]+(?:_[A-Za-z]+)*)", name)
     if not match:
         return "(no prefix, synthesis)"
@@ -189,47 +252,6 @@ def family_of(cell):
     return re.sub(r"x\d+(p\d+)?f?$|xp\d+$", "", base)
 
 
-def drive_of(cell):
-    match = re.search(r"x(\d+)(?:p\d+)?f?_ASAP7", cell)
-    return int(match.group(1)) if match else 0
-
-
-def buffer_sizes(flavour):
-    """Buffer and inverter masters of the kit, smallest first, by family."""
-    path = KIT / "lib" / "NLDM" / f"asap7sc7p5t_INVBUF_{flavour}_TT_nldm_220122.lib.gz"
-    names = re.findall(r"cell \((\S+)\)", gzip.open(path, "rt").read())
-    sizes = collections.defaultdict(list)
-    for name in names:
-        match = re.match(r"(BUF|INV)x(\d+)(f?)_", name)
-        if match:
-            sizes[match.group(1)].append((int(match.group(2)), match.group(3), name))
-    return {family: [name for *_, name in sorted(items)] for family, items in sizes.items()}
-
-
-def input_caps():
-    """Capacitance of pin A of each buffer at TT, in fF as the kit states it."""
-    caps = {}
-    for flavour in FLAVOURS.values():
-        path = KIT / "lib" / "NLDM" / f"asap7sc7p5t_INVBUF_{flavour}_TT_nldm_220122.lib.gz"
-        text = gzip.open(path, "rt").read()
-        for match in re.finditer(r"cell \((BUF\S+)\)(.*?)\n  cell \(", text, re.S):
-            pin = re.search(r"pin \(A\)\s*\{.*?\bcapacitance : ([\d.]+);", match.group(2), re.S)
-            caps[match.group(1)] = float(pin.group(1))
-    return caps
-
-
-def activities(run):
-    """Toggle density of each pin in the sign-off run's activity file, per second."""
-    found = {}
-    pattern = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}')
-    with open(pathlib.Path(run) / "activity" / "activity.tcl") as stream:
-        for line in stream:
-            match = pattern.match(line)
-            if match:
-                found[match.group(1).replace("\\", "")] = float(match.group(2))
-    return found
-
-
 def mw(value):
     return f"{value * 1e3:9.3f}"
 
@@ -238,7 +260,7 @@ def sums(rows):
     return [sum(row[key] for row in rows) for key in ("internal", "switching", "leakage", "total")]
 
 
-def table(title, keyed, order=None, counts=True):
+def table(title, keyed, order=None):
     lines = [title, f"  {'':<36} {'cells':>7} {'internal':>9} {'switching':>9} {'leakage':>9} {'total':>9}  mW"]
     names = order or sorted(keyed, key=lambda key: -sums(keyed[key])[3])
     for name in names:
@@ -251,196 +273,385 @@ def table(title, keyed, order=None, counts=True):
     return lines
 
 
-def swap_lists(rows, groups, folder):
-    """Instances and new masters of each recovery case."""
-    sizes = {flavour: buffer_sizes(flavour) for flavour in FLAVOURS.values()}
-    cases = {"rvt_all": [], "rvt_logic": [], "downsize": []}
-    for row in rows:
-        group = groups[row["name"]]
-        if group not in ("combinational", "registers"):
-            continue
-        cell = row["cell"]
-        flavour = flavour_of(cell)
-        if flavour in ("LVT", "SLVT"):
-            swapped = re.sub(r"_ASAP7_75t_(L|SL)$", "_ASAP7_75t_R", cell)
-            cases["rvt_all"].append((row["name"], swapped))
-            if group == "combinational":
-                cases["rvt_logic"].append((row["name"], swapped))
-        family = family_of(cell)
-        if group == "combinational" and family in ("BUF", "INV") and drive_of(cell) > 2:
-            ladder = sizes[flavour][family]
-            if cell in ladder and ladder.index(cell) > 0:
-                cases["downsize"].append((row["name"], ladder[ladder.index(cell) - 1]))
-    for case, swaps in cases.items():
-        (folder / f"{case}.swaps").write_text("".join(f"{name}\t{master}\n" for name, master in swaps))
-    return {case: len(swaps) for case, swaps in cases.items()}
-
-
-def run_session(script, environment, log):
-    with open(log, "w") as stream:
-        subprocess.run(["sta", "-no_splash", "-threads", "1", "-exit", str(script)], env=environment, stdout=stream,
-                       stderr=subprocess.STDOUT)
-
-
-def rerun(level, item, folder, cases, reuse):
-    """Power of the level with each case's masters swapped in, from sta."""
-    run = pathlib.Path(item["run"])
+def libraries(run):
     libs = [KIT / "lib" / "NLDM" / f"asap7sc7p5t_{name.format(vt=flavour)}" for flavour in FLAVOURS.values()
             for name in ("AO_{vt}_TT_nldm_211120.lib.gz", "INVBUF_{vt}_TT_nldm_220122.lib.gz",
                          "OA_{vt}_TT_nldm_211120.lib.gz", "SIMPLE_{vt}_TT_nldm_211120.lib.gz",
                          "SEQ_{vt}_TT_nldm_220123.lib")]
-    libs += sorted((run / "power").glob("macro*.lib"))
+    libs += sorted((pathlib.Path(run) / "power").glob("macro*.lib"))
+    for lib in libs:
+        need(lib, "Liberty")
+    return libs
+
+
+def start_session(level, item, folder, sta):
+    """Start the sta power session of one level."""
+    run = pathlib.Path(item["run"])
     script = folder / "session.tcl"
     script.write_text(SESSION)
-    environment = dict(os.environ, POWER_LIBS=" ".join(map(str, libs)), POWER_NETLIST=item["netlist"],
+    environment = dict(os.environ, POWER_LIBS=" ".join(map(str, item["libs"])), POWER_NETLIST=str(item["netlist"]),
                        POWER_TOP=item["top"], POWER_SPEF=str(run / "parasitics" / "TT.spef"),
                        POWER_PORTS=str(run / "power" / "ports.sdc"),
                        POWER_ACTIVITY=str(run / "activity" / "activity.tcl"),
-                       POWER_CASES=" ".join(cases), POWER_FOLDER=str(folder))
+                       POWER_SRAM=item["sram"], POWER_CLOCK_PINS=" ".join(item["gates"]))
     log = folder / "session.log"
-    began = time.time()
-    if reuse and log.is_file() and "session: done" in log.read_text():
-        say(f"{level}: power session of a former run kept")
-    else:
-        run_session(script, environment, log)
+    stream = open(log, "w")
+    process = subprocess.Popen([sta, "-no_splash", "-threads", "1", "-exit", str(script)], env=environment,
+                               stdout=stream, stderr=subprocess.STDOUT)
+    say(f"{level}: power session started ({item['netlist']}, log {log})")
+    return process, stream, log
+
+
+def read_session(level, log):
     text = log.read_text()
     if "session: done" not in text:
-        say(f"{level}: power session failed, see {log}")
-        return None
-    say(f"{level}: power session {time.time() - began:.0f} s")
-    found = {}
-    for match in re.finditer(r"^power: (\S+)\t(\S+)\t(\S+)\t(\S+)\t(\S+)$", text, re.M):
-        found[match.group(1)] = [float(value) for value in match.groups()[1:]]
-    return found
+        tail = "\n".join(text.splitlines()[-5:])
+        raise BreakdownError(f"{level}: the power session did not finish, see {log}:\n{tail}")
+    power, stopped, pins = {}, collections.defaultdict(dict), []
+    for line in text.splitlines():
+        fields = line.split("\t")
+        if fields[0] == "power" or fields[0].startswith("stopped_"):
+            row = {"name": fields[1], "cell": fields[2], "internal": float(fields[3]),
+                   "switching": float(fields[4]), "leakage": float(fields[5]), "total": float(fields[6])}
+            if fields[0] == "power":
+                power[row["name"]] = row
+            else:
+                stopped[fields[0][len("stopped_"):]][row["name"]] = row
+        elif fields[0] == "pin":
+            pins.append({"sram": fields[1], "port": fields[2], "density": float(fields[3]), "duty": float(fields[4]),
+                         "origin": fields[5], "drivers": int(fields[6]), "driver": fields[7], "master": fields[8],
+                         "loads": int(fields[9])})
+    return power, stopped, pins
 
 
-def main():
+def prepare(args):
+    """Runs, layouts, netlists and libraries of both levels, each checked to exist."""
+    items = {}
+    for level, spec in LEVELS.items():
+        run = getattr(args, f"{level}_run")
+        item = dict(spec, run=run, **sign_off(run, level))
+        for part in ("activity/activity.tcl", "parasitics/TT.spef", "power/ports.sdc"):
+            need(pathlib.Path(run) / part, f"{level}: sign-off")
+        item["def"] = need(getattr(args, f"{level}_def"), f"{level}: layout")
+        item["netlist"] = need(getattr(args, f"{level}_netlist") or pathlib.Path(run) / "layout" / "final.v",
+                               f"{level}: netlist")
+        item["libs"] = libraries(run)
+        item["signoff_rows"] = instances_table(run, level)
+        say(f"{level}: {run}, verdict {item['verdict']}, power_mw {item['power_mw']:.3f}")
+        items[level] = item
+    return items
+
+
+def level_figures(level, item, power, stopped, pins, outputs, args, faults):
+    """Groups, SRAM clock pin shares and allowances of one level, in W."""
+    masters = {name: row["cell"] for name, row in power.items()}
+    clock = clock_drivers(item["def"], masters, outputs)
+    say(f"{level}: {len(power)} instances in the session, {len(clock)} drive clock nets")
+
+    # Gates of the SRAM clock pins
+    gates = set()
+    count = sum(1 for row in power.values() if row["cell"] == item["sram"])
+    if count != item["count"]:
+        faults.append(f"{level}: {count} {item['sram']} instances, expected {item['count']}")
+    seen = collections.Counter()
+    for pin in pins:
+        expected = f"{pin['sram'].rsplit('.', 1)[0]}.{item['gates'][pin['port']]}"
+        where = f"{level}: {pin['sram']}/{pin['port']}"
+        if pin["origin"] != "user":
+            faults.append(f"{where} has no activity from the run's activity file ({pin['origin']})")
+        if pin["drivers"] != 1 or pin["driver"] != expected:
+            faults.append(f"{where} is driven by {pin['driver']} ({pin['drivers']} drivers), expected {expected}")
+        elif not pin["master"].startswith(GATE_CELL):
+            faults.append(f"{where}: its gate {pin['driver']} is a {pin['master']}, expected {GATE_CELL}*")
+        elif pin["loads"] != 1:
+            faults.append(f"{where}: its gate {pin['driver']} drives {pin['loads']} pins, expected this pin alone")
+        else:
+            gates.add(pin["driver"])
+        seen[pin["port"]] += 1
+    for port in item["gates"]:
+        if seen[port] != count:
+            faults.append(f"{level}: {seen[port]} {port} pins found on {count} {item['sram']} instances")
+
+    # Groups
+    def group_of(row):
+        cell = row["cell"]
+        if cell == BANK:
+            return "bank SRAMs"
+        if cell == QUEUE:
+            return "queue SRAMs"
+        if cell == MONITOR:
+            return "monitor"
+        if cell == STAGE:
+            return "stage abstracts"
+        if row["name"] in gates:
+            return "SRAM gates"
+        if cell.startswith(PHYSICAL):
+            return "tap/filler"
+        if row["name"] in clock:
+            return "clock network"
+        if cell.startswith(REGISTERS):
+            return "registers"
+        return "logic"
+
+    by_group = collections.defaultdict(list)
+    for row in power.values():
+        by_group[group_of(row)].append(row)
+
+    # Clock pin shares of the SRAMs
+    for pin in pins:
+        row = stopped.get(pin["port"], {}).get(pin["sram"])
+        pin["share"] = power[pin["sram"]]["total"] - row["total"] if row else 0.0
+    shares = {port: sum(pin["share"] for pin in pins if pin["port"] == port) for port in item["gates"]}
+    for port in item["gates"]:
+        if port not in stopped:
+            faults.append(f"{level}: the session did not stop the {port} pins")
+    srams = sum(row["total"] for row in by_group[item["group"]])
+
+    # Cross-check the shares with the Liberty energy of a clock edge
+    checks = []
+    for port in item["gates"]:
+        energy = clock_pin_energy([lib for lib in item["libs"] if lib.name.startswith("macro")], item["sram"], port)
+        density = sum(pin["density"] for pin in pins if pin["port"] == port)
+        if energy is None:
+            checks.append(f"{port}: no internal power of the pin in the Liberty of {item['sram']}")
+            continue
+        expected = energy * 1e-12 * density
+        checks.append(f"{port}: {energy:.3f} pJ an edge x {density:.4g} edges/s = {expected * 1e3:.3f} mW, "
+                      f"session {shares[port] * 1e3:.3f} mW")
+        if abs(expected - shares[port]) > 0.01 * max(expected, 1e-9):
+            faults.append(f"{level}: the {port} pins' share from the session, {shares[port] * 1e3:.3f} mW, is not "
+                          f"the Liberty energy times their activity, {expected * 1e3:.3f} mW")
+
+    # Allowances as sign-off adds them
+    each = {BANK: args.bank_allowance, QUEUE: args.queue_allowance, MONITOR: args.monitor_allowance}
+    allowances = {cell: sum(1 for row in power.values() if row["cell"] == cell) * value / 1e3
+                  for cell, value in each.items()}
+    stages = sum(1 for row in power.values() if row["cell"] == STAGE)
+    return {"groups": by_group, "shares": shares, "srams": srams, "allowances": allowances, "stages": stages,
+            "gates": gates, "pins": pins, "checks": checks, "power": power}
+
+
+def compare_signoff(level, item, figures, faults):
+    """The session's instances against sign-off's own table."""
+    session = figures["power"]
+    missing = [name for name, row in item["signoff_rows"].items() if name not in session and row["total"] != 0.0]
+    if missing:
+        faults.append(f"{level}: {len(missing)} instances with power in sign-off are not in the netlist, "
+                      f"such as {missing[0]}")
+    largest = max((abs(row["total"] - item["signoff_rows"][name]["total"]) for name, row in session.items()
+                   if name in item["signoff_rows"]), default=0.0)
+    extra = [name for name in session if name not in item["signoff_rows"]]
+    if extra:
+        faults.append(f"{level}: {len(extra)} netlist instances are not in sign-off's table, such as {extra[0]}")
+    signoff_total = sum(row["total"] for row in item["signoff_rows"].values())
+    session_total = sum(row["total"] for row in session.values())
+    return signoff_total, session_total, largest
+
+
+def options():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--lefs", required=True, help="LEF files of both levels, space-separated")
+    parser.add_argument("--stage-run", default="build/signoff/mau_stage", help="the stage's sign-off run")
+    parser.add_argument("--top-run", default="build/signoff/mau_top", help="the top's sign-off run")
+    parser.add_argument("--stage-def", default="build/mau_stage/final.def")
+    parser.add_argument("--top-def", default="build/mau_top/final.def")
+    parser.add_argument("--stage-netlist", help="routed netlist of the stage (default: the run's layout/final.v)")
+    parser.add_argument("--top-netlist", help="routed netlist of the top (default: the run's layout/final.v)")
+    parser.add_argument("--lefs", default=" ".join(str(KIT / "lef" / f"asap7sc7p5t_28_{tag}_1x_220121a.lef")
+                                                   for tag in FLAVOURS), help="cell LEFs, space-separated")
+    parser.add_argument("--bank-allowance", type=float, default=2.5, help=f"mW a {BANK}")
+    parser.add_argument("--queue-allowance", type=float, default=1.2, help=f"mW a {QUEUE}")
+    parser.add_argument("--monitor-allowance", type=float, default=0.4, help=f"mW of {MONITOR}")
+    parser.add_argument("--tolerance", type=float, default=0.1, help="percent of sign-off's power_mw")
     parser.add_argument("--scratch", default="build/analysis/power_breakdown")
-    parser.add_argument("--stage-allowance", type=float, default=2.5, help="mW a fakeram_256x64")
-    parser.add_argument("--regfile-allowance", type=float, default=1.2, help="mW a fakeregfile_64x64")
-    parser.add_argument("--monitor-allowance", type=float, default=0.4, help="mW of tv_monitor")
-    parser.add_argument("--release", default="1.1", choices=sorted(RELEASES), help="release whose runs are read")
-    parser.add_argument("--reuse", action="store_true", help="keep the power sessions that a former run finished")
-    parser.add_argument("--no-rerun", action="store_true", help="leave out the sta sessions of the swapped masters")
-    args = parser.parse_args()
+    parser.add_argument("--report", default="build/reports/power_breakdown.txt")
+    parser.add_argument("--sta", default="sta")
+    return parser.parse_args()
+
+
+def main(args):
     scratch = pathlib.Path(args.scratch)
     scratch.mkdir(parents=True, exist_ok=True)
-    outputs = output_pins(args.lefs.split())
-    caps = input_caps()
-    lines = []
-    stage_mw = None
-    savings = {}
+    faults = []
 
-    for level, item in levels_of(args.release).items():
+    say("reading the sign-off runs")
+    items = prepare(args)
+    outputs = output_pins(args.lefs.split())
+
+    # Layouts must be the ones signed off
+    for level, item in items.items():
+        recorded = item["report"].get("inputs", {}).get(os.path.relpath(item["def"]))
+        if recorded is None:
+            faults.append(f"{level}: {item['def']} is not among the inputs of {item['run']}/report.json")
+        elif digest(item["def"]) != recorded:
+            faults.append(f"{level}: {item['def']} has changed since {item['run']} signed it off")
+
+    # Power sessions, both levels at once
+    began = time.time()
+    started = {}
+    for level, item in items.items():
         folder = scratch / level
         folder.mkdir(exist_ok=True)
-        rows = read_power(item["run"])
-        masters = {row["name"]: row["cell"] for row in rows}
-        clock = clock_drivers(item["def"], masters, outputs)
-        groups = {row["name"]: group_of(row, clock) for row in rows}
-        say(f"{level}: {len(rows)} instances, {len(clock)} drive clock nets")
+        started[level] = start_session(level, item, folder, args.sta)
+    figures = {}
+    try:
+        for level, (process, stream, log) in started.items():
+            process.wait()
+            stream.close()
+            say(f"{level}: power session finished after {time.time() - began:.0f} s")
+            power, stopped, pins = read_session(level, log)
+            figures[level] = level_figures(level, items[level], power, stopped, pins, outputs, args, faults)
+    finally:
+        # Stop the other session if one has failed
+        for process, stream, log in started.values():
+            if process.poll() is None:
+                process.terminate()
+                process.wait()
 
-        # Group
-        by_group = collections.defaultdict(list)
-        for row in rows:
-            by_group[groups[row["name"]]].append(row)
-        lines += table(f"{level}: power by group at TT on the workload (Liberty power of the instances)", by_group,
-                       ["clock network", "registers", "combinational", "macros", "tap/filler"]) + [""]
+    stage, top = figures["stage"], figures["top"]
+    if top["stages"] != STAGES:
+        faults.append(f"top: {top['stages']} {STAGE} instances, expected {STAGES}")
+    monitors = sum(1 for row in top["power"].values() if row["cell"] == MONITOR)
+    if monitors != 1:
+        faults.append(f"top: {monitors} {MONITOR} instances, expected 1")
 
-        # Build up power_mw
-        own = sums(rows)[3] * 1e3
-        if level == "stage":
-            banks = sum(1 for row in rows if row["cell"] == "fakeram_256x64")
-            total = own + banks * args.stage_allowance
-            lines += [f"{level}: power_mw = instances {own:.3f} + {banks} x fakeram_256x64 allowance "
-                      f"{args.stage_allowance:g} = {total:.3f} mW (report.json {item['reported']})"]
-            stage_mw = total
+    # Level figures as sign-off builds them
+    own = {level: sum(row["total"] for row in figures[level]["power"].values()) for level in figures}
+    allowed = {level: sum(figures[level]["allowances"].values()) for level in figures}
+    stage_mw = (own["stage"] + allowed["stage"]) * 1e3
+    top_own_mw = (own["top"] + allowed["top"]) * 1e3
+    block_mw = STAGES * stage_mw + top_own_mw
+    lines = [f"Release 2.0 power at TT on the workload, sign-off runs {items['stage']['run']} "
+             f"({items['stage']['verdict']}) and {items['top']['run']} ({items['top']['verdict']})", ""]
+
+    # Sign-off's figures and the allowances that they hold
+    lines.append("Sign-off's power_mw against this breakdown (mW)")
+    for level, label, computed in (("stage", "stage (one)", stage_mw), ("top", "block (top run)", block_mw)):
+        reported = items[level]["power_mw"]
+        difference = 100.0 * (computed - reported) / reported
+        lines.append(f"  {label:<18} sign-off {reported:10.3f}   breakdown {computed:10.3f}   "
+                     f"difference {difference:+.4f}%")
+        if abs(difference) > args.tolerance:
+            faults.append(f"{label}: breakdown {computed:.3f} mW against sign-off's {reported:.3f} mW, "
+                          f"{difference:+.3f}% (at most {args.tolerance:g}%)")
+    counted = [float(match.group(1)) for note in items["top"]["notes"] for match in [STAGE_NOTE.search(note)] if match]
+    if not counted:
+        faults.append("top: report.json does not say what each mau_stage counts with")
+    elif abs(counted[0] - items["stage"]["power_mw"]) > 0.006:
+        faults.append(f"top: each mau_stage counts with {counted[0]:.2f} mW, the stage run gives "
+                      f"{items['stage']['power_mw']:.3f} mW, so the top was signed off on another stage run")
+    for level, item in items.items():
+        signoff_total, session_total, largest = compare_signoff(level, item, figures[level], faults)
+        implied = item["power_mw"] - signoff_total * 1e3
+        if level == "top":
+            implied -= STAGES * items["stage"]["power_mw"]
+        lines.append(f"  {level}: sign-off's instances {signoff_total * 1e3:.3f}, session {session_total * 1e3:.3f}, "
+                     f"largest difference of one instance {largest * 1e6:.3f} uW")
+        lines.append(f"  {level}: allowances in sign-off's power_mw {implied:.3f}, from the specification "
+                     f"{allowed[level] * 1e3:.3f}")
+        if abs(implied - allowed[level] * 1e3) > 0.001:
+            faults.append(f"{level}: sign-off adds {implied:.3f} mW beyond its instances, the specification's "
+                          f"allowances come to {allowed[level] * 1e3:.3f} mW")
+    lines.append("")
+
+    # Block by level and group
+    order = [group for group in GROUPS if stage["groups"].get(group) or top["groups"].get(group)]
+    total = {"stage": 0.0, "top": 0.0}
+    lines.append("Block by level and group (mW)")
+    lines.append(f"  {'group':<24} {'stage':>9} {'stage x4':>9} {'top':>9} {'block':>9}")
+    for group in order + ["allowances"]:
+        if group == "allowances":
+            values = {level: allowed[level] for level in figures}
         else:
-            regfiles = sum(1 for row in rows if row["cell"] == "fakeregfile_64x64")
-            monitors = sum(1 for row in rows if row["cell"] == "tv_monitor")
-            stages = sum(1 for row in rows if row["cell"] == "mau_stage")
-            stage_rows = sums([row for row in rows if row["cell"] == "mau_stage"])[3] * 1e3
-            total = own + regfiles * args.regfile_allowance + monitors * args.monitor_allowance + stages * stage_mw
-            lines += [f"{level}: power_mw = instances {own:.3f} (the {stages} mau_stage instances count "
-                      f"{stage_rows:.3f} in them) + {regfiles} x fakeregfile_64x64 {args.regfile_allowance:g} + "
-                      f"{monitors} x tv_monitor {args.monitor_allowance:g} + {stages} x stage {stage_mw:.3f} "
-                      f"= {total:.3f} mW (report.json {item['reported']})"]
-        lines += [f"  check: {'agrees' if abs(total - item['reported']) < 0.001 else 'DIFFERS'} to 1 uW", ""]
+            values = {level: sums(figures[level]["groups"].get(group, []))[3] for level in figures}
+        for level in values:
+            total[level] += values[level]
+        lines.append(f"  {group:<24} {mw(values['stage'])} {mw(STAGES * values['stage'])} {mw(values['top'])} "
+                     f"{mw(STAGES * values['stage'] + values['top'])}")
+    lines.append(f"  {'power_mw':<24} {mw(total['stage'])} {mw(STAGES * total['stage'])} {mw(total['top'])} "
+                 f"{mw(STAGES * total['stage'] + total['top'])}")
+    lines.append("")
 
-        # Unit
+    # Block by SRAM group
+    banks = sum(1 for row in stage["power"].values() if row["cell"] == BANK)
+    queues = sum(1 for row in top["power"].values() if row["cell"] == QUEUE)
+    standard = sum(sums(figures[level]["groups"].get(group, []))[3] * (STAGES if level == "stage" else 1)
+                   for level in figures for group in ("clock network", "registers", "logic", "tap/filler"))
+    split = [
+        (f"Bank clock pins ({STAGES * banks})", STAGES * stage["shares"]["clk"]),
+        ("Banks' other Liberty power", STAGES * (stage["srams"] - stage["shares"]["clk"])),
+        (f"Queue write clock pins ({queues})", top["shares"]["wclk"]),
+        (f"Queue read clock pins ({queues})", top["shares"]["rclk"]),
+        ("Queue SRAMs' other Liberty power", top["srams"] - top["shares"]["wclk"] - top["shares"]["rclk"]),
+        (f"SRAM gates ({STAGES * len(stage['gates']) + len(top['gates'])})",
+         STAGES * sums(stage["groups"].get("SRAM gates", []))[3] + sums(top["groups"].get("SRAM gates", []))[3]),
+        ("Monitor, Liberty power", sums(top["groups"].get("monitor", []))[3]),
+        ("Other standard cells", standard),
+        ("Stage abstracts at the top", sums(top["groups"].get("stage abstracts", []))[3]),
+        (f"Allowances ({STAGES * banks} x {args.bank_allowance:g}, {queues} x {args.queue_allowance:g}, "
+         f"{monitors} x {args.monitor_allowance:g})", STAGES * allowed["stage"] + allowed["top"]),
+    ]
+    lines.append("Block by SRAM group (mW)")
+    for label, value in split:
+        lines.append(f"  {label:<44} {mw(value)}")
+    lines.append(f"  {'Block':<44} {mw(sum(value for _, value in split))}")
+    lines.append(f"  {'Sign-off power_mw':<44} {items['top']['power_mw']:9.3f}")
+    lines.append("")
+
+    # SRAM clock pins one by one
+    period = items["top"]["period_ns"] or items["stage"]["period_ns"]
+    for level in figures:
+        lines.append(f"{level}: SRAM clock pins, with the fraction of cycles in which each gate is open")
+        lines.append(f"  {'pin':<40} {'open':>7} {'pin mW':>9} {'gate':<40} {'gate mW':>9}")
+        for pin in figures[level]["pins"]:
+            gate = figures[level]["power"].get(pin["driver"])
+            opened = pin["density"] * period * 1e-9 / 2 if period else 0.0
+            lines.append(f"  {pin['sram'] + '/' + pin['port']:<40} {opened:7.4f} {mw(pin['share'])} "
+                         f"{pin['driver']:<40} {mw(gate['total'] if gate else 0.0)}")
+        lines += [f"  Liberty check, {check}" for check in figures[level]["checks"]]
+        lines.append("")
+
+    # Each level by group, unit, flavour and family
+    for level in figures:
+        groups = figures[level]["groups"]
+        lines += table(f"{level}: power by group (Liberty power of the instances)", groups,
+                       [group for group in GROUPS if groups.get(group)]) + [""]
         by_unit = collections.defaultdict(list)
-        for row in rows:
-            if groups[row["name"]] != "tap/filler":
-                by_unit[unit_of(row)].append(row)
-        lines += table(f"{level}: power by unit (first hierarchy name; cells without one by name prefix; "
-                       f"tap/filler left out)", by_unit) + [""]
-
-        # Family and flavour
-        logic = [row for row in rows if groups[row["name"]] in ("combinational", "registers")]
-        by_family = collections.defaultdict(list)
+        for group, rows in groups.items():
+            if group != "tap/filler":
+                for row in rows:
+                    by_unit[unit_of(row)].append(row)
+        lines += table(f"{level}: power by unit (first hierarchy name, or the name's prefix)", by_unit) + [""]
         by_flavour = collections.defaultdict(list)
-        for row in logic:
-            by_family[family_of(row["cell"])].append(row)
-            by_flavour[f"{groups[row['name']]} {flavour_of(row['cell'])}"].append(row)
-        lines += table(f"{level}: non-clock standard cells by flavour", by_flavour) + [""]
-        lines += table(f"{level}: non-clock standard cells by master family (all flavours and drives)", by_family) + [""]
+        by_family = collections.defaultdict(list)
+        for group in ("registers", "logic"):
+            for row in groups.get(group, []):
+                by_flavour[f"{group} {flavour_of(row['cell'])}"].append(row)
+                by_family[family_of(row["cell"])].append(row)
+        lines += table(f"{level}: registers and logic by flavour", by_flavour) + [""]
+        lines += table(f"{level}: registers and logic by master family", by_family) + [""]
 
-        # Recovery bounds
-        counts = swap_lists(rows, groups, folder)
-        activity = activities(item["run"])
-        buffers = [row for row in rows if groups[row["name"]] == "combinational" and family_of(row["cell"]) == "BUF"]
-        removed = {"own": 0.0, "input": 0.0}
-        for row in buffers:
-            removed["own"] += row["internal"] + row["leakage"]
-            density = activity.get(f"{row['name']}.A", 0.0)
-            removed["input"] += 0.5 * caps.get(row["cell"], 0.0) * 1e-15 * SUPPLY ** 2 * density
-        repair = [row for row in buffers if re.match(r"(hold|rebuffer|load_slew|split|max_length|wire)", row["name"])]
-        repair_own = sum(row["internal"] + row["leakage"] for row in repair)
-        rerun_figures = None if args.no_rerun else rerun(level, item, folder, list(counts), args.reuse)
-        lines.append(f"{level}: recovery bounds, mW at TT on the workload (each alone, not additive)")
-        if rerun_figures and "baseline" in rerun_figures:
-            base = rerun_figures["baseline"]
-            lines.append(f"  sta rerun baseline: internal {base[0] * 1e3:.3f}, switching {base[1] * 1e3:.3f}, "
-                         f"leakage {base[2] * 1e3:.3f}, total {base[3] * 1e3:.3f} (sign-off {own:.3f})")
-            for case, title in (("rvt_all", "(a) every non-clock LVT/SLVT cell to RVT"),
-                                ("rvt_logic", "(a') the same, combinational cells alone"),
-                                ("downsize", "(b) non-clock BUF/INV above x2 one size down")):
-                after = rerun_figures.get(case)
-                if not after:
-                    lines.append(f"  {title}: {counts[case]} cells, session gave no figure")
-                    continue
-                change = [(a - b) * 1e3 for a, b in zip(base, after)]
-                lines.append(f"  {title}: {counts[case]} cells, saves internal {change[0]:.3f}, switching "
-                             f"{change[1]:.3f}, leakage {change[2]:.3f}, total {change[3]:.3f}")
-                savings[(level, case)] = change[3]
-        else:
-            lines.append(f"  the sta reruns were not done; cases: {counts}")
-        removal = (removed["own"] + removed["input"]) * 1e3
-        lines.append(f"  (c) every non-clock buffer removed: {len(buffers)} cells, their internal+leakage "
-                     f"{removed['own'] * 1e3:.3f} + switching of their input pins {removed['input'] * 1e3:.3f} "
-                     f"= {removal:.3f}")
-        lines.append(f"      of which repair buffers (hold*, rebuffer*, load_slew*, split*, max_length*, wire*): "
-                     f"{len(repair)} cells, internal+leakage {repair_own * 1e3:.3f}")
-        savings[(level, "remove")] = removal
-        lines.append("")
-
-    # Block totals
-    if savings:
-        lines.append("Block (top power_mw) recovery bounds: 4 x stage + top, mW")
-        for case in ("rvt_all", "rvt_logic", "downsize", "remove"):
-            if ("stage", case) in savings and ("top", case) in savings:
-                stage, top = savings[("stage", case)], savings[("top", case)]
-                lines.append(f"  {case:<10} stage {stage:.3f} x {STAGES} + top {top:.3f} = {STAGES * stage + top:.3f}")
-        lines.append("")
-
-    report = scratch / "report.txt"
+    lines.append("Checks")
+    lines += [f"  FAIL {fault}" for fault in faults] or ["  all passed"]
+    lines.append(f"Verdict: {'FAIL' if faults else 'PASS'}")
+    report = pathlib.Path(args.report)
+    report.parent.mkdir(parents=True, exist_ok=True)
     report.write_text("\n".join(lines) + "\n")
-    print("\n".join(lines))
+    print("\n".join(lines), flush=True)
     say(f"report {report}")
-    return 0
+    for fault in faults:
+        say(f"FAIL {fault}")
+    say("FAIL" if faults else "PASS")
+    return 1 if faults else 0
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    arguments = options()
+    try:
+        sys.exit(main(arguments))
+    except (BreakdownError, OSError, ValueError, KeyError) as error:
+        # Overwrite the report, so that a former pass does not stand
+        report = pathlib.Path(arguments.report)
+        report.parent.mkdir(parents=True, exist_ok=True)
+        report.write_text(f"Verdict: FAIL {error}\n")
+        say(f"FAIL {error}")
+        sys.exit(1)
