@@ -15,16 +15,16 @@ mau_stage,timed_endpoints,25478
 mau_stage,wire_length_um,285245
 mau_top,bench_cycles,10008
 mau_top,bench_packet_rate_gpps,0.7072
-mau_top,cell_area_um2,2562.68
+mau_top,cell_area_um2,2552.05
 mau_top,core_area_um2,91068.3
 mau_top,die_area_um2,91773.2
 mau_top,excepted_endpoints,8
 mau_top,exceptions,6
-mau_top,hold_slack_ns,0.0106
+mau_top,hold_slack_ns,0.012935
 mau_top,max_delays_ns,0.943
 mau_top,period_ns,0.943
-mau_top,power_mw,274.551
-mau_top,setup_slack_ns,0.019966
+mau_top,power_mw,274.473
+mau_top,setup_slack_ns,0.018027
 mau_top,synth_cells,7705
 mau_top,timed_endpoints,14225
-mau_top,wire_length_um,269111
+mau_top,wire_length_um,269480

@@ -16,13 +16,15 @@ set south_middle [$block findRegion south_middle]
 # Targets at SS
 # Every flip-flop of the block is clocked at 545 to 595 ps, at most 590 ps
 # to leave margin under the chip's cap, and the port registers at 560 to
-# 595 ps. Sign-off's extraction puts the top's own flip-flops about 13 ps
-# later than the estimate and the flow's extraction do, with the latest on
-# the long branch to the queue in the west region, while the stage pins'
-# hand-built branch lands on its aim (r08). So the top's flip-flops aim at
-# 562 ps and the stages at 568 ps. A stage's pin aims at that less the
+# 595 ps. The top's own flip-flops land about 31 ps later in sign-off's
+# flat timing than this step's estimate: 13 ps come from the repair and
+# legalization at the end of this step, 5 ps from routing and 13 ps from
+# sign-off's extraction, with the latest on the long branch to the queue in
+# the west region (r21). The stage pins' hand-built branch and the SRAM
+# branch land within 2 ps of their aims. So the top's flip-flops aim at
+# 537 ps and the stages at 568 ps. A stage's pin aims at that less the
 # stage's own tree, as its view gives it.
-set flop_target 562.0
+set flop_target 537.0
 set stage_aim 568.0
 set stage_tree [clock_tree_path $::env(STAGE_VIEW_SS)]
 set stage_target [expr {$stage_aim - $stage_tree}]
@@ -396,12 +398,10 @@ proc trim { prefix from to } {
 
 # Set the SRAMs' tap
 # The SRAM pins are timed through their gates, so each gate's clock pin
-# stands ahead of the flip-flops by the gate's delay. The pins aim 6 ps behind
-# the flip-flops' mean at SS: routing brings them about 6 ps earlier than
-# this estimate, and the gates' smaller share of the delay at FF takes them
-# about 11 ps earlier still, against a limit of 20 ps ahead.
+# stands ahead of the flip-flops by the gate's delay. The pins aim at
+# 568 ps, where the flip-flops land in flat timing.
 set ram_sinks [get_pins -of_objects [get_cells -filter "ref_name == fakeregfile_64x64" *] -filter "name =~ *clk"]
-set ram_target [expr {$flop_target + 6.0}]
+set ram_target 568.0
 set ram_tap_index 0
 proc settle_rams { last } {
   global ram_tap ram_sinks ram_target line_nets ram_tap_index
