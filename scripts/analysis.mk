@@ -18,3 +18,10 @@ analysis-power:
 	$(PYTHON) scripts/analysis/power_breakdown.py --stage-run $(ANALYSIS_STAGE_RUN) --top-run $(ANALYSIS_TOP_RUN) \
 	  --stage-def $(ANALYSIS_STAGE_DEF) --top-def $(ANALYSIS_TOP_DEF) --scratch $(ANALYSIS_DIR)/power_breakdown \
 	  --report $(ANALYSIS_REPORTS_DIR)/power_breakdown.txt $(POWER_BREAKDOWN_OPTIONS)
+
+.PHONY: analysis-gate-slack
+
+# Clock-gating slack of the SRAM gates' enables, flat at SS and FF
+analysis-gate-slack:
+	$(PYTHON) scripts/analysis/gate_slack.py --stage $(ANALYSIS_STAGE_RUN) --top $(ANALYSIS_TOP_RUN) --sdc $(TOP_SDC) \
+	  --jobs 2 --scratch $(ANALYSIS_DIR)/gate_slack --report $(ANALYSIS_REPORTS_DIR)/gate_slack.txt
