@@ -10,60 +10,21 @@ from the ``clk`` pin to every sink, the monitor's interface, the two levels'
 drops added up, the latency bounds and loop occupancy, the reset from an
 unknown state, the floorplan targets of the top, the block's and the
 stage's timing views against their routed netlists, the monitor's views
-against its data sheet and the port budgets of both levels. They read the finished sign-off runs under
+against its data sheet, the port budgets of both levels, the SRAM clock
+gates' enables and the block's LEF pins against release 1.0. They read the
+finished sign-off runs under
 ``build/signoff`` and the final layouts, so you run them once both sign-off
 runs have passed.
 
-Release 1.1
------------
-
-``make eco-own-checks`` runs the same checks on the ECO'd layouts of release
-1.1, against the sign-off runs ``mau_stage-eco`` and ``mau_top-eco``, with
-the bounds and reset simulations on the patched RTL. Its reports go to
-``build/eco/reports``. All ten pass (r14). The figures that moved from 1.0
-are flat setup in ``func`` at SS (+15.6 ps, 22.5 in 1.0), flat hold at FF
-(+7.4 ps, 3.8 in 1.0), the latest sink (588.5 ps, 587.9 in 1.0), the skew
-at SS (30.0 ps) and the timing views' largest pessimism (5.11 ps). The
-stage's flip-flops are clocked 7 ps later than in 1.0, because the ECO's
-routing took up some of the stage's clock nets again (r14).
-
-Release 1.2
------------
-
-``make eco-own-checks`` runs the checks on the layouts of release 1.2,
-against the sign-off runs ``mau_stage-rel12`` and ``mau_top-rel12``, with
-the bounds and reset simulations on the patched RTL, and writes its reports
-to ``build/rel12/reports``. Release 1.2 adds three targets:
-
-- ``make clock-wires`` compares every clock net's wires, vias and patches in
-  the final DEF of each level with the routed DEF of 1.0, and fails on any
-  difference, on a clock net that one of them lacks and on a DEF that it
-  cannot read. On the 1.1 stage it fails with 11 of 579 nets changed.
-- the insertion check takes the tree's aim of 590 ps as its limit for every
-  sink and holds each stage's mean flip-flop arrival at SS within 0 to 2 ps
-  of the 1.0 report (``--reference build/reports/clock_insertion.txt``).
-- ``hold-guard`` times the read-back step alone (``13_eco``) of both levels
-  by sign-off's own extraction and slack check (``--only parasitics,slack``
-  with ``-D step=13_eco``) and flat at FF in every mode, and fails where a
-  worst hold slack at FF of the final layout, at either level or flat, lies
-  below the read-back step's, where a figure is missing and where a report
-  is cut short. It failed on a read-back figure raised by 1 ps, on a flat
-  figure raised by 0.1 ps and on a cut report (r20). On the 1.2 layouts the
-  figures are equal before and after: stage +10.973 ps, top +10.068 ps,
-  flat +6.4 ps in ``func``, ``shift`` and ``chip``.
-
-On the 1.2 layouts (r19, and again in r20 from one ``make signoff`` call),
-every check passes but the insertion check, which
-fails on the mean window alone: the stages' flip-flops are +3.2 ps from
-1.0 (+2.5 to +2.6 ps in r17), while every sink is within 590 ps (latest
-587.9 ps) and the port registers within 564.6 to 581.3 ps. The clock wire
-check passes at both levels (0 of 579 and 0 of 229 nets differ). The
-figures that moved from 1.1 are flat setup in ``func`` at SS (+31.0 ps),
-flat hold at FF (+6.4 ps, +7.4 in 1.1), the monitor interface (+46.5 ps on
-the code bus, +136.4 in 1.1, after the top's threshold round) and the
-timing views (at most 0.18 ps optimistic and 2.01 ps pessimistic). The IR
-sums are ``VDD`` 1.638%, ``VSS`` 2.132% and ``VDDA`` 0.192%, and the stage
-is 53.4% utilized.
+Release 2.0 adds three checks. ``make gate-mutants`` plants mutants in the
+enables of the SRAM clock gates and plays every testbench run on them
+(verification notes, SRAM clock gate mutants). ``make lef-pins`` compares
+the hand-off LEF with the LEF of release 1.0 (LEF pins, below). The
+insertion-delay report traces every SRAM clock pin to its own gate and gives
+the gate's delay and advance (Insertion delay, below). The checks of releases
+1.1 and 1.2 that held their layouts to those of 1.0 (``make
+eco-own-checks``, ``make clock-wires`` and the hold guard) left with their
+ECO flows, and are rebuilt from those releases' commits.
 
 Running the checks
 ------------------
@@ -75,14 +36,10 @@ a line cannot be read or a session crashes or times out, fails as well.
 
 ``make signoff`` takes a clean checkout all the way. It builds both levels to
 GDS with the stage's views, signs off the stage and then the top, runs the
-scan shift simulations of both final netlists and ``make own-checks``, then
-does the same for release 1.2 (``make eco-signoff``), and ends with ``make
-handoff``, which gathers the views for the chip. Each step is a make call of its own, so the two sign-off runs
-never run side by side, even under ``-j``. The whole target took 1 h 20 min
-in r20, most of it in the sign-off runs and the flat checks. While the
-insertion check of 1.2 fails, ``make signoff`` exits non-zero after every
-own check of 1.2 has run and before ``make handoff``, which is then called
-on its own. On a shared machine, run it as
+scan shift simulations of both final netlists and ``make own-checks``, and
+ends with ``make handoff``, which gathers the views for the chip. Each step
+is a make call of its own, so the two sign-off runs never run side by side,
+even under ``-j``. On a shared machine, run it as
 ``make signoff THREADS=4``. Note that the synthesis stamps record the thread
 count, so a build made with ``THREADS=4`` is reused only by a call with the
 same setting.
@@ -163,8 +120,51 @@ warning is the timer's remark that ``u_monitor/done`` is not a valid start
 point, since the monitor's view has no arc into that pin. The bound from
 ``done`` is applied all the same, and the monitor report shows it.
 
-Results
--------
+Results of release 2.0
+----------------------
+
+``make own-checks`` on the sign-off runs of the 2.0 layouts (r21) passes
+every check. The figures that a check judges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure (2.0, r21)
+   * - Flat timing
+     - ``func`` setup +11.8 ps (SS), hold +11.2 ps (FF); ``shift`` hold
+       +11.3 ps (FF); against the chip's clock setup +24.8 ps (SS, inputs),
+       hold +13.6 ps (FF, outputs)
+   * - Clock insertion
+     - every sink 557.1 to 586.9, 408.1 to 450.9 and 322.8 to 373.9 ps, skew
+       29.7, 42.8 and 51.2 ps at SS, TT and FF; port registers 561.5 to
+       575.2 ps at SS; SRAM pins 558.6 to 574.7 ps at SS, SRAM lead at most
+       15.5 ps (FF); 42 of 42 SRAM pins behind their own gates, advanced
+       40.4 to 66.8 ps at SS; monitor -7.5 ps (SS) and +7.4 ps (FF)
+   * - Monitor interface
+     - worst +106.1 ps (``code``, ``func`` SS)
+   * - IR split
+     - ``VDD`` 0.362 + 1.261 = 1.623%; ``VSS`` 0.361 + 1.699 = 2.060%;
+       ``VDDA`` 0.192%
+   * - Latency bounds and loop occupancy
+     - stage 9 cycles, return 6 cycles, at most 42 vectors in the loop and 5
+       queue entries
+   * - Reset from an unknown state
+     - 5 runs pass
+   * - Floorplan targets
+     - channels 11.856 to 12.000 um, stage utilization 53.7%, SLVT 7.2% of
+       the top's cells and 1.7% of the block's
+   * - Timing views
+     - at most 0.23 ps optimistic and 1.09 ps pessimistic
+   * - Port budgets, monitor views
+     - pass
+   * - LEF pins
+     - 586 pins and 776 shapes equal to those of 1.0
+   * - SRAM gate mutants
+     - 6 of 6 killed, the 3 gates held open survive as expected
+
+Results of release 1.0
+----------------------
 
 The figures come from ``make own-checks`` on the stage's sign-off run r10
 and the top's run r11 (recorded as r12), from the final DEF files of those

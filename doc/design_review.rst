@@ -224,8 +224,9 @@ changed specification alone. The ECO's runs are recorded in ``runs/r14``.
 Gated SRAM clocks (release 2.0)
 -------------------------------
 
-These rows cover the SRAM clock gates of release 2.0, before any layout run
-of it. Make targets name the runs still pending.
+These rows cover the SRAM clock gates of release 2.0. They were written
+before the first layout run of 2.0, and the runs that now cover them are
+named (r21).
 
 .. list-table::
    :header-rows: 1
@@ -243,9 +244,10 @@ of it. Make targets name the runs still pending.
      - serious
      - Each SRAM clock pin has a gate of its own, ``ICGx8DC_ASAP7_75t_R``
        (53 ps at SS, 33 ps at TT), in the wrapper ``mau_sram_clock_gate``.
-     - sign-off's ``clocks`` check at TT (run pending, ``make
-       signoff-stage`` and ``make signoff-top``); the insertion-delay
-       report at SS and FF (run pending, ``make clock-report``)
+     - sign-off's ``clocks`` check at both levels (passes, r21); the
+       insertion-delay report at SS, TT and FF (``make clock-report``:
+       gate delay at most 60.6 ps at SS with the wire to the SRAM pin, every
+       SRAM pin within its window, r21)
    * - G2
      - A tree that levels the gate's clock pin with the flip-flops leaves
        the SRAM pin one gate delay late, 44 ps at SS and 22 ps at FF, out of
@@ -255,10 +257,10 @@ of it. Make targets name the runs still pending.
        gate's pin ahead of the flip-flops by the gate's delay at SS, and
        leave the SRAM gates out of the levelling of the register gates.
      - the insertion-delay report listing every SRAM pin and its gate
-       (run pending, ``make clock-report``); hold at FF at the SRAM inputs
-       (run pending, ``make signoff-stage``, ``make signoff-top`` and
-       ``make flat-timing``); the floorplan check's utilization (run
-       pending, ``make check-top-layout``)
+       (gates advanced 40.4 to 66.8 ps at SS, SRAM lead at most 15.5 ps at
+       FF); hold at FF in both sign-off runs and in flat timing (+12.1,
+       +12.9 and +11.2 ps); the floorplan check's utilization (53.7%, with
+       the kit's delay cells freed for the stage's hold repair); all r21
    * - G3
      - Gating a queue SRAM's read clock is safe only if the design does not
        take read data as used in the cycle after its read. The prefetch
@@ -273,6 +275,5 @@ of it. Make targets name the runs still pending.
        without the monitor.
      - ``resubmit``, ``queue_limit`` and ``workload`` on the RTL with the
        gates (``make bounds``: all twelve runs pass, up to 5 entries in
-       the queue and 7 with its read registers); on the netlists, run
-       pending (sign-off's ``gatesim`` in ``make signoff-stage`` and
-       ``make signoff-top``)
+       the queue and 7 with its read registers); on the netlists, sign-off's
+       ``gatesim`` at both levels (passes, r21)

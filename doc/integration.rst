@@ -59,42 +59,26 @@ are the ``func`` mode's (``scan_en`` low), and those of the scan ports the
 ``shift`` mode's. The minimum clock-to-output delays stand in the timing
 groups with an ``sdf_cond``. The setup and hold arcs already hold the
 block's 5% on-chip variation, while the clock-to-output arcs do not. The
-timing view check (``make timing-model``, r12) times the views against the
-routed netlists. The largest difference is at ``out_ready``, whose view asks
-for 5.09 ps more hold than the netlist at SS, because the layout tool that
-wrote it times one cell of that path faster than the sign-off timer does.
-The views are nowhere more than 0.13 ps optimistic.
+timing view check (``make timing-model``) times the views against the
+routed netlists. In release 2.0 the views are nowhere more than 0.23 ps
+optimistic and 1.09 ps pessimistic (r21).
 
 The chip's constraints set the corner by ``mau_corner`` (SS by default),
 clock ``clk`` at the mode's period and time the vector links against a
 virtual clock at the chip's latency of that corner.
 
-Release 1.1
+Release 2.0
 ~~~~~~~~~~~
 
-Release 1.1 adds table read-back (opcode 7) by a functional ECO on the
-routed layouts of 1.0. Ports, pins, outline, placement and clock tree are
-those of 1.0, so the LEF of 1.1 equals that of 1.0 line for line, and only
-the timing views and the netlists change. ``make handoff`` writes the set of
-1.1 in ``build/eco/handoff`` beside the set of 1.0 in ``build/handoff``, and
-``views/1.1/`` holds the committed LEF and timing views of 1.1, which its
-sign-off compares with the rebuilt ones (``make eco-update-views`` renews
-them). Software must treat opcode 7 as malformed on a block of release 1.0.
-
-Release 1.2
-~~~~~~~~~~~
-
-Release 1.2 has the function of 1.1. Its read-back ECO keeps every clock
-net's wires and vias of 1.0 at both levels, and a power recovery stage then
-swaps cells with spare slack to a higher threshold voltage of the same
-footprint. Ports, pins, outline, placement and clock tree are those of 1.0,
-so the LEF of 1.2 has the lines of 1.0's LEF, with the ``VDD`` and ``VSS``
-pin blocks earlier in the file, and only the timing views and the netlists
-change. Release 1.2 is not signed off: its power goal is missed (301.58 mW
-against 295.5 mW at TT), and release 1.1 remains the signed-off release. ``make handoff`` writes the set of 1.2 in
-``build/rel12/handoff`` beside the set of 1.0, and ``views/1.2/`` holds the
-committed LEF and timing views of 1.2 (``make eco-update-views`` renews
-them). Release 1.1 is rebuilt from its own commit, 298973e.
+Release 2.0 has the function of release 1.1 (table read-back, opcode 7)
+and gates the clock of every SRAM by that SRAM's own enable. It was built
+again from RTL to GDS on the floorplan of 1.0. Outline, pin names, pin
+places and shapes, supplies, modes and constraints are unchanged, and the
+LEF equals that of 1.0 (``make lef-pins``), so you swap only the timing
+views, the netlists, the parasitics and the GDS. ``views/1.0/mau_top.lef``
+keeps the LEF of 1.0 as the reference of that check. Software must treat
+opcode 7 as malformed on a block of release 1.0. Sign-off's power at TT on
+the workload falls from 301.5 mW in 1.1 to 274.47 mW (below).
 
 Edges and pins
 --------------
@@ -794,53 +778,54 @@ Power by supply
 ~~~~~~~~~~~~~~~
 
 Average power at TT (0.70 V, 25 C) on the testbench's workload, release
-1.2, from the whole sign-off runs of ``mau_stage-rel12`` and
-``mau_top-rel12`` (r19; ``make analysis-power`` splits them). The standard
-cells' figure is sign-off's power of the placed cells with the workload's
-activity. The SRAM rows are the specification's allowances, 2.5 mW a
-256x64 bank and 1.2 mW a 64x64 queue SRAM, since the SRAMs' models carry no
-measured power. The monitor's row is its data sheet's 0.4 mW.
+2.0, from the whole sign-off runs of ``mau_stage`` and ``mau_top`` (r21;
+``make analysis-power`` splits them). The standard cells' figure is
+sign-off's power of the placed cells with the workload's activity. The SRAM
+rows hold the SRAMs' own Liberty power, which is mostly the clock pins'
+power and now follows each gate's enabled cycles (banks 92%, queue ports
+31%), and the specification's allowances, 2.5 mW a 256x64 bank and 1.2 mW a
+64x64 queue SRAM, which sign-off adds whatever the activity. The monitor's
+row is its data sheet's 0.4 mW and its allowance.
 
-.. list-table:: Average power at TT on the workload by supply, release 1.2 (mW)
+.. list-table:: Average power at TT on the workload by supply, release 2.0 (mW)
    :header-rows: 1
 
    * - Supply
      - Part
      - One stage
      - Block (``mau_top``)
-     - Source
    * - ``VDD``
      - standard cells: clock network, registers, logic and repair buffers
-     - 19.84 (3.62, 8.61, 7.61)
-     - 88.72 (4 stages 79.34, top 9.38)
-     - sign-off, r19
+     - 19.27 (3.85, 8.47, 6.95)
+     - 87.58 (4 stages 77.07, top 10.51)
    * - ``VDD``
-     - table banks, 8 a stage
+     - SRAM clock gates
+     - 0.13
+     - 0.58 (32 bank gates 0.51, 10 queue gates 0.06)
+   * - ``VDD``
+     - table banks, 8 a stage: Liberty power (clock pins 21.03)
+     - 22.51
+     - 90.04
+   * - ``VDD``
+     - table banks: allowance
      - 20.00
      - 80.00
-     - specification's allowance
    * - ``VDD``
-     - queue SRAMs, 5
+     - queue SRAMs, 5: Liberty power (clock pins 8.75), allowance
      - \-
-     - 6.00
-     - specification's allowance
+     - 9.48, 6.00
    * - ``VDD``
      - total
-     - 39.84
-     - 174.72
-     -
+     - 61.91
+     - 273.67
    * - ``VDDA``
-     - monitor
+     - monitor: view, allowance
      - \-
-     - 0.40
-     - monitor's data sheet
+     - 0.40, 0.40
 
-Sign-off's ``power_mw`` is 64.037 mW a stage and 301.58 mW for the block
-(r19). It adds each macro's allowance to the power of the macro's own
-Liberty model: 24.20 mW for a stage's banks, 29.25 mW for the queue SRAMs
-and 0.40 mW for the monitor's view, which states the data sheet's current
-as leakage. The table above counts each macro once. ``VDD`` and ``VSS``
-carry the same current; ``VDDA`` returns on ``VSS``.
+Sign-off's ``power_mw`` is 61.905 mW a stage and 274.47 mW for the block
+(r21; 1.1: 64.0 and 301.5 mW). ``VDD`` and ``VSS`` carry the same current;
+``VDDA`` returns on ``VSS``.
 
 Monitor
 -------

@@ -593,6 +593,11 @@ placement of 1.2, ``u_bank4`` and ``u_bank6`` would miss the gate's check
 by about 46 and 37 ps. The queue's worst are 172.8 ps (``wen_in``) and
 186.6 ps (``ren_in``), which leave about 63 and 77 ps.
 
+The 2.0 layouts, placed and repaired with the gates in the netlist, meet
+every gate's check: flat timing at SS gives +87.2 ps at the worst bank gate
+(``u_stage1/u_bank0``), +154.9 ps at the queue's write gates and +161.5 ps
+at its read gates (``make analysis-gate-slack``, r21).
+
 Test enable
 ~~~~~~~~~~~
 
@@ -706,3 +711,28 @@ The stage's figure falls from 63.99 to 62.26 mW and the top's own figure
 from 45.54 to 25.72 mW. If a power window were set to the traffic alone,
 the banks would be open in 99.1% of the cycles and the queue ports in
 33.0%, and the block would come to about 281.8 mW.
+
+Layout of the gates
+~~~~~~~~~~~~~~~~~~~
+
+In the stage, the tree is built with the bank gates off the clock net. Each
+gate is then placed beside its bank's clock pin, and a low-Vt leaf beside
+each column of four banks drives that column's gates. The leaf takes the
+clock from the level of the built tree that brings its banks nearest 10 ps
+behind the flip-flops' mean by the tree's estimate, because routing makes the
+banks about 6 ps earlier and the corner another 11 ps earlier at FF. At the
+top, the ten queue gates stand beside their SRAMs on a branch of their own,
+with its own tap on the delay line, so that the SRAMs load no net of the
+flip-flops' tree.
+
+The rebuilt stage holds the read-back logic of 1.1 as well, and its cells
+grew by 3.7% over 1.0's. With the hold buffers of 1.0 it filled 54.7% of its
+rows. The stage's hold repair may therefore use the kit's delay cells
+(``HB1xp67`` to ``HB4xp67``, regular Vt), which give more delay for their
+area, and every other repair keeps them barred. The stage then fills 53.7%.
+
+Sign-off's power of 2.0 is 274.47 mW for the block and 61.905 mW a stage,
+within 0.3 mW of the estimate above. The gates draw 0.58 mW with their
+wires to the SRAM pins rather than 0.18 mW, the SRAMs' other power is
+0.4 mW higher, and the other standard cells draw 1.1 mW less than in 1.1
+(``make analysis-power``, r21).

@@ -215,3 +215,12 @@ until a clock tree exists. A record of each run stands beside this table.
      - none
      - 0 judged
      - 4,216; 2,388
+   * - `r21 <r21_release_2_0.rst>`_
+     - both
+     - release 2.0 from RTL to GDS with the SRAM clock gates, whole sign-off of both levels (SIGNOFF PASS, the top with its power goal: 274.47 mW), scan shift simulations, every own check, hand-off
+     - stage +26.6, top +18.0 (flat +11.8)
+     - 0
+     - stage +12.1, top +12.9 (FF; flat +11.2)
+     - none
+     - 0 judged
+     - 4,236; 2,552
