@@ -245,9 +245,10 @@ gds-stage: $(STAGE_DIR)/final.gds
 $(STAGE_DIR)/reports/%/layout.tsv: $(STAGE_DIR)/%.odb flow/stage/report.tcl
 	$(call layout_step,flow/stage/report.tcl,$(STAGE_DIR)/logs/report_$*.log,$(STAGE_LAYOUT_ENV) REPORT_STEP=$*)
 
-# The placed rows stand at 47%, and the clock tree, hold buffers and repair
-# take them to the planned 53% once routed (implementation plan, section Size).
-STAGE_PLACED_UTILIZATION = 47.0
+# The placed rows stand at 48.5% with the read-back logic of 1.1, and the
+# clock tree, hold cells and repair take them to 53.7% once routed (r21;
+# implementation plan, section Size).
+STAGE_PLACED_UTILIZATION = 48.5
 STAGE_ROUTED_UTILIZATION = 53.0
 
 report-stage: $(STAGE_DIR)/reports/6_place/layout.tsv

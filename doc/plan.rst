@@ -123,9 +123,10 @@ repair needs fewer buffers where the rows have room. The outline takes 18.5%.
 
 The four stacked banks (4 x 42 um and their halos) fix the stage height at
 about 180 um, so the 53% utilization sets the width. The routed stage holds
-its cells and taps in 52.8% of its rows. Global placement puts 47% of the
-rows to use, before the clock tree, the hold buffers and repair, and the
-placed check holds the layout to that figure.
+its cells and taps in 52.8% of its rows in release 1.0 and 53.7% in 2.0.
+Global placement puts 47% of the rows to use in 1.0 and 48.5% in 2.0, with
+the read-back logic, before the clock tree, the hold cells and repair, and
+the placed check holds the layout to that figure.
 
 The block is 2.2 times as wide as it is tall. Its height is the stage's and
 two channels of at most 12 um, 204.120 um, so it is 449.604 um wide and
