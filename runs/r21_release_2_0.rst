@@ -178,6 +178,16 @@ typical views only. Run times on 8 threads: stage to GDS about 4 minutes,
 top about 6, the stage's sign-off 6 and the top's 17 (most of it DRC), the
 own checks 25.
 
+Clean checkout
+--------------
+
+``make signoff SIGNOFF_ARGS=--release`` in a clean clone of 33d35d2 with an
+empty build folder ran from 07:43:46 to 08:23:42 UTC (40 min) and exited 0:
+both levels to GDS, SIGNOFF PASS ``mau_stage`` and ``mau_top`` with the
+release bars and the same figures as above, both scan shift simulations,
+every own check and the hand-off set (17 views). Its final DEFs equal the
+working build's byte for byte.
+
 Not done or left open
 ---------------------
 

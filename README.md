@@ -27,7 +27,10 @@ delay, so that the SRAM pins stay in the clock windows of 1.0
 Both configurations of main print SIGNOFF PASS, the top with its power
 goal, and every own check and both scan shift simulations pass on the 2.0
 layouts. The figures below come from the build of commit 33d35d2 (run
-r21); later commits change only documents. Release 1.1 (commit 298973e)
+r21), and a `make signoff SIGNOFF_ARGS=--release` from a clean checkout of
+that commit gave them again in 40 minutes, with equal layouts. Later
+commits change only documents, analyses and the placed check's aim, which
+`make signoff` does not run. Release 1.1 (commit 298973e)
 stays the last release signed off before 2.0. Earlier releases are rebuilt
 from their own commits: 1.0 from c40b495, 1.1 from 298973e and the
 unreleased 1.2 from 02c76a9. Their figures and what each left open are in
