@@ -193,8 +193,8 @@ Not done or left open
 
 - The cause of the 13 ps that the top's tree step adds after its own report
   was not traced; the aim allows for it.
-- Flat setup at SS is +11.8 ps (1.0: +22.5 ps), at a register gate's
-  enable in stage 1's input skid.
+- Flat setup at SS is +11.8 ps (1.0: +22.5 ps), from ``out_ready`` to a
+  register gate's enable in the top's output skid.
 - The top's tree spends a trunk of about 300 um on the SRAM branch; its
   wire does not scale with the corner, so the queue pins stand a little
   later against the flip-flops at FF than at SS.

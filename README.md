@@ -79,8 +79,8 @@ Open, with the reason:
   timing than the tree's estimate (r21). The tree aims that much earlier;
   the cause of the 13 ps that the tree step's own repair and legalization
   add was not traced.
-- Flat setup in `func` at SS is +11.8 ps (1.0: +22.5 ps), at the enable of
-  a register gate in stage 1's input skid.
+- Flat setup in `func` at SS is +11.8 ps (1.0: +22.5 ps), from `out_ready` to the
+  enable of a register gate in the top's output skid.
 - The stage's control mutants are 19 of 20 (1.1: 20 of 20). The survivor
   makes bank 6 repeat a read during a hold that no output uses, which
   sign-off set aside in 1.1 but not behind the new gate; it changes power
