@@ -80,6 +80,12 @@ same setting.
    * - ``port-budgets``
      - the constraints of both levels and both sign-off runs
      - 8 min
+   * - ``lef-pins``
+     - the hand-off LEF and ``views/1.0/mau_top.lef``
+     - 1 s
+   * - ``gate-mutants``
+     - the RTL and the testbench, with copies of the SRAM wrappers
+     - 2 min
 
 The three timing checks run three sta sessions at once (``CHECKS_JOBS``), each
 on one core and in about 2 GB. Their reports go to ``build/reports``, and
@@ -89,7 +95,8 @@ You can give each check's script more options through a make variable of its
 own: ``FLAT_TIMING_OPTIONS``, ``CLOCK_REPORT_OPTIONS``,
 ``MONITOR_REPORT_OPTIONS``, ``IR_SPLIT_OPTIONS``, ``BOUNDS_OPTIONS``,
 ``FOURSTATE_OPTIONS``, ``CHECKS_LAYOUT_OPTIONS``, ``TIMING_MODEL_OPTIONS``,
-``MONITOR_VIEWS_OPTIONS`` and ``PORT_BUDGETS_OPTIONS``. For example, this runs
+``MONITOR_VIEWS_OPTIONS``, ``PORT_BUDGETS_OPTIONS``, ``LEF_PINS_OPTIONS`` and
+``GATE_MUTANTS_OPTIONS``. For example, this runs
 one corner with a tighter skew limit::
 
     make clock-report CLOCK_REPORT_OPTIONS="--corners FF --skew 30"
