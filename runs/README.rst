@@ -224,3 +224,12 @@ until a clock tree exists. A record of each run stands beside this table.
      - none
      - 0 judged
      - 4,236; 2,552
+   * - `r22 <r22_release_2_0_clean.rst>`_
+     - both
+     - ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of the release commit 30ba294 (41 min, exit 0): SIGNOFF PASS at both levels, every own check, hand-off
+     - stage +26.6, top +18.0 (flat +11.8)
+     - 0
+     - stage +12.1, top +12.9 (FF; flat +11.2)
+     - none
+     - 0 judged
+     - 4,236; 2,552

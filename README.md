@@ -14,7 +14,7 @@ thermal and voltage monitor from the analog team sits between stages 2 and
 
 ## Release 2.0
 
-Release 2.0 is the function of release 1.1 (table read-back, opcode 7)
+This is release 2.0, commit 30ba294, signed off. Release 2.0 is the function of release 1.1 (table read-back, opcode 7)
 built again from RTL to GDS, with the clock of every SRAM gated by that
 SRAM's own enable: 32 bank clocks and the write and read clocks of the five
 queue SRAMs, 42 gates in all, each a strong latch-based gate beside its
@@ -27,11 +27,10 @@ delay, so that the SRAM pins stay in the clock windows of 1.0
 Both configurations of main print SIGNOFF PASS, the top with its power
 goal, and every own check and both scan shift simulations pass on the 2.0
 layouts. The figures below come from the build of commit 33d35d2 (run
-r21), and a `make signoff SIGNOFF_ARGS=--release` from a clean checkout of
-that commit gave them again in 40 minutes, with equal layouts. Later
-commits change only documents, analyses and the placed check's aim, which
-`make signoff` does not run. Release 1.1 (commit 298973e)
-stays the last release signed off before 2.0. Earlier releases are rebuilt
+r21). One `make signoff SIGNOFF_ARGS=--release` from a clean checkout of the
+release commit 30ba294 gave the same figures and layouts in 41 minutes,
+with the release bars (r22). Later commits change documents alone. Release
+1.1 (commit 298973e) was the signed-off release before 2.0. Earlier releases are rebuilt
 from their own commits: 1.0 from c40b495, 1.1 from 298973e and the
 unreleased 1.2 from 02c76a9. Their figures and what each left open are in
 the release history of the integration notes
@@ -39,7 +38,7 @@ the release history of the integration notes
 
 | Target | Specification | 1.1 (298973e) | 2.0 | Run |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels | PASS `mau_stage-eco` (29 checks), `mau_top-eco` (31) | PASS `mau_stage` (29 checks), `mau_top` (31, with the power goal) | r14; r21 |
+| sign-off | SIGNOFF PASS at both levels | PASS `mau_stage-eco` (29 checks), `mau_top-eco` (31) | PASS `mau_stage` (29 checks), `mau_top` (31, with the power goal), with the release bars | r14; r21, r22 |
 | power at TT on the workload | 2.0: at most 290.0 mW | 301.5 mW, 64.0 mW a stage | 274.47 mW, 61.905 mW a stage | r14; r21 |
 | SRAM clock pins | 2.0: each behind its own gate | 42 ungated, 119.8 mW | 42 gated, 92.9 mW (banks 84.1, queue 8.8), gates 0.6 mW | r16; r21 |
 | clock at SS, setup | 943 ps | stage +47.5 ps, top +17.5 ps, flat `func` +15.6 ps, vector links +36.9 ps (est.) | stage +26.6 ps, top +18.0 ps, flat `func` +11.8 ps, vector links +24.8 ps (est.) | r14; r21 |
