@@ -112,6 +112,23 @@ STAGE_CORNERS_ENV = \
   report-stage report-stage-final picture-stage stage-abstract equiv-stage equiv-stage-placed equiv-stage-final \
   scan-sim-stage ci-stage signoff-early-stage signoff-stage clean-stage
 
+# Spare cells
+# Each group holds scan flip-flops behind a clock gate of their own, the gates
+# that most functional fixes need, and its own tie cells. Groups stand within
+# 15 um of every flip-flop and logic gate after global placement, against a
+# reach of 20 um in the finished layout, and take at least 2.5% of the
+# standard-cell area (implementation plan, section Spare cells).
+SPARE_SCRIPTS = flow/common/spares.tcl flow/common/spare_sites.py
+SCAN_ORDER_SCRIPTS = flow/common/scan_order.tcl flow/common/scan_order.py
+STAGE_SPARE_MIX = ff SDFHx1_ASAP7_75t_R 4 cg ICGx1_ASAP7_75t_R 1 nand NAND2x1_ASAP7_75t_R 2 nor NOR2x1_ASAP7_75t_R 2 \
+  aoi AOI22x1_ASAP7_75t_R 2 oai OAI22x1_ASAP7_75t_R 2 xor XOR2x1_ASAP7_75t_R 1 xnor XNOR2x1_ASAP7_75t_R 1 \
+  inv INVx2_ASAP7_75t_R 4 buf BUFx2_ASAP7_75t_R 2 tiehi TIEHIx1_ASAP7_75t_R 1 tielo TIELOx1_ASAP7_75t_R 1
+STAGE_SPARE_ENV = SPARE_MIX="$(STAGE_SPARE_MIX)" SPARE_REACH=15 SPARE_SHARE=2.5 SPARE_MACRO_MARGIN=1
+
+# Each chain keeps the parity of its length in release 2.0, because the
+# chip's patterns count the inversions of its links.
+STAGE_SCAN_PARITY = odd odd even
+
 # Content stamps
 # A stamp holds the sums of a step's inputs and settings, and is rewritten
 # only when they change, so a step runs again on new content and never on a
@@ -137,16 +154,17 @@ $(STAGE_STAMPS)/global: $(STAGE_DIR)/3_grid.odb FORCE
 	  --value "env=$(call unquote,$(STAGE_LAYOUT_ENV))" --value "density=$(STAGE_PLACE_DENSITY)"
 
 $(STAGE_STAMPS)/stitch: $(STAGE_DIR)/4_global.odb FORCE
-	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< flow/stage/scan_stitch.tcl $(LAYOUT_COMMON) \
-	  --value "env=$(call unquote,$(STAGE_LAYOUT_ENV))" --value "buffer=$(STAGE_SCAN_BUFFER)"
+	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< flow/stage/scan_stitch.tcl $(SPARE_SCRIPTS) $(LAYOUT_COMMON) \
+	  --value "env=$(call unquote,$(STAGE_LAYOUT_ENV))" --value "buffer=$(STAGE_SCAN_BUFFER)" \
+	  --value "spares=$(call unquote,$(STAGE_SPARE_ENV))"
 
 $(STAGE_STAMPS)/detail: $(STAGE_DIR)/5_stitch.odb FORCE
 	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< flow/stage/place_detail.tcl $(LAYOUT_COMMON) $(STAGE_SDC) \
 	  --value "env=$(call unquote,$(STAGE_LAYOUT_ENV))"
 
 $(STAGE_STAMPS)/cts: $(STAGE_DIR)/6_place.odb FORCE
-	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< flow/stage/cts.tcl $(STAGE_CORNERS_SCRIPTS) $(LAYOUT_COMMON) $(STAGE_SDC) \
-	  --value "env=$(call unquote,$(STAGE_CORNERS_ENV))"
+	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< flow/stage/cts.tcl $(STAGE_CORNERS_SCRIPTS) $(SCAN_ORDER_SCRIPTS) $(LAYOUT_COMMON) $(STAGE_SDC) \
+	  $(STAGE_DIR)/scan_chains_placed.txt --value "env=$(call unquote,$(STAGE_CORNERS_ENV))" --value "parity=$(STAGE_SCAN_PARITY)"
 
 $(STAGE_STAMPS)/global_route: $(STAGE_DIR)/7_cts.odb FORCE
 	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< flow/stage/route_global.tcl $(STAGE_CORNERS_SCRIPTS) $(LAYOUT_COMMON) $(STAGE_SDC) \
@@ -157,7 +175,7 @@ $(STAGE_STAMPS)/route: $(STAGE_DIR)/8_global_route.odb FORCE
 	  --value "env=$(call unquote,$(STAGE_CORNERS_ENV))"
 
 $(STAGE_STAMPS)/eco: $(STAGE_DIR)/9_route.odb FORCE
-	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< flow/stage/eco.tcl $(STAGE_CORNERS_SCRIPTS) $(LAYOUT_COMMON) $(STAGE_SDC) \
+	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< flow/stage/eco.tcl flow/common/spares.tcl $(STAGE_CORNERS_SCRIPTS) $(LAYOUT_COMMON) $(STAGE_SDC) \
 	  --value "env=$(call unquote,$(STAGE_CORNERS_ENV))"
 
 # Synthesis
@@ -194,17 +212,19 @@ $(STAGE_DIR)/4_global.odb: $(STAGE_STAMPS)/global
 	$(call layout_step,flow/stage/place_global.tcl,$(STAGE_DIR)/logs/4_global.log,$(STAGE_LAYOUT_ENV) PLACE_DENSITY=$(STAGE_PLACE_DENSITY))
 
 # The stitch also writes the chains, one line each: ports, length and the
-# flip-flops from scan_in to scan_out.
+# flip-flops from scan_in to scan_out. The clock tree step stitches them again
+# in clock order and writes the chains of the layout.
 $(STAGE_DIR)/5_stitch.odb: $(STAGE_STAMPS)/stitch
-	$(call layout_step,flow/stage/scan_stitch.tcl,$(STAGE_DIR)/logs/5_stitch.log,$(STAGE_LAYOUT_ENV) SCAN_PORT_BUFFER=$(STAGE_SCAN_BUFFER))
+	$(call layout_step,flow/stage/scan_stitch.tcl,$(STAGE_DIR)/logs/5_stitch.log,$(STAGE_LAYOUT_ENV) SCAN_PORT_BUFFER=$(STAGE_SCAN_BUFFER) $(STAGE_SPARE_ENV))
 
-$(STAGE_DIR)/scan_chains.txt: $(STAGE_DIR)/5_stitch.odb ;
+$(STAGE_DIR)/scan_chains_placed.txt: $(STAGE_DIR)/5_stitch.odb ;
+$(STAGE_DIR)/scan_chains.txt: $(STAGE_DIR)/7_cts.odb ;
 
 $(STAGE_DIR)/6_place.odb: $(STAGE_STAMPS)/detail
 	$(call layout_step,flow/stage/place_detail.tcl,$(STAGE_DIR)/logs/6_place.log,$(STAGE_LAYOUT_ENV))
 
 $(STAGE_DIR)/7_cts.odb: $(STAGE_STAMPS)/cts
-	$(call layout_step,flow/stage/cts.tcl,$(STAGE_DIR)/logs/7_cts.log,$(STAGE_CORNERS_ENV))
+	$(call layout_step,flow/stage/cts.tcl,$(STAGE_DIR)/logs/7_cts.log,$(STAGE_CORNERS_ENV) SCAN_PARITY="$(STAGE_SCAN_PARITY)")
 
 $(STAGE_DIR)/8_global_route.odb: $(STAGE_STAMPS)/global_route
 	$(call layout_step,flow/stage/route_global.tcl,$(STAGE_DIR)/logs/8_global_route.log,$(STAGE_CORNERS_ENV))
@@ -246,9 +266,10 @@ $(STAGE_DIR)/reports/%/layout.tsv: $(STAGE_DIR)/%.odb flow/stage/report.tcl
 	$(call layout_step,flow/stage/report.tcl,$(STAGE_DIR)/logs/report_$*.log,$(STAGE_LAYOUT_ENV) REPORT_STEP=$*)
 
 # The placed rows stand at 48.5% with the read-back logic of 1.1, and the
-# clock tree, hold cells and repair take them to 53.7% once routed (r21;
-# implementation plan, section Size).
-STAGE_PLACED_UTILIZATION = 48.5
+# spare groups add 1.2 points. The clock tree, hold cells and repair take
+# them to about 53% once routed (implementation plan, sections Size and
+# Spare cells).
+STAGE_PLACED_UTILIZATION = 49.7
 STAGE_ROUTED_UTILIZATION = 53.0
 
 report-stage: $(STAGE_DIR)/reports/6_place/layout.tsv

@@ -83,6 +83,15 @@ equiv-top equiv-top-placed: THREADS = $(TOP_THREADS)
   global-route-top route-top eco-top gds-top report-top picture-top equiv-top equiv-top-placed \
   scan-sim-top signoff-top power-sources-top check-power-sources-top drop-top clean-top
 
+# Spare groups
+# The top's groups are half the stage's, since its logic is spread thin over
+# the regions and channels and reach sets their count.
+TOP_SPARE_MIX = ff SDFHx1_ASAP7_75t_R 2 cg ICGx1_ASAP7_75t_R 1 nand NAND2x1_ASAP7_75t_R 1 nor NOR2x1_ASAP7_75t_R 1 \
+  aoi AOI22x1_ASAP7_75t_R 1 oai OAI22x1_ASAP7_75t_R 1 xor XOR2x1_ASAP7_75t_R 1 inv INVx2_ASAP7_75t_R 1 \
+  buf BUFx2_ASAP7_75t_R 1 tiehi TIEHIx1_ASAP7_75t_R 1 tielo TIELOx1_ASAP7_75t_R 1
+TOP_SPARE_ENV = SPARE_MIX="$(TOP_SPARE_MIX)" SPARE_REACH=15 SPARE_SHARE=2.3 SPARE_MACRO_MARGIN=1 SPARE_MONITOR_MARGIN=7
+TOP_SCAN_PARITY = even even even odd
+
 # Content stamps
 # The macros' views are stamped too, since a new stage abstract changes the
 # top's synthesis and floorplan.
@@ -111,17 +120,17 @@ $(TOP_STAMPS)/global: $(TOP_DIR)/3_grid.odb FORCE
 	  --value "env=$(call unquote,$(TOP_LAYOUT_ENV))" --value "density=$(TOP_PLACE_DENSITY)"
 
 $(TOP_STAMPS)/stitch: $(TOP_DIR)/4_global.odb FORCE
-	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< flow/top/scan_stitch.tcl $(LAYOUT_COMMON) $(TOP_SDC) \
-	  --value "env=$(call unquote,$(TOP_LAYOUT_ENV))"
+	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< flow/top/scan_stitch.tcl $(SPARE_SCRIPTS) $(LAYOUT_COMMON) $(TOP_SDC) \
+	  --value "env=$(call unquote,$(TOP_LAYOUT_ENV))" --value "spares=$(call unquote,$(TOP_SPARE_ENV))"
 
 $(TOP_STAMPS)/detail: $(TOP_DIR)/5_stitch.odb FORCE
 	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< flow/top/place_detail.tcl $(LAYOUT_COMMON) $(TOP_SDC) \
 	  --value "env=$(call unquote,$(TOP_LAYOUT_ENV))"
 
 $(TOP_STAMPS)/cts: $(TOP_DIR)/6_place.odb $(TOP_MACRO_LIBS_FF) $(STAGE_DIR)/scan_chains.txt FORCE
-	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< flow/top/cts.tcl flow/top/corners.tcl flow/top/clock_groups.tcl \
+	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< flow/top/cts.tcl flow/top/corners.tcl flow/top/clock_groups.tcl $(SCAN_ORDER_SCRIPTS) \
 	  $(LAYOUT_ESTIMATES_HOOK) $(LAYOUT_COMMON) $(TOP_SDC) $(TOP_MACRO_LIBS_FF) $(STAGE_DIR)/scan_chains.txt \
-	  --value "env=$(call unquote,$(TOP_CORNERS_ENV))"
+	  $(TOP_DIR)/scan_chains_placed.txt --value "env=$(call unquote,$(TOP_CORNERS_ENV))" --value "parity=$(TOP_SCAN_PARITY)"
 
 $(TOP_STAMPS)/global_route: $(TOP_DIR)/7_cts.odb FORCE
 	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< flow/top/route_global.tcl flow/top/corners.tcl flow/top/summary.tcl $(LAYOUT_ESTIMATES_HOOK) $(LAYOUT_COMMON) $(TOP_SDC) \
@@ -132,7 +141,7 @@ $(TOP_STAMPS)/route: $(TOP_DIR)/8_global_route.odb FORCE
 	  --value "env=$(call unquote,$(TOP_CORNERS_ENV))"
 
 $(TOP_STAMPS)/eco: $(TOP_DIR)/9_route.odb FORCE
-	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< flow/top/eco.tcl flow/top/corners.tcl flow/top/summary.tcl $(LAYOUT_ESTIMATES_HOOK) $(LAYOUT_COMMON) $(TOP_SDC) \
+	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< flow/top/eco.tcl flow/common/spares.tcl flow/top/corners.tcl flow/top/summary.tcl $(LAYOUT_ESTIMATES_HOOK) $(LAYOUT_COMMON) $(TOP_SDC) \
 	  --value "env=$(call unquote,$(TOP_CORNERS_ENV))"
 
 # Synthesis, with the stages, queue SRAMs and monitor as library cells
@@ -156,13 +165,13 @@ $(TOP_DIR)/4_global.odb: $(TOP_STAMPS)/global
 	$(call layout_step,flow/top/place_global.tcl,$(TOP_DIR)/logs/4_global.log,$(TOP_LAYOUT_ENV) PLACE_DENSITY=$(TOP_PLACE_DENSITY))
 
 $(TOP_DIR)/5_stitch.odb: $(TOP_STAMPS)/stitch
-	$(call layout_step,flow/top/scan_stitch.tcl,$(TOP_DIR)/logs/5_stitch.log,$(TOP_LAYOUT_ENV))
+	$(call layout_step,flow/top/scan_stitch.tcl,$(TOP_DIR)/logs/5_stitch.log,$(TOP_LAYOUT_ENV) $(TOP_SPARE_ENV))
 
 $(TOP_DIR)/6_place.odb: $(TOP_STAMPS)/detail
 	$(call layout_step,flow/top/place_detail.tcl,$(TOP_DIR)/logs/6_place.log,$(TOP_LAYOUT_ENV))
 
 $(TOP_DIR)/7_cts.odb: $(TOP_STAMPS)/cts
-	$(call layout_step,flow/top/cts.tcl,$(TOP_DIR)/logs/7_cts.log,$(TOP_CORNERS_ENV))
+	$(call layout_step,flow/top/cts.tcl,$(TOP_DIR)/logs/7_cts.log,$(TOP_CORNERS_ENV) SCAN_PARITY="$(TOP_SCAN_PARITY)")
 
 $(TOP_DIR)/8_global_route.odb: $(TOP_STAMPS)/global_route
 	$(call layout_step,flow/top/route_global.tcl,$(TOP_DIR)/logs/8_global_route.log,$(TOP_CORNERS_ENV))
@@ -280,8 +289,10 @@ signoff-top: $(TOP_DIR)/final.gds $(TOP_DIR)/final.def check-power-sources-top
 	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS)
 
 # The stitch also writes the chains, one line each: ports, length and the
-# flip-flops from scan_in to scan_out.
-$(TOP_DIR)/scan_chains.txt: $(TOP_DIR)/5_stitch.odb ;
+# flip-flops from scan_in to scan_out. The clock tree step stitches them again
+# in clock order and writes the chains of the layout.
+$(TOP_DIR)/scan_chains_placed.txt: $(TOP_DIR)/5_stitch.odb ;
+$(TOP_DIR)/scan_chains.txt: $(TOP_DIR)/7_cts.odb ;
 
 # Static drop of the final layout, the flow's own estimate
 TOP_DROP_STEP ?= $(TOP_FINAL_STEP)

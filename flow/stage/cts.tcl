@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/stage/corners.tcl
 read_db $::env(LAYOUT_DIR)/6_place.odb
 source $::env(FLOW_DIR)/common/constraints.tcl
 source $::env(FLOW_DIR)/stage/timing_report.tcl
+source $::env(FLOW_DIR)/common/scan_order.tcl
 
 # Price clock wires on M5, where the trunks run
 # A layout tool that foretells extraction from its rules keeps those instead.
@@ -213,6 +214,12 @@ while { $mean < $target - $tolerance && [llength $line] < 6 } {
   }
 }
 set_dont_touch [concat $line $root $bank_tree]
+
+# Stitch the chains again in clock order
+# The tree is complete here and nothing has been repaired, so hold repair
+# sees only the new links.
+stitch_in_clock_order $::env(LAYOUT_DIR) $::env(SCAN_PARITY)
+estimate_parasitics -placement
 
 # Time the port budgets from the built tree
 set ::clock_tree_built 1

@@ -97,5 +97,8 @@ extract_parasitics -ext_model_file $::env(KIT_RCX_RULES)
 write_spef $::env(LAYOUT_DIR)/10_eco.spef
 read_spef $::env(LAYOUT_DIR)/10_eco.spef
 report_step_timing $reports
+# Write the spare map of the final layout
+source $::env(FLOW_DIR)/common/spares.tcl
+write_spare_map $::env(LAYOUT_DIR)/reports/spare_map.tsv
 write_db $::env(LAYOUT_DIR)/10_eco.odb
 write_def $::env(LAYOUT_DIR)/10_eco.def

@@ -1,10 +1,23 @@
 # Scan chain stitching
 
 source $::env(FLOW_DIR)/common/libraries.tcl
+source $::env(FLOW_DIR)/common/spares.tcl
 read_db $::env(LAYOUT_DIR)/4_global.odb
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# Insert the spare groups, clear of the banks
+set keep_out {}
+set margin [expr {round($::env(SPARE_MACRO_MARGIN) * $dbu)}]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    lappend keep_out [lmap value [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]] { expr {$value / double($dbu)} }]
+  }
+}
+insert_spares $::env(SPARE_MIX) $::env(SPARE_REACH) $::env(SPARE_SHARE) $keep_out $::env(LAYOUT_DIR)/spares
 set port_buffer [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
 if { $port_buffer == "NULL" } {
   error "scan_stitch: no cell $::env(SCAN_PORT_BUFFER)"
@@ -90,7 +103,7 @@ proc output_net { block inst } {
 }
 
 # Wire each chain
-set chain_file [open $::env(LAYOUT_DIR)/scan_chains.txt w]
+set chain_file [open $::env(LAYOUT_DIR)/scan_chains_placed.txt w]
 foreach scan_input $scan_inputs order $orders {
   set index [string trim [string range $scan_input 7 end] {[]}]
   set scan_output [expr {$index eq "" ? "scan_out" : "scan_out\[$index\]"}]
@@ -155,6 +168,7 @@ foreach scan_input $scan_inputs order $orders {
   puts $chain_file [join [list $scan_input $scan_output [llength $order] {*}[lmap flop $order { [lindex $flop 0] getName }]] " "]
 }
 close $chain_file
+write_spare_map $::env(LAYOUT_DIR)/reports/5_stitch/spare_map.tsv
 
 # Check that no scan input is left on the enable
 foreach flop $flops {

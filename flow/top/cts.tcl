@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/top/corners.tcl
 read_db $::env(LAYOUT_DIR)/6_place.odb
 source $::env(FLOW_DIR)/common/constraints.tcl
 source $::env(FLOW_DIR)/top/clock_groups.tcl
+source $::env(FLOW_DIR)/common/scan_order.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -485,6 +486,12 @@ foreach inst $hand_built {
   set_dont_touch [get_nets -of_objects [get_pins [get_full_name $inst]/Y]]
 }
 
+# Stitch the chains again in clock order
+# The tree is complete here and nothing has been repaired, so hold repair
+# sees only the new links.
+estimate_parasitics -placement
+stitch_in_clock_order $::env(LAYOUT_DIR) $::env(SCAN_PARITY)
+
 # Report the tree
 estimate_parasitics -placement
 set reports $::env(LAYOUT_DIR)/reports/7_cts
@@ -509,7 +516,7 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 10
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 10
+repair_hold 10 0 40
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -51,7 +51,7 @@ if { $misses > 0 || $electrical > 0 } {
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin $margin
   unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin $margin
+  repair_hold $margin 0 40
   detailed_placement
   set touched [dict create]
   foreach inst [$block getInsts] {
@@ -82,6 +82,9 @@ if { $misses > 0 || $electrical > 0 } {
   puts "eco: $antennas antenna violations"
 }
 
+# Write the spare map of the final layout
+source $::env(FLOW_DIR)/common/spares.tcl
+write_spare_map $::env(LAYOUT_DIR)/reports/spare_map.tsv
 write_db $::env(LAYOUT_DIR)/10_eco.odb
 write_def $::env(LAYOUT_DIR)/10_eco.def
 

@@ -28,7 +28,7 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 5
+repair_hold 5 0 40
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 check_placement -verbose

@@ -1,12 +1,37 @@
 # Top scan chains
 
 source $::env(FLOW_DIR)/common/libraries.tcl
+source $::env(FLOW_DIR)/common/spares.tcl
 read_db $::env(LAYOUT_DIR)/4_global.odb
 source $::env(FLOW_DIR)/common/constraints.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chains 4
+
+# Insert the spare groups
+# Groups keep clear of the macros, of the monitor by its keep-out and of the
+# fences, whose legalizer admits only their own cells.
+set keep_out {}
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  set margin $::env(SPARE_MACRO_MARGIN)
+  if { [[$inst getMaster] getName] eq "tv_monitor" } {
+    set margin $::env(SPARE_MONITOR_MARGIN)
+  }
+  set margin [expr {round($margin * $dbu)}]
+  set box [$inst getBBox]
+  lappend keep_out [lmap value [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]] { expr {$value / double($dbu)} }]
+}
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    lappend keep_out [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($dbu)} }]
+  }
+}
+insert_spares $::env(SPARE_MIX) $::env(SPARE_REACH) $::env(SPARE_SHARE) $keep_out $::env(LAYOUT_DIR)/spares
 
 proc centre { inst } {
   set box [$inst getBBox]
@@ -117,7 +142,7 @@ foreach order $orders {
     $si connect $previous
     set output [[$inst findITerm QN] getNet]
     if { $output eq "NULL" } {
-      set output [odb::dbNet_create $block scan_link_$chain\_[llength [$previous getITerms]]]
+      set output [odb::dbNet_create $block "[$inst getName]_scan"]
       [$inst findITerm QN] connect $output
     }
     set previous $output
@@ -144,7 +169,7 @@ foreach order $orders {
 }
 
 # Write the chains, one line each: ports, length and flip-flops from scan_in to scan_out
-set out [open $::env(LAYOUT_DIR)/scan_chains.txt w]
+set out [open $::env(LAYOUT_DIR)/scan_chains_placed.txt w]
 puts $out [join $chain_lines \n]
 close $out
 puts [format "scan_stitch: %.0f um of links by Manhattan distance" [expr {$wire / double($dbu)}]]
@@ -164,12 +189,13 @@ foreach cell [get_cells -hierarchical -filter "ref_name =~ SDFH*" *] {
 }
 
 # Remove the scan_en buffers that only fed scan inputs
+# The spare buffers drive nothing by design and stay.
 set removed 0
 set again 1
 while { $again } {
   set again 0
   foreach inst [$block getInsts] {
-    if { ![string match BUF* [[$inst getMaster] getName]] } {
+    if { ![string match BUF* [[$inst getMaster] getName]] || [string match eco_spare_* [$inst getName]] } {
       continue
     }
     set output [[$inst findITerm Y] getNet]
@@ -185,5 +211,6 @@ while { $again } {
 }
 puts "scan_stitch: $removed buffers without loads removed"
 
+write_spare_map $::env(LAYOUT_DIR)/reports/5_stitch/spare_map.tsv
 write_db $::env(LAYOUT_DIR)/5_stitch.odb
 write_def $::env(LAYOUT_DIR)/5_stitch.def
