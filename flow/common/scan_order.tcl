@@ -38,7 +38,7 @@ proc stitch_in_clock_order { layout_dir parity } {
         [expr {[get_property $pin arrival_max_rise] / 1.05}]]
     }
     dict set heads [lindex $ports 0] [[[$block findInst [lindex $names 0]] findITerm SI] getNet]
-    dict set tails [lindex $ports 0] [scan_tail_loads [$block findInst [lindex $names end]]]
+    dict set tails [lindex $ports 0] [list [scan_tail_input [lindex $ports 1]]]
   }
   close $table
   set ports [open $work/ports.txt w]
@@ -144,43 +144,34 @@ proc scan_output_net { inst } {
   error "scan_order: [$inst getName] has no output"
 }
 
-# Loads that carry a chain's last flip-flop to its scan_out port
-# They are the inputs on the flip-flop's output net that lead through buffers
-# alone to a scan_out port.
-proc scan_tail_loads { inst } {
-  set found {}
-  set net [scan_output_net $inst]
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      continue
-    }
-    if { [scan_reaches_port [$iterm getInst]] } {
-      lappend found $iterm
-    }
+# Input that carries a chain's last flip-flop to its scan_out port
+# The walk goes back from the port through buffers that feed nothing else,
+# so that a buffer that repair shared with functional loads stays where it
+# is.
+proc scan_tail_input { port } {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  set buffer [scan_driver $net]
+  if { $buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]] } {
+    error "scan_order: $port has no port buffer"
   }
-  if { $found eq {} } {
-    error "scan_order: the output of [$inst getName] reaches no scan_out port"
+  while { 1 } {
+    set input [$buffer findITerm A]
+    set upstream [$input getNet]
+    set driver [scan_driver $upstream]
+    set loads [llength [lmap iterm [$upstream getITerms] { if { [$iterm isOutputSignal] } continue; set iterm }]]
+    if { $driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || $loads != 1
+         || [llength [$upstream getBTerms]] > 0 } {
+      return $input
+    }
+    set buffer $driver
   }
-  return $found
 }
 
-proc scan_reaches_port { inst } {
-  if { ![string match BUF* [[$inst getMaster] getName]] } {
-    return 0
-  }
-  set net [[$inst findITerm Y] getNet]
-  if { $net eq "NULL" } {
-    return 0
-  }
-  foreach bterm [$net getBTerms] {
-    if { [string match scan_out* [$bterm getName]] } {
-      return 1
-    }
-  }
+proc scan_driver { net } {
   foreach iterm [$net getITerms] {
-    if { ![$iterm isOutputSignal] && [scan_reaches_port [$iterm getInst]] } {
-      return 1
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
     }
   }
-  return 0
+  return ""
 }
