@@ -48,27 +48,35 @@ source /opt/signoff/sdc.tcl
 set mau_outside [at_mean_arrival clk]
 set mau_link [expr {0.6 * $mau_period}]
 
+# Boundary hold budget
+# Every level holds its outputs mau_hold_after ps after its own mean clock,
+# and takes its inputs as changing mau_change_after ps after it. The
+# difference covers the lateness of a neighbour's clock in flat hold timing,
+# with on-chip variation and common-path credit, at every boundary, corner
+# and mode (implementation plan, section Boundary hold budget).
+set mau_hold_after 30
+set mau_change_after 14
+
 # Vector links
 set mau_inputs [get_ports {in_valid in_data* in_pass* in_flags* out_ready}]
 set_input_delay {*}$mau_outside -max $mau_link $mau_inputs
-set_input_delay {*}$mau_outside -min 0 $mau_inputs
+set_input_delay {*}$mau_outside -min $mau_change_after $mau_inputs
 set mau_outputs [get_ports {in_ready out_valid out_data* out_pass* out_flags*}]
 set_output_delay {*}$mau_outside -max $mau_link $mau_outputs
-# Outputs hold for 50 ps after the mean clock, because a neighbour's registers may be clocked up to 50 ps later than this stage's.
-set_output_delay {*}$mau_outside -min -50 $mau_outputs
+set_output_delay {*}$mau_outside -min -$mau_hold_after $mau_outputs
 
 # Reset and stage number from the top
 set mau_inputs [get_ports {rst_n stage_id*}]
 set_input_delay {*}$mau_outside -max $mau_link $mau_inputs
-set_input_delay {*}$mau_outside -min 0 $mau_inputs
+set_input_delay {*}$mau_outside -min $mau_change_after $mau_inputs
 
 # Scan chains
 set mau_inputs [get_ports scan_in*]
 set_input_delay {*}$mau_outside -max $mau_link $mau_inputs
-set_input_delay {*}$mau_outside -min 0 $mau_inputs
+set_input_delay {*}$mau_outside -min $mau_change_after $mau_inputs
 set mau_outputs [get_ports scan_out*]
 set_output_delay {*}$mau_outside -max $mau_link $mau_outputs
-set_output_delay {*}$mau_outside -min -50 $mau_outputs
+set_output_delay {*}$mau_outside -min -$mau_hold_after $mau_outputs
 
 # Scan enable in the flow
 # Outside sign-off scan_en stays free, so that the flow also repairs hold on the shift paths.

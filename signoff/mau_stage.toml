@@ -17,11 +17,13 @@ name = "shift"
 sdc = ["constraints/mau_stage.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
-# Stage port budgets: 60% of the period outside each port
+# Stage port budgets: 60% of the period outside each port for setup, and
+# inputs that change 14 ps after the stage's mean clock at the earliest, the
+# boundary hold budget of the stage's constraints
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.5658]
+input_ns = [0.014, 0.5658]
 output_ns = [0.0, 0.5658]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 8.0
@@ -29,7 +31,7 @@ load_ff = 8.0
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 2.4]
+input_ns = [0.014, 2.4]
 output_ns = [0.0, 2.4]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 8.0
