@@ -3,6 +3,7 @@
 include tools/checks.mk
 -include scripts/gate_checks.mk
 -include scripts/power.mk
+-include scripts/boundary.mk
 
 CHECKS_DIR := build/checks
 REPORTS_DIR := build/reports
@@ -32,7 +33,7 @@ layout_layers = $(patsubst $(1)=%,%,$(filter $(1)=%,$(TOP_LAYOUT_ENV)))
 
 OWN_CHECKS_EXTRA ?=
 OWN_CHECKS := flat-timing clock-report monitor-report ir-split bounds fourstate check-top-layout timing-model monitor-views port-budgets \
-  lef-pins $(OWN_CHECKS_EXTRA)
+  lef-pins boundary-hold $(OWN_CHECKS_EXTRA)
 
 .PHONY: own-checks $(OWN_CHECKS) placed-views
 
