@@ -85,11 +85,14 @@ equiv-top equiv-top-placed: THREADS = $(TOP_THREADS)
 
 # Spare groups
 # The top's groups are half the stage's, since its logic is spread thin over
-# the regions and channels and reach sets their count.
+# the regions and channels and reach sets their count. The share is set at
+# insertion, and the top's cell area then grows by about a third with the
+# tree, hold repair and repair (1,959 to 2,600 um2), so 3.3% there ends near
+# 2.5% of the finished level.
 TOP_SPARE_MIX = ff SDFHx1_ASAP7_75t_R 2 cg ICGx1_ASAP7_75t_R 1 nand NAND2x1_ASAP7_75t_R 1 nor NOR2x1_ASAP7_75t_R 1 \
   aoi AOI22x1_ASAP7_75t_R 1 oai OAI22x1_ASAP7_75t_R 1 xor XOR2x1_ASAP7_75t_R 1 inv INVx2_ASAP7_75t_R 1 \
   buf BUFx2_ASAP7_75t_R 1 tiehi TIEHIx1_ASAP7_75t_R 1 tielo TIELOx1_ASAP7_75t_R 1
-TOP_SPARE_ENV = SPARE_MIX="$(TOP_SPARE_MIX)" SPARE_REACH=15 SPARE_SHARE=2.3 SPARE_MACRO_MARGIN=1 SPARE_MONITOR_MARGIN=7
+TOP_SPARE_ENV = SPARE_MIX="$(TOP_SPARE_MIX)" SPARE_REACH=15 SPARE_SHARE=3.3 SPARE_MACRO_MARGIN=1 SPARE_MONITOR_MARGIN=7
 TOP_SCAN_PARITY = even even even odd
 
 # Content stamps
