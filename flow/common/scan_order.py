@@ -39,17 +39,14 @@ def lengths_for(total, parities):
     count = len(parities)
     if total % 2 != sum(parities) % 2:
         raise SystemExit(f"scan_order: {total} flip-flops cannot fill chains of parities {parities}")
-    lengths = []
-    for index, parity in enumerate(parities):
-        length = total // count
-        if length % 2 != parity:
-            length += 1 if index % 2 == 0 else -1
-        lengths.append(length)
-    index = 0
-    while sum(lengths) != total:
-        step = 2 if sum(lengths) < total else -2
-        lengths[index % count] += step
-        index += 1
+    share = total / count
+    lengths = [min((length for length in (math.floor(share) - 1, math.floor(share), math.ceil(share),
+                                          math.ceil(share) + 1) if length % 2 == parity),
+                   key=lambda length: abs(length - share)) for parity in parities]
+    while sum(lengths) < total:
+        lengths[lengths.index(min(lengths))] += 2
+    while sum(lengths) > total:
+        lengths[lengths.index(max(lengths))] -= 2
     return lengths
 
 
