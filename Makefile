@@ -333,9 +333,10 @@ scan-sim-stage: $(STAGE_DIR)/$(STAGE_SCAN_STEP).v $(STAGE_DIR)/scan_chains.txt f
 	$(call simulate,$(STAGE_SCAN_DIR),scan_shift_tb)
 	$(PYTHON) flow/common/scan_shift.py check --chains $(STAGE_DIR)/scan_chains.txt --log $(STAGE_SCAN_DIR)/sim.log
 
-# Continuous integration, synthesis through global placement
-ci-stage: $(STAGE_DIR)/reports/4_global/layout.tsv $(STAGE_DIR)/4_global.v
-	$(PYTHON) flow/stage/check_layout.py $(STAGE_DIR)/reports/4_global --log $(STAGE_DIR)/logs/4_global.log \
+# Continuous integration, synthesis through global placement and the spares
+# The placed check reads the stitch step, which adds the spare groups.
+ci-stage: $(STAGE_DIR)/reports/5_stitch/layout.tsv $(STAGE_DIR)/4_global.v
+	$(PYTHON) flow/stage/check_layout.py $(STAGE_DIR)/reports/5_stitch --log $(STAGE_DIR)/logs/4_global.log \
 	  --utilization $(STAGE_PLACED_UTILIZATION)
 	$(call equivalence,$(STAGE_DIR)/equiv/global,$(STAGE),$(STAGE_RTL),$(STAGE_DIR)/4_global.v,$(STAGE_DIR)/synth/stages,$(STAGE_EQ_LIBS),scan_en)
 
