@@ -64,12 +64,15 @@ $(REPORTS_DIR)/monitor_interface.txt:
 	$(MAKE) --no-print-directory monitor-report || test -s $@
 
 # The scan description gives all sixteen chains of the block from its ports,
-# with the stage chains under each stage's instance name.
+# with the stage chains under each stage's instance name, and the spare maps
+# give every spare cell of each level with its place.
 handoff: $(HANDOFF_VIEWS) $(TOP_DIR)/final.gds $(TOP_DIR)/$(TOP_FINAL_STEP).v $(STAGE_DIR)/$(STAGE_FINAL_STEP).v \
   $(HANDOFF_SDC) $(HANDOFF_REPORTS) $(TOP_DIR)/scan_chains.txt $(STAGE_DIR)/scan_chains.txt flow/top/scan_chains.py
 	@mkdir -p $(HANDOFF_DIR)/spef $(HANDOFF_DIR)/sdc $(HANDOFF_DIR)/reports
 	$(PYTHON) flow/top/scan_chains.py --top $(TOP_DIR)/scan_chains.txt --stage $(STAGE_DIR)/scan_chains.txt \
 	  --rtl rtl/$(TOP).sv --out $(HANDOFF_DIR)/scan_chains.txt
+	cp $(TOP_DIR)/reports/spare_map.tsv $(HANDOFF_DIR)/spare_map_$(TOP).tsv
+	cp $(STAGE_DIR)/reports/spare_map.tsv $(HANDOFF_DIR)/spare_map_$(STAGE).tsv
 	cp $(TOP_DIR)/final.gds $(HANDOFF_DIR)/$(TOP).gds
 	cp $(TOP_DIR)/$(TOP_FINAL_STEP).v $(HANDOFF_DIR)/$(TOP).v
 	cp $(STAGE_DIR)/$(STAGE_FINAL_STEP).v $(HANDOFF_DIR)/$(STAGE).v
