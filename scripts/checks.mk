@@ -68,11 +68,21 @@ fourstate:
 	  --simulate-random '$(SIMULATE_RANDOM_START)' --scratch $(CHECKS_DIR)/fourstate \
 	  $(FOURSTATE_OPTIONS)
 
-# Floorplan targets of the top
+# Floorplan targets of the top, spare cells and scan chains of both levels
+# The chain parities are those of release 2.0, because the chip's patterns
+# count the inversions along each chain.
+CHECKS_STAGE_CHAINS ?= $(dir $(CHECKS_STAGE_DEF))scan_chains.txt
+CHECKS_TOP_CHAINS ?= $(dir $(CHECKS_TOP_DEF))scan_chains.txt
+CHECKS_STAGE_SPARES ?= $(dir $(CHECKS_STAGE_DEF))reports/spare_map.tsv
+CHECKS_TOP_SPARES ?= $(dir $(CHECKS_TOP_DEF))reports/spare_map.tsv
+
 check-top-layout:
 	$(PYTHON) scripts/check_top_layout.py $(CHECKS_TOP_DEF) --stage-def $(CHECKS_STAGE_DEF) \
 	  $(addprefix --lef ,$(TOP_LEFS) $(BANK_RAM_LEF)) \
 	  --signal-layers $(call layout_layers,SIGNAL_LAYERS) --clock-layers $(call layout_layers,CLOCK_LAYERS) \
+	  --stage-chains $(CHECKS_STAGE_CHAINS) --top-chains $(CHECKS_TOP_CHAINS) \
+	  --stage-spare-map $(CHECKS_STAGE_SPARES) --top-spare-map $(CHECKS_TOP_SPARES) \
+	  --stage-parity odd,odd,even --top-parity even,even,even,odd --rtl-dir rtl \
 	  $(CHECKS_LAYOUT_OPTIONS)
 
 # Timing views of both levels against their routed netlists, at every corner
