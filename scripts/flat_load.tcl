@@ -15,7 +15,8 @@ foreach stage $::env(FLAT_STAGES) {
 }
 
 # Count driven nets without parasitics
-# A dangling output has no net in the parasitics, so it is left out.
+# A dangling output, such as a spare gate's, has no net in the parasitics
+# (the timer gives NULL for it), so it is left out.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set bare {}
 foreach line [split $annotation "\n"] {
@@ -28,7 +29,7 @@ foreach line [split $annotation "\n"] {
   } else {
     set net [get_nets -quiet $name]
   }
-  if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] > 1} {
+  if {$net ne "" && $net ne "NULL" && [llength [get_pins -quiet -of_objects $net]] > 1} {
     lappend bare $name
   }
 }

@@ -38,7 +38,8 @@ if {$::env(MODEL_SPEF) ne ""} {
     } else {
       set net [get_nets -quiet $name]
     }
-    if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] > 1} {
+    # A spare gate's open output has no net, which the timer gives as NULL.
+    if {$net ne "" && $net ne "NULL" && [llength [get_pins -quiet -of_objects $net]] > 1} {
       lappend bare $name
     }
   }
