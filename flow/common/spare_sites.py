@@ -45,11 +45,22 @@ def main():
     keep_out = read_boxes(args.keep_out)
     print(f"spare_sites: {len(cells)} cells, {len(keep_out)} boxes kept out")
 
-    # Leave out cells that global placement left over a macro
-    # Legalizing moves them to the macro's edge, in reach of the groups beside it.
-    over = [cell for cell in cells if inside(cell, keep_out, 0.0)]
-    cells = [cell for cell in cells if not inside(cell, keep_out, 0.0)]
-    print(f"spare_sites: {len(over)} cells over a macro or keep-out left out")
+    # Move cells that global placement left over a macro to its nearest edge
+    # Legalizing takes them there, and a group must reach them where they land.
+    moved = 0
+    for index, cell in enumerate(cells):
+        for _ in range(len(keep_out)):
+            box = next((box for box in keep_out if inside(cell, [box], 0.0)), None)
+            if box is None:
+                break
+            x, y = cell
+            exits = [(box[0] - 0.5 - x, 0.0), (box[2] + 0.5 - x, 0.0), (0.0, box[1] - 0.5 - y), (0.0, box[3] + 0.5 - y)]
+            dx, dy = min(exits, key=lambda step: abs(step[0]) + abs(step[1]))
+            cell = (x + dx, y + dy)
+        if cell != cells[index]:
+            cells[index] = cell
+            moved += 1
+    print(f"spare_sites: {moved} cells over a macro or keep-out taken to its edge")
 
     # Candidates on a grid under the cells
     candidates = sorted({(round(x / args.grid) * args.grid, round(y / args.grid) * args.grid) for x, y in cells})

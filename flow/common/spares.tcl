@@ -100,6 +100,15 @@ proc insert_spares { mix reach share keep_out work } {
     }
     set scan_enable [[[lindex $nearest 1] findITerm SE] getNet]
 
+    set fence "NULL"
+    foreach region [$block getRegions] {
+      foreach box [$region getBoundaries] {
+        if { $x * $dbu >= [$box xMin] && $x * $dbu <= [$box xMax] && $y * $dbu >= [$box yMin] && $y * $dbu <= [$box yMax] } {
+          set fence $region
+        }
+      }
+    }
+
     set high [odb::dbNet_create $block ${prefix}_high]
     set low [odb::dbNet_create $block ${prefix}_low]
     set gated [odb::dbNet_create $block ${prefix}_clock]
@@ -120,6 +129,9 @@ proc insert_spares { mix reach share keep_out work } {
         $inst setLocation [expr {round(($x - 2.5 + $row_x) * $dbu)}] \
           [expr {round(($y + 0.27 * ($row - 1)) * $dbu)}]
         $inst setPlacementStatus PLACED
+        if { $fence ne "NULL" } {
+          $fence addInst $inst
+        }
         set row_x [expr {$row_x + $width}]
 
         switch $role {

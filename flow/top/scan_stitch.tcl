@@ -10,8 +10,8 @@ set dbu [$block getDbUnitsPerMicron]
 set chains 4
 
 # Insert the spare groups
-# Groups keep clear of the macros, of the monitor by its keep-out and of the
-# fences, whose legalizer admits only their own cells.
+# Groups keep clear of the macros and of the monitor by its keep-out. A group
+# in a fence joins the fence, whose legalizer admits only its own cells.
 set keep_out {}
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
@@ -25,11 +25,6 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   lappend keep_out [lmap value [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
     [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]] { expr {$value / double($dbu)} }]
-}
-foreach region [$block getRegions] {
-  foreach box [$region getBoundaries] {
-    lappend keep_out [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($dbu)} }]
-  }
 }
 insert_spares $::env(SPARE_MIX) $::env(SPARE_REACH) $::env(SPARE_SHARE) $keep_out $::env(LAYOUT_DIR)/spares
 
