@@ -17,15 +17,14 @@ set south_middle [$block findRegion south_middle]
 # Targets at SS
 # Every flip-flop of the block is clocked at 545 to 595 ps, at most 590 ps
 # to leave margin under the chip's cap, and the port registers at 560 to
-# 595 ps. The top's own flip-flops land about 31 ps later in sign-off's
-# flat timing than this step's estimate: 13 ps come from the repair and
-# legalization at the end of this step, 5 ps from routing and 13 ps from
-# sign-off's extraction, with the latest on the long branch to the queue in
-# the west region (r21). The stage pins' hand-built branch and the SRAM
-# branch land within 2 ps of their aims. So the top's flip-flops aim at
-# 537 ps and the stages at 568 ps. A stage's pin aims at that less the
-# stage's own tree, as its view gives it.
-set flop_target 537.0
+# 595 ps. The top's own flip-flops land later in sign-off's flat timing
+# than this step's estimate, by 31 ps in 2.0 (r21) and by 5 ps in the first
+# build of 2.1 at the same aim (r23), with the port registers then at 535.6
+# to 551.7 ps. Where the 26 ps went was not traced. The stage pins'
+# hand-built branch and the SRAM branch land within 2 ps of their aims. So
+# the top's flip-flops aim at 565 ps and the stages at 568 ps. A stage's pin
+# aims at that less the stage's own tree, as its view gives it.
+set flop_target 565.0
 set stage_aim 568.0
 set stage_tree [clock_tree_path $::env(STAGE_VIEW_SS)]
 set stage_target [expr {$stage_aim - $stage_tree}]
