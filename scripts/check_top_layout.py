@@ -189,7 +189,8 @@ def read_def(path):
                     at = tokens.index("LAYERS")
                     layout["vias"][tokens[1]] = tokens[at + 1:at + 4]
             elif section == "COMPONENTS":
-                component = {"master": tokens[2], "status": "UNPLACED", "origin": None, "orient": None}
+                component = {"master": tokens[2], "status": "UNPLACED", "origin": None, "orient": None,
+                             "source": tokens[tokens.index("SOURCE") + 1] if "SOURCE" in tokens[:-1] else None}
                 for status in ("PLACED", "FIXED", "COVER"):
                     if status in tokens:
                         at = tokens.index(status)
@@ -663,7 +664,16 @@ def check_spares(level, layout, lef, wiring, args, map_path):
     return faults, groups
 
 
-def check_reach(level, layout, lef, args, groups, gaps):
+def on_long_wire(wiring, name, master):
+    """A gate that timing repair built into a chain of repeaters: every other cell on its nets is a buffer."""
+    if re.match(r"(SDF|DFF|ICG)", master) or wiring.layout["components"][name].get("source") != "TIMING":
+        return False
+    others = [cell for pin in wiring.pins_of(name, True) + wiring.pins_of(name, False)
+              for cell, _ in wiring.other_pins(name, pin)]
+    return bool(others) and all(cell != "PIN" and re.match(r"(BUF|HB)", wiring.master(cell) or "") for cell in others)
+
+
+def check_reach(level, layout, lef, args, groups, gaps, wiring):
     """Distance from every flip-flop and logic gate to the nearest spare group."""
     faults = []
     units = layout["units"]
@@ -677,6 +687,7 @@ def check_reach(level, layout, lef, args, groups, gaps):
         return min(math.hypot(gx - x, gy - y) for gx, gy in centres)
 
     judged = 0
+    wired = []
     beyond = []
     worst = (0.0, None)
     gap_cells, gap_worst = 0, 0.0
@@ -684,6 +695,9 @@ def check_reach(level, layout, lef, args, groups, gaps):
         if name.startswith(args.spare_prefix) or component["origin"] is None:
             continue
         if not reach_cell(component["master"], lef["masters"][component["master"]]):
+            continue
+        if on_long_wire(wiring, name, component["master"]):
+            wired.append(name)
             continue
         judged += 1
         x, y = centre_of(component, lef, units)
@@ -697,7 +711,8 @@ def check_reach(level, layout, lef, args, groups, gaps):
             gap_worst = max(gap_worst, distance)
     text = f"{worst[0]:.2f} um at {worst[1]}" if centres else "no groups"
     print(f"  {level} reach leaves out buffers (BUF*), delay cells (HB*), clock inverters (CKINV*), tie cells, "
-          "taps, fill, decap, macros and the spares")
+          "taps, fill, decap, macros and the spares, and gates that timing repair made (SOURCE TIMING) whose "
+          f"every neighbour is a buffer, built into long wires ({len(wired)}" + (f", such as {wired[0]})" if wired else ")"))
     print(f"  {level} reach: {judged} flip-flops and logic gates, {len(beyond)} beyond {args.reach} um, worst {text}")
     if gaps:
         print(f"  {level} reach in the channels and the monitor gap: {gap_cells} cells, worst "
@@ -1039,7 +1054,7 @@ def main():
         wiring = Connections(layout, lef)
         found, groups = check_spares(level, layout, lef, wiring, args, spare_map)
         faults += found
-        faults += check_reach(level, layout, lef, args, groups, level_gaps)
+        faults += check_reach(level, layout, lef, args, groups, level_gaps, wiring)
         faults += check_chains(level, layout, wiring, chain_file, count, parity.split(","), args.chain_spread,
                                level == "top", args.spare_prefix)
 
