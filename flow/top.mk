@@ -85,14 +85,15 @@ equiv-top equiv-top-placed: THREADS = $(TOP_THREADS)
 
 # Spare groups
 # The top's groups are half the stage's, since its logic is spread thin over
-# the regions and channels and reach sets their count. The share is set at
-# insertion, and the top's cell area then grows by about a third with the
-# tree, hold repair and repair (1,959 to 2,600 um2), so 3.3% there ends near
-# 2.5% of the finished level.
+# the regions and channels and reach sets their count. They stand within
+# 17 um of the cells, since 15 um took 47 groups, 3.4% of the finished top's
+# cell area (r23), and cells moved less than 1 um from their estimate in the
+# stage. The share is set at insertion, and the top's cell area then grows by
+# about a third with the tree, hold repair and repair (1,970 to 2,610 um2).
 TOP_SPARE_MIX = ff SDFHx1_ASAP7_75t_R 2 cg ICGx1_ASAP7_75t_R 1 nand NAND2x1_ASAP7_75t_R 1 nor NOR2x1_ASAP7_75t_R 1 \
   aoi AOI22x1_ASAP7_75t_R 1 oai OAI22x1_ASAP7_75t_R 1 xor XOR2x1_ASAP7_75t_R 1 inv INVx2_ASAP7_75t_R 1 \
   buf BUFx2_ASAP7_75t_R 1 tiehi TIEHIx1_ASAP7_75t_R 1 tielo TIELOx1_ASAP7_75t_R 1
-TOP_SPARE_ENV = SPARE_MIX="$(TOP_SPARE_MIX)" SPARE_REACH=15 SPARE_SHARE=3.3 SPARE_MACRO_MARGIN=1 SPARE_MONITOR_MARGIN=7
+TOP_SPARE_ENV = SPARE_MIX="$(TOP_SPARE_MIX)" SPARE_REACH=17 SPARE_SHARE=3.0 SPARE_MACRO_MARGIN=1 SPARE_MONITOR_MARGIN=7
 TOP_SCAN_PARITY = even even even odd
 
 # Content stamps

@@ -37,10 +37,21 @@ proc insert_spares { mix reach share keep_out work } {
   file mkdir $work
 
   # Write the cells and boxes for the placing
+  # The tree step moves each SRAM's clock gate beside the SRAM's clock pin,
+  # so a gate is counted there.
   set cells [spare_reach_cells]
   set stream [open $work/cells.txt w]
   foreach inst $cells {
-    puts $stream [join [spare_centre $inst]]
+    set place [spare_centre $inst]
+    if { [string match ICG* [[$inst getMaster] getName]] } {
+      foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if { [[[$iterm getInst] getMaster] isBlock] } {
+          set box [$iterm getBBox]
+          set place [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+        }
+      }
+    }
+    puts $stream [join $place]
   }
   close $stream
   set stream [open $work/keep_out.txt w]
