@@ -266,10 +266,10 @@ $(STAGE_DIR)/reports/%/layout.tsv: $(STAGE_DIR)/%.odb flow/stage/report.tcl
 	$(call layout_step,flow/stage/report.tcl,$(STAGE_DIR)/logs/report_$*.log,$(STAGE_LAYOUT_ENV) REPORT_STEP=$*)
 
 # The placed rows stand at 48.5% with the read-back logic of 1.1, and the
-# spare groups add 1.2 points. The clock tree, hold cells and repair take
+# spare groups add 1.4 points. The clock tree, hold cells and repair take
 # them to about 53% once routed (implementation plan, sections Size and
 # Spare cells).
-STAGE_PLACED_UTILIZATION = 49.7
+STAGE_PLACED_UTILIZATION = 49.9
 STAGE_ROUTED_UTILIZATION = 53.0
 
 report-stage: $(STAGE_DIR)/reports/6_place/layout.tsv
