@@ -17,14 +17,15 @@ set south_middle [$block findRegion south_middle]
 # Targets at SS
 # Every flip-flop of the block is clocked at 545 to 595 ps, at most 590 ps
 # to leave margin under the chip's cap, and the port registers at 560 to
-# 595 ps. The top's own flip-flops land later in sign-off's flat timing
-# than this step's estimate, by 31 ps in 2.0 (r21) and by 5 ps in the first
-# build of 2.1 at the same aim (r23), with the port registers then at 535.6
-# to 551.7 ps. Where the 26 ps went was not traced. The stage pins'
-# hand-built branch and the SRAM branch land within 2 ps of their aims. So
-# the top's flip-flops aim at 565 ps and the stages at 568 ps. A stage's pin
-# aims at that less the stage's own tree, as its view gives it.
-set flop_target 565.0
+# 595 ps. The top's port registers spread from 12 ps before the top's mean
+# to 9 ps after it, and its latest flip-flops 18 ps after it, so the top's
+# mean must land at 573 to 577 ps in sign-off's flat timing. Flat timing
+# reads it 2 to 8 ps later than this step's estimate once the tap is sized
+# after repair (r23). The stage pins' hand-built branch and the SRAM branch
+# land within 2 ps of their aims. So the top's flip-flops aim at 570 ps and
+# the stages at 568 ps. A stage's pin aims at that less the stage's own
+# tree, as its view gives it.
+set flop_target 570.0
 set stage_aim 568.0
 set stage_tree [clock_tree_path $::env(STAGE_VIEW_SS)]
 set stage_target [expr {$stage_aim - $stage_tree}]
@@ -501,6 +502,15 @@ puts $out $table
 close $out
 puts $table
 
+# Keep the built tree, the clock gates and the spare flip-flops as they are
+# Setup repair sizes every cell that it may, and in the first builds of 2.1
+# it shrank the register gates until the top's flip-flops landed 13 to 24 ps
+# after this step's estimate, so the tree is settled here.
+set tree_cells [concat [get_cells -quiet clkbuf_*] [get_cells -quiet clkload*] \
+  [get_cells -quiet -filter "ref_name =~ ICG*" *] [get_cells -quiet eco_spare_*_ff*]]
+set_dont_touch $tree_cells
+puts "cts: [llength $tree_cells] cells of the built tree and spare gates kept from repair"
+
 # Time with the tree and repair at both corners
 # The port budgets count from the mean arrival at the registers once the tree
 # is built, so the constraints are read again.
@@ -516,6 +526,34 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 10
 unset_case_analysis [get_ports scan_en]
 repair_hold 10 0 40
+
+# Size the flip-flops' tap again after repair
+# Repair moved the flip-flops' mean 11 to 24 ps later than the tree's
+# estimate in the first builds of 2.1, without touching a cell of the tree,
+# so the tap is chosen again on the repaired netlist. Later hold repair
+# covers the shift.
+estimate_parasitics -placement
+set tap_nets [get_nets [lmap net [lrange $line_nets 0 $line_used] { $net getName }]]
+unset_dont_touch [concat [get_cells [$flop_tap_buffer getName]] $tap_nets]
+set kept ""
+foreach candidate [list $flop_tap [expr {$flop_tap - 1}] [expr {$flop_tap + 1}]] {
+  if { $candidate < 0 || $candidate > $line_used } {
+    continue
+  }
+  connect_tap [list [$flop_tap_buffer findITerm A]] [lindex $line_nets $candidate]
+  set result [size_tap $flop_tap_buffer $flops $flop_target]
+  if { $kept eq "" || [lindex $result 0] < [lindex $kept 0] } {
+    set kept [list {*}$result $candidate]
+  }
+}
+lassign $kept miss size flop_tap
+connect_tap [list [$flop_tap_buffer findITerm A]] [lindex $line_nets $flop_tap]
+$flop_tap_buffer swapMaster [[ord::get_db] findMaster $size]
+set_dont_touch [concat [get_cells [$flop_tap_buffer getName]] $tap_nets]
+estimate_parasitics -placement
+puts [format "cts: after repair, flip-flops on tap %d through %s, mean %.1f ps at SS" $flop_tap $size \
+  [mean_arrival $flops ss]]
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
