@@ -22,10 +22,10 @@ set south_middle [$block findRegion south_middle]
 # mean must land at 573 to 577 ps in sign-off's flat timing. Flat timing
 # reads it 2 to 8 ps later than this step's estimate once the tap is sized
 # after repair (r23). The stage pins' hand-built branch and the SRAM branch
-# land within 2 ps of their aims. So the top's flip-flops aim at 566 ps and
+# land within 2 ps of their aims. So the top's flip-flops aim at 570 ps and
 # the stages at 568 ps. A stage's pin aims at that less the stage's own
 # tree, as its view gives it.
-set flop_target 566.0
+set flop_target 570.0
 set stage_aim 568.0
 set stage_tree [clock_tree_path $::env(STAGE_VIEW_SS)]
 set stage_target [expr {$stage_aim - $stage_tree}]
@@ -132,11 +132,7 @@ dict for { gate sinks } $gated {
       break
     }
     set step [expr {[clock_arrival [get_pins [$driver getName]/Y] ss] - [clock_arrival [get_pins [$driver getName]/A] ss]}]
-    # A spare gate stands apart from the logic, and its routed clock wire
-    # came out up to 20 ps later than this estimate (r23), so it moves up
-    # while its registers are later than the rest at all.
-    set spare [string match eco_spare_* $gate]
-    if { $late < ($spare ? 0.0 : $step / 2) } {
+    if { $late < $step / 2 } {
       break
     }
     $clock_pin disconnect
@@ -406,7 +402,7 @@ proc trim { prefix from to } {
 # stands ahead of the flip-flops by the gate's delay. The pins aim at
 # 568 ps, where the flip-flops land in flat timing.
 set ram_sinks [get_pins -of_objects [get_cells -filter "ref_name == fakeregfile_64x64" *] -filter "name =~ *clk"]
-set ram_target 572.0
+set ram_target 568.0
 set ram_tap_index 0
 proc settle_rams { last } {
   global ram_tap ram_sinks ram_target line_nets ram_tap_index
