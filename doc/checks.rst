@@ -16,6 +16,14 @@ finished sign-off runs under
 ``build/signoff`` and the final layouts, so you run them once both sign-off
 runs have passed.
 
+Release 2.1 adds ``make boundary-hold``, which measures the lateness of
+each level's clock over its neighbour's in flat hold timing at every level
+boundary and holds it to the stage's boundary hold budget (Boundary hold
+budget, below). The floorplan check also holds the spare cells and the scan
+chains of both levels. ``make analysis-delay-cells`` sorts the delay cells
+of hold repair by where they end and fails above two scan-input delay cells
+per clock leaf; it is an analysis, outside ``make own-checks``.
+
 Release 2.0 adds three checks. ``make gate-mutants`` plants mutants in the
 enables of the SRAM clock gates and plays every testbench run on them
 (verification notes, SRAM clock gate mutants). ``make lef-pins`` compares
@@ -83,6 +91,9 @@ same setting.
    * - ``lef-pins``
      - the hand-off LEF and ``views/1.0/mau_top.lef``
      - 1 s
+   * - ``boundary-hold``
+     - both sign-off runs and the stage's constraints
+     - 5 min
    * - ``gate-mutants``
      - the RTL and the testbench, with copies of the SRAM wrappers
      - 2 min
@@ -95,8 +106,8 @@ You can give each check's script more options through a make variable of its
 own: ``FLAT_TIMING_OPTIONS``, ``CLOCK_REPORT_OPTIONS``,
 ``MONITOR_REPORT_OPTIONS``, ``IR_SPLIT_OPTIONS``, ``BOUNDS_OPTIONS``,
 ``FOURSTATE_OPTIONS``, ``CHECKS_LAYOUT_OPTIONS``, ``TIMING_MODEL_OPTIONS``,
-``MONITOR_VIEWS_OPTIONS``, ``PORT_BUDGETS_OPTIONS``, ``LEF_PINS_OPTIONS`` and
-``GATE_MUTANTS_OPTIONS``. For example, this runs
+``MONITOR_VIEWS_OPTIONS``, ``PORT_BUDGETS_OPTIONS``, ``LEF_PINS_OPTIONS``,
+``BOUNDARY_HOLD_OPTIONS`` and ``GATE_MUTANTS_OPTIONS``. For example, this runs
 one corner with a tighter skew limit::
 
     make clock-report CLOCK_REPORT_OPTIONS="--corners FF --skew 30"
@@ -126,6 +137,72 @@ parasitics and on any warning that it does not expect. The one expected
 warning is the timer's remark that ``u_monitor/done`` is not a valid start
 point, since the monitor's view has no arc into that pin. The bound from
 ``done`` is applied all the same, and the monitor report shows it.
+
+Results of release 2.1
+----------------------
+
+``make own-checks`` on the sign-off runs of the 2.1 layouts (r23) passes
+every check but two: the insertion-delay report and the timing views. The
+figures that a check judges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure (2.1, r23)
+   * - Flat timing
+     - ``func`` setup +23.0 ps (SS), hold +8.0 ps (FF); ``shift`` hold
+       +7.9 ps (FF); against the chip's clock setup +38.6 ps (SS, inputs)
+   * - Clock insertion
+     - fails: every sink 557.3 to 602.5, 411.1 to 449.6 and 323.9 to
+       361.0 ps at SS, TT and FF; the latest top flip-flops are spare
+       flip-flops, up to 602.5 ps at SS against the 595 ps cap; port
+       registers 567.6 to 591.1 ps at SS; a queue SRAM leads the top's
+       flip-flops' mean by 22.1 ps at SS against 20 ps; monitor -14.3 ps
+       (SS) and +0.1 ps (FF)
+   * - Monitor interface
+     - worst +72.7 ps (``code``, ``func`` SS)
+   * - IR split
+     - ``VDD`` 0.368 + 1.266 = 1.634%; ``VSS`` 0.353 + 1.707 = 2.060%;
+       ``VDDA`` 0.192%
+   * - Latency bounds, reset from an unknown state
+     - pass, as in 2.0
+   * - Floorplan targets, spares and scan
+     - channels 11.856 to 12.000 um, stage utilization 52.9%; spares 2.92%
+       of the stage's cell area and 2.62% of the top's, every flip-flop and
+       logic gate within 15.50 um (stage) and 17.55 um (top) of a group;
+       chains 2,063, 2,063, 2,064 and 726, 726, 726, 725 with the parities
+       of 2.0
+   * - Timing views
+     - fails: the stage's view is 16.06 ps (SS) and 11.41 ps (TT)
+       pessimistic for hold at ``in_valid``, over the 10 ps limit; every
+       other figure within 0.33 ps optimistic and 0.72 ps pessimistic
+   * - Port budgets, monitor views, LEF pins
+     - pass
+   * - Boundary hold budget
+     - D from -12.4 ps (top into stage 4, SS) to +11.8 ps (stage 3 into
+       stage 2, SS), within the 16 ps budget less 2 ps of margin
+   * - SRAM gate mutants
+     - 6 of 6 killed, the 3 gates held open survive as expected
+
+The view's pessimism at ``in_valid`` comes from one gate. The layout tool,
+which writes the views, times the AO221 on that path (its A1 and B1 share a
+net) about 15 ps faster than the sign-off timer, so the view asks the input
+to hold about 16 ps longer than the netlist needs. The view errs on the safe
+side, and the check holds it to its limit all the same.
+
+Boundary hold budget
+--------------------
+
+``make boundary-hold`` loads the flat block as the timing checks do, at SS,
+TT and FF in both modes. For every boundary between two levels it takes the
+receiving level's clock entry late and the driving level's early, adds each
+level's own mean clock, and gives the common-path credit at the last pin
+that both entries share. It fails unless every D, with 2 ps of margin, fits
+within the stage's split (``mau_hold_after`` less ``mau_change_after`` in
+the stage's constraints). It failed on a budget of 10 ps on the 2.0 runs and
+on constraints without the split. The partition budgets of the integration
+notes give the table of the 2.1 runs.
 
 Results of release 2.0
 ----------------------
@@ -269,13 +346,27 @@ the insertion cap and skew, and the SRAM lead.
    * - Top layout
      - Stage utilization (cells and taps over the rows), plain channels,
        SLVT share, stage order, monitor keep-out, routing layers and pin
-       edges
+       edges. From release 2.1 it also reads each level's scan chains and
+       spare map, and checks the names, mix, connections and area of the
+       ``eco_spare_`` groups, the distance from every flip-flop and logic
+       gate to the nearest group centre (buffers, delay cells, clock
+       inverters, tie cells, taps, fill and decap left out), and that the
+       chains hold every scan flip-flop, spares included, wired in the DEF
+       in the file's order
      - utilization 53% +-1; channels at most 12 um; SLVT at most 25% of
-       cells; no cell and no other net below M5 in the keep-out
+       cells; no cell and no other net below M5 in the keep-out. Spares
+       take 2.0 to 3.0% of the standard-cell area, every cell stands within
+       20 um of a group, and the chains differ by at most 2 flip-flops, keep
+       the parities of 2.0 and have buffers only between a port and the end
+       flip-flop
      - utilization 52.8%; channels 11.856 to 12.000 um; SLVT 8.3% of the
        top's cells and 1.7% of the block's; keep-out clear
      - the layout of r07: ``stage utilization 55.6% is more than 1.0 points
-       from 53.0%``; ``--channel 11.9 --slvt 5`` (r09)
+       from 53.0%``; ``--channel 11.9 --slvt 5`` (r09). The 2.0 layouts,
+       which have no spares, fail with 16 faults, among them ``stage: no
+       spare cells (no instance begins with eco_spare_)``, ``top: chain
+       lengths 707 to 710 differ by more than 2`` and 2,903 chain links
+       through hold buffers and repeaters
    * - Timing views
      - Each level's views (``mau_stage`` and ``mau_top``, SS, TT and FF) in
        a wrapper against the routed netlist with its parasitics: input setup

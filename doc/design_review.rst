@@ -277,3 +277,121 @@ named (r21).
        gates (``make bounds``: all twelve runs pass, up to 5 entries in
        the queue and 7 with its read registers); on the netlists, sign-off's
        ``gatesim`` at both levels (passes, r21)
+
+Hold repair and spare cells (release 2.1)
+-----------------------------------------
+
+These rows cover the plan's section on release 2.1 (implementation plan,
+Hold repair and spare cells). They were written before the first layout run
+of 2.1, and the runs that now cover them are named (r23).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A boundary term D taken from the difference of the levels' mean
+       arrivals (at most 5.9 ps at SS) leaves uncovered the part of each
+       stage's clock path that its neighbour does not share, which flat
+       hold times late on one side and early on the other. Two stages
+       exactly on such a budget give -4.3 ps in flat timing from stage 3
+       into stage 2, and the top's lateness changes sign between SS and FF.
+     - serious
+     - D is measured for every boundary, direction, corner and mode from
+       flat hold timing, with each entry late or early under the 5%
+       derates and the common-path credit at the last shared pin, and the
+       split covers the largest D with margin.
+     - ``make boundary-hold`` on the 2.0 runs (D from -8.5 to +12.9 ps,
+       stage 3 into stage 2 at SS) and on the 2.1 runs (r23); flat hold in
+       both modes at SS, TT and FF (``make flat-timing``, r23); delay cells
+       on the top's link nets (``make analysis-delay-cells``, r23)
+   * - S2
+     - Spare flip-flops on the free clock cannot hold state in a rank that
+       freezes on a stall, since 6,033 of the stage's 6,050 registers are
+       behind a register clock gate. Holding through logic costs cells, and
+       moving a clock pin onto a gated leaf is a new clock wire.
+     - serious
+     - Each group has a register clock gate of its own (test enable
+       ``scan_en``, enable tied high) that clocks its spare flip-flops and is
+       levelled like the register gates. An ECO moves the enable in metal.
+     - the insertion-delay report with the spare flip-flops
+       (``make clock-report``, r23: the latest spare flip-flops reach
+       602.5 ps at SS, over the 595 ps cap, which stays open); both scan
+       shift simulations (r23, pass)
+   * - S3
+     - Any H greater than D makes the stage's least input delay positive,
+       but the stage's sign-off port entries gave the inputs a first value
+       of 0.0 in both modes, and sign-off holds the constraints' minimum to
+       it.
+     - serious
+     - The stage's port entries carry the new least input delay, 14 ps,
+       with its reason.
+     - the stage's whole sign-off, ``sdc`` check in ``func`` and ``shift``
+       (r23)
+   * - S4
+     - Stitching by leaf can split a synchronizer or end a chain on its
+       first stage. In 2.0 the done synchronizer's two stages hang on two
+       leaves, and the leaf of its first stage also holds both reset
+       synchronizer stages near the scan outputs.
+     - serious
+     - Each synchronizer's two flip-flops are one unit in the ordering,
+       first stage then second, and a chain never ends on one.
+     - the floorplan check's scan rules and the top's ``crossings`` check
+       (r23); the top's scan shift simulation (r23)
+   * - S5
+     - With groups kept out of the channels, 3,259 of the top's 20,836
+       cells of 2.0 lie more than 20 um from any place where a group may
+       stand, among them the stage resets and the loop-count guard.
+     - serious
+     - Reach applies to flip-flops and logic gates, repeaters aside, and
+       the groups follow the placed logic at the top, in the channels and
+       the monitor gap as well as in the regions.
+     - the floorplan check's reach of the spares at both levels (r23)
+   * - S6
+     - Spare flip-flops lengthen every chain and clock order reorders every
+       flip-flop, so the chip's scan description and patterns of 2.0 fail
+       on 2.1, and a chain can change its parity. The integration notes of
+       2.0 also gave the top's chains as 707 to 709 flip-flops, where the
+       build had 710 in chain 2.
+     - serious
+     - The chip takes the netlist and a scan description with the views,
+       the integration notes give the chains of 2.1, and each chain keeps
+       the parity of its length in 2.0.
+     - both scan shift simulations and ``scan_chains.txt`` of the hand-off
+       (r23); the floorplan check's parity rule
+   * - S7
+     - Leaf order can differ between corners by more than the hold
+       uncertainty (two seed registers of 2.0 are 0.6 ps apart at SS and
+       11.0 ps the other way at FF).
+     - minor
+     - Leaves are ordered by their FF arrivals, and the steps onto a later
+       leaf at SS are reported too.
+     - the tree step's log and the scan-input delay cells by clock leaf
+       (``make analysis-delay-cells``, r23)
+   * - S8
+     - The placed check held the stage to 48.5% of its rows, and the
+       spares add 1 to 1.5 points.
+     - minor
+     - The placed aim moves by the spares' share to 49.9%, with its reason,
+       and CI's placed check reads the stitch step, where the spares stand.
+     - CI's placed check (``make ci-stage``)
+   * - S9
+     - The top's scan stitch removed every buffer without a load, which
+       would take the spare buffers, and "spare" already names RTL
+       registers and gates.
+     - minor
+     - The stitch leaves the spares alone, and their prefix
+       ``eco_spare_`` matches no RTL name.
+     - the floorplan check's spare count and prefix rule (r23)
+   * - S10
+     - Stitching after the tree step's own hold repair would leave that
+       repair's delay cells on the old links (1,791 in 2.0's tree step).
+     - minor
+     - The tree step stitches between building the tree and its repair.
+     - delay cells by class after the tree and in the final layout
+       (``make analysis-delay-cells``, r23)

@@ -36,6 +36,13 @@ and compared with the rebuilt ones by sign-off.
    * - final netlists of the top and of the stage
      - ``mau_top.v``, ``mau_stage.v``
      - ``make gds-top``, ``make gds-stage``
+   * - scan chains of the block, from ``scan_in`` to ``scan_out`` with
+       every flip-flop by its full name
+     - ``scan_chains.txt``
+     - ``make handoff``
+   * - spare cells of each level with their places
+     - ``spare_map_mau_top.tsv``, ``spare_map_mau_stage.tsv``
+     - ``make gds-top``, ``make gds-stage``
    * - parasitics of both levels at each corner
      - ``spef/mau_top_SS.spef`` and the rest
      - the whole sign-off of each level
@@ -67,18 +74,30 @@ The chip's constraints set the corner by ``mau_corner`` (SS by default),
 clock ``clk`` at the mode's period and time the vector links against a
 virtual clock at the chip's latency of that corner.
 
-Release 2.0
+Release 2.1
 ~~~~~~~~~~~
 
-Release 2.0 has the function of release 1.1 (table read-back, opcode 7)
-and gates the clock of every SRAM by that SRAM's own enable. It was built
-again from RTL to GDS on the floorplan of 1.0. Outline, pin names, pin
-places and shapes, supplies, modes and constraints are unchanged, and the
-LEF equals that of 1.0 (``make lef-pins``), so you swap only the timing
-views, the netlists, the parasitics and the GDS. ``views/1.0/mau_top.lef``
-keeps the LEF of 1.0 as the reference of that check. Software must treat
-opcode 7 as malformed on a block of release 1.0. Sign-off's power at TT on
-the workload falls from 301.5 mW in 1.1 to 274.47 mW (below).
+Release 2.1 has the function and RTL of release 2.0 and adds spare cells to
+both levels for a metal-only ECO. It was built again from RTL to GDS on the
+floorplan of 1.0. Outline, pin names, pin places and shapes, supplies and
+modes are unchanged, and the LEF equals that of 1.0 (``make lef-pins``).
+Every scan chain changes its order and length, so with the GDS, timing
+views and parasitics you also swap both netlists and the scan description
+(``scan_chains.txt``, Scan below). The stage's boundary hold budget changed
+(Partition budgets below), which the chip does not see: the block's own
+ports keep their budgets.
+
+The spares stand in groups named ``eco_spare_g<group>_<role><index>``: 35
+groups in each stage and 35 at the top. A stage group holds four scan
+flip-flops behind a register clock gate of its own, two each of NAND2, NOR2,
+AOI22 and OAI22, an XOR2 and an XNOR2, four inverters, two buffers and a
+tie-high and tie-low cell. A top group holds half of that. The gate's enable
+is tied high and its test enable is ``scan_en``, so the spare flip-flops are
+clocked every cycle until an ECO moves the enable in metal. The spare logic
+inputs are tied low and their outputs are open. Every flip-flop and logic
+gate is within 20 um of a group, and the spare maps of both levels list
+each cell with its place (``spare_map_mau_top.tsv`` and
+``spare_map_mau_stage.tsv`` in the hand-off).
 
 Edges and pins
 --------------
@@ -197,17 +216,21 @@ every port for the logic on the other side of it. A budget counts from the
 mean clock arrival at the registers of the port's own level. A stage gives
 60% of the period to the outside of each port (565.8 ps of 943 ps in
 ``func``, 2,400 ps of 4.0 ns in ``shift``) and keeps the rest, less the
-28 ps of setup uncertainty, for itself. For hold, the outside of a stage
-input may be as short as 0 ps, and a stage output holds its value 50 ps past
-the stage's mean clock, so the outside of an output may be as short
-as -50 ps. The top's budgets are its locked limits, and the top's constraints
+28 ps of setup uncertainty, for itself. For hold, every level boundary
+shares one budget: a stage output holds its value H = 30 ps past the stage's
+mean clock, and a stage input may change H - D = 14 ps after it, so the
+outside of an output may be as short as -30 ps and that of an input 14 ps.
+D = 16 ps covers the lateness of the receiving level's clock over the
+driving level's in flat hold timing, with on-chip variation and common-path
+credit, at every boundary, direction, corner and mode, with 2 ps of margin
+(``make boundary-hold``; table below). Release 2.0 used 50 ps and 0 ps. The top's budgets are its locked limits, and the top's constraints
 carry them. Where the limits name no figure for a mode, the top's sign-off
 settings keep the ``func`` budgets of the vector ports in ``shift`` and give
 the scan ports a quarter of the period in ``func``.
 
 The tables below set these budgets against flat timing of the whole block
 on the sign-off parasitics, with setup at SS and hold at FF. They are
-written by ``make port-budgets`` (r12).
+written by ``make port-budgets`` (r23).
 
 For a stage port, the neighbour is the stage on the other side of the link,
 or the top's logic where the port faces it (the inputs of ``u_stage1``, the
@@ -248,161 +271,161 @@ hold rows, Inside is the least delay that the stage itself must add: the
      - 565.8
      - 349.2
      - 60% of the period outside
-     - 438.8 (``u_stage1``)
-     - +161.1
-     - r12
+     - 470.5 (``u_stage1``)
+     - +132.0
+     - r23
    * - ``in_*``
      - func, hold (FF)
-     - 0
-     - 8
-     - 0 ps from the mean clock
-     - 54.4 (``u_stage1``)
-     - +68.0
-     - r12
+     - 14
+     - -6
+     - 14 ps from the mean clock
+     - 56.9 (``u_stage1``)
+     - +48.8
+     - r23
    * - ``in_*``
      - shift, setup (SS)
      - 2,400
      - 1,572
      - 60% of the period outside
-     - 438.8 (``u_stage1``)
-     - +3,218.1
-     - r12
+     - 470.5 (``u_stage1``)
+     - +3,189.0
+     - r23
    * - ``in_*``
      - shift, hold (FF)
-     - 0
-     - 8
-     - 0 ps from the mean clock
-     - 54.4 (``u_stage1``)
-     - +68.0
-     - r12
+     - 14
+     - -6
+     - 14 ps from the mean clock
+     - 56.9 (``u_stage1``)
+     - +48.8
+     - r23
    * - ``in_ready``
      - func, setup (SS)
      - 565.8
      - 349.2
      - 60% of the period outside
-     - 392.2 (``u_stage1``)
-     - +280.1
-     - r12
+     - 324.2 (``u_stage1``)
+     - +350.2
+     - r23
    * - ``in_ready``
      - func, hold (FF)
-     - -50
-     - 58
-     - held 50 ps past the mean clock
-     - 57.0 (``u_stage4``)
-     - +116.0
-     - r12
+     - -30
+     - 38
+     - held 30 ps past the mean clock
+     - 11.6 (``u_stage1``)
+     - +67.8
+     - r23
    * - ``in_ready``
      - shift, setup (SS)
      - 2,400
      - 1,572
      - 60% of the period outside
-     - 392.2 (``u_stage1``)
-     - +3,337.1
-     - r12
+     - 324.2 (``u_stage1``)
+     - +3,407.2
+     - r23
    * - ``in_ready``
      - shift, hold (FF)
-     - -50
-     - 58
-     - held 50 ps past the mean clock
-     - 57.0 (``u_stage4``)
-     - +116.0
-     - r12
+     - -30
+     - 38
+     - held 30 ps past the mean clock
+     - 11.6 (``u_stage1``)
+     - +67.8
+     - r23
    * - ``out_*``
      - func, setup (SS)
      - 565.8
      - 349.2
      - 60% of the period outside
-     - 475.6 (``u_stage4``)
-     - +203.9
-     - r12
+     - 456.5 (``u_stage4``)
+     - +270.6
+     - r23
    * - ``out_*``
      - func, hold (FF)
-     - -50
-     - 58
-     - held 50 ps past the mean clock
-     - -26.1 (``u_stage4``)
-     - +64.6
-     - r12
+     - -30
+     - 38
+     - held 30 ps past the mean clock
+     - 1.3 (``u_stage4``)
+     - +65.8
+     - r23
    * - ``out_*``
      - shift, setup (SS)
      - 2,400
      - 1,572
      - 60% of the period outside
-     - 475.6 (``u_stage4``)
-     - +3,260.9
-     - r12
+     - 456.5 (``u_stage4``)
+     - +3,327.6
+     - r23
    * - ``out_*``
      - shift, hold (FF)
-     - -50
-     - 58
-     - held 50 ps past the mean clock
-     - -26.1 (``u_stage4``)
-     - +64.6
-     - r12
+     - -30
+     - 38
+     - held 30 ps past the mean clock
+     - 1.3 (``u_stage4``)
+     - +65.8
+     - r23
    * - ``out_ready``
      - func, setup (SS)
      - 565.8
      - 349.2
      - 60% of the period outside
-     - 417.5 (``u_stage4``)
-     - +181.3
-     - r12
+     - 459.6 (``u_stage4``)
+     - +152.2
+     - r23
    * - ``out_ready``
      - func, hold (FF)
-     - 0
-     - 8
-     - 0 ps from the mean clock
-     - 71.0 (``u_stage4``)
-     - +86.7
-     - r12
+     - 14
+     - -6
+     - 14 ps from the mean clock
+     - 64.2 (``u_stage3``)
+     - +72.2
+     - r23
    * - ``out_ready``
      - shift, setup (SS)
      - 2,400
      - 1,572
      - 60% of the period outside
-     - 417.5 (``u_stage4``)
-     - +3,238.3
-     - r12
+     - 459.6 (``u_stage4``)
+     - +3,209.2
+     - r23
    * - ``out_ready``
      - shift, hold (FF)
-     - 0
-     - 8
-     - 0 ps from the mean clock
-     - 71.0 (``u_stage4``)
-     - +86.7
-     - r12
+     - 14
+     - -6
+     - 14 ps from the mean clock
+     - 64.2 (``u_stage3``)
+     - +72.2
+     - r23
    * - ``rst_n``
      - func, setup (SS)
      - 565.8
      - 349.2
      - 60% of the period outside
-     - 462.2 (``u_stage4``)
-     - +173.6
-     - r12
+     - 311.4 (``u_stage4``)
+     - +313.4
+     - r23
    * - ``rst_n``
      - func, hold (FF)
-     - 0
-     - 8
-     - 0 ps from the mean clock
-     - 140.4 (``u_stage1``)
-     - +172.7
-     - r12
+     - 14
+     - -6
+     - 14 ps from the mean clock
+     - 48.9 (``u_stage2``)
+     - +95.1
+     - r23
    * - ``rst_n``
      - shift, setup (SS)
      - 2,400
      - 1,572
      - 60% of the period outside
-     - 462.2 (``u_stage4``)
-     - +3,230.6
-     - r12
+     - 311.4 (``u_stage4``)
+     - +3,370.4
+     - r23
    * - ``rst_n``
      - shift, hold (FF)
-     - 0
-     - 8
-     - 0 ps from the mean clock
-     - 140.4 (``u_stage1``)
-     - +172.7
-     - r12
+     - 14
+     - -6
+     - 14 ps from the mean clock
+     - 48.9 (``u_stage2``)
+     - +95.1
+     - r23
    * - ``stage_id*``
      - func
      - none
@@ -410,7 +433,7 @@ hold rows, Inside is the least delay that the stage itself must add: the
      - tied at the top
      - constant
      - none
-     - r12
+     - r23
    * - ``stage_id*``
      - shift
      - none
@@ -418,7 +441,7 @@ hold rows, Inside is the least delay that the stage itself must add: the
      - tied at the top
      - constant
      - none
-     - r12
+     - r23
    * - ``scan_en``
      - func
      - none
@@ -426,7 +449,7 @@ hold rows, Inside is the least delay that the stage itself must add: the
      - held by case analysis
      - constant
      - none
-     - r12
+     - r23
    * - ``scan_en``
      - shift
      - none
@@ -434,71 +457,71 @@ hold rows, Inside is the least delay that the stage itself must add: the
      - held by case analysis
      - constant
      - none
-     - r12
+     - r23
    * - ``scan_in*``
      - func, setup (SS)
      - 565.8
      - 349.2
      - 60% of the period outside
-     - 273.4 (``u_stage4``)
-     - +380.9
-     - r12
+     - 321.3 (``u_stage2``)
+     - +373.5
+     - r23
    * - ``scan_in*``
      - func, hold (FF)
-     - 0
-     - 8
-     - 0 ps from the mean clock
-     - 13.0 (``u_stage2``)
-     - +15.1
-     - r12
+     - 14
+     - -6
+     - 14 ps from the mean clock
+     - 25.7 (``u_stage3``)
+     - +13.3
+     - r23
    * - ``scan_in*``
      - shift, setup (SS)
      - 2,400
      - 1,572
      - 60% of the period outside
-     - 1,037.6 (``u_stage4``)
-     - +2,673.6
-     - r12
+     - 1,085.6 (``u_stage2``)
+     - +2,666.3
+     - r23
    * - ``scan_in*``
      - shift, hold (FF)
-     - 0
-     - 8
-     - 0 ps from the mean clock
-     - 13.0 (``u_stage2``)
-     - +15.1
-     - r12
+     - 14
+     - -6
+     - 14 ps from the mean clock
+     - 25.6 (``u_stage3``)
+     - +13.1
+     - r23
    * - ``scan_out*``
      - func, setup (SS)
      - 565.8
      - 349.2
      - 60% of the period outside
-     - 345.1 (``u_stage3``)
-     - +363.0
-     - r12
+     - 372.7 (``u_stage1``)
+     - +371.3
+     - r23
    * - ``scan_out*``
      - func, hold (FF)
-     - -50
-     - 58
-     - held 50 ps past the mean clock
-     - 27.8 (``u_stage4``)
-     - +114.0
-     - r12
+     - -30
+     - 38
+     - held 30 ps past the mean clock
+     - 42.0 (``u_stage3``)
+     - +104.5
+     - r23
    * - ``scan_out*``
      - shift, setup (SS)
      - 2,400
      - 1,572
      - 60% of the period outside
-     - 1,109.3 (``u_stage3``)
-     - +2,655.7
-     - r12
+     - 1,137.0 (``u_stage1``)
+     - +2,664.0
+     - r23
    * - ``scan_out*``
      - shift, hold (FF)
-     - -50
-     - 58
-     - held 50 ps past the mean clock
-     - 27.8 (``u_stage4``)
-     - +114.0
-     - r12
+     - -30
+     - 38
+     - held 30 ps past the mean clock
+     - 42.1 (``u_stage3``)
+     - +104.7
+     - r23
 
 
 The top's neighbours (the parser, the deparser and the scan tester) lie
@@ -524,137 +547,137 @@ first flip-flop of its synchronizer, with its hold check cut.
      - 380
      - 535
      - locked limit
-     - 417.6
-     - +117.4
-     - r12
+     - 387.3
+     - +147.7
+     - r23
    * - ``in_*``
      - func, hold (FF)
      - 0
      - 8
      - locked limit
-     - 11.8
-     - +3.8
-     - r12
+     - 17.1
+     - +9.1
+     - r23
    * - ``in_*``
      - shift, setup (SS)
      - 380
      - 3,592
      - sign-off setting
-     - 417.6
-     - +3,174.4
-     - r12
+     - 387.3
+     - +3,204.7
+     - r23
    * - ``in_*``
      - shift, hold (FF)
      - 0
      - 8
      - sign-off setting
-     - 11.8
-     - +3.8
-     - r12
+     - 17.0
+     - +9.0
+     - r23
    * - ``in_ready``
      - func, setup (SS)
      - 380
      - 535
      - locked limit
-     - 382.3
-     - +152.7
-     - r12
+     - 410.7
+     - +124.3
+     - r23
    * - ``in_ready``
      - func, hold (FF)
      - 0
      - 8
      - locked limit
-     - 64.9
-     - +56.9
-     - r12
+     - 66.8
+     - +58.8
+     - r23
    * - ``in_ready``
      - shift, setup (SS)
      - 380
      - 3,592
      - sign-off setting
-     - 382.3
-     - +3,209.7
-     - r12
+     - 410.7
+     - +3,181.3
+     - r23
    * - ``in_ready``
      - shift, hold (FF)
      - 0
      - 8
      - sign-off setting
-     - 64.9
-     - +56.9
-     - r12
+     - 67.0
+     - +59.0
+     - r23
    * - ``out_*``
      - func, setup (SS)
      - 470
      - 445
      - locked limit
-     - 307.3
-     - +137.7
-     - r12
+     - 330.3
+     - +114.7
+     - r23
    * - ``out_*``
      - func, hold (FF)
      - 0
      - 8
      - locked limit
-     - 72.8
-     - +64.8
-     - r12
+     - 65.2
+     - +57.2
+     - r23
    * - ``out_*``
      - shift, setup (SS)
      - 470
      - 3,502
      - sign-off setting
-     - 307.3
-     - +3,194.7
-     - r12
+     - 330.3
+     - +3,171.7
+     - r23
    * - ``out_*``
      - shift, hold (FF)
      - 0
      - 8
      - sign-off setting
-     - 72.8
-     - +64.8
-     - r12
+     - 65.3
+     - +57.3
+     - r23
    * - ``out_ready``
      - func, setup (SS)
      - 470
      - 445
      - locked limit
-     - 422.5
-     - +22.5
-     - r12
+     - 422.0
+     - +23.0
+     - r23
    * - ``out_ready``
      - func, hold (FF)
      - 0
      - 8
      - locked limit
-     - 33.3
-     - +25.3
-     - r12
+     - 37.1
+     - +29.1
+     - r23
    * - ``out_ready``
      - shift, setup (SS)
      - 470
      - 3,502
      - sign-off setting
-     - 422.5
-     - +3,079.5
-     - r12
+     - 422.0
+     - +3,080.0
+     - r23
    * - ``out_ready``
      - shift, hold (FF)
      - 0
      - 8
      - sign-off setting
-     - 33.3
-     - +25.3
-     - r12
+     - 36.9
+     - +28.9
+     - r23
    * - ``rst_n``
      - func, setup (SS)
      - 0
      - 943
      - bound of one period
-     - 82.2
-     - +860.8
-     - r12
+     - 66.8
+     - +876.2
+     - r23
    * - ``rst_n``
      - func, hold (FF)
      - none
@@ -662,15 +685,15 @@ first flip-flop of its synchronizer, with its hold check cut.
      - hold cut
      - none
      - none
-     - r12
+     - r23
    * - ``rst_n``
      - shift, setup (SS)
      - 0
      - 943
      - bound of one period
-     - 82.2
-     - +860.8
-     - r12
+     - 66.8
+     - +876.2
+     - r23
    * - ``rst_n``
      - shift, hold (FF)
      - none
@@ -678,7 +701,7 @@ first flip-flop of its synchronizer, with its hold check cut.
      - hold cut
      - none
      - none
-     - r12
+     - r23
    * - ``scan_en``
      - func
      - none
@@ -686,7 +709,7 @@ first flip-flop of its synchronizer, with its hold check cut.
      - held by case analysis
      - constant
      - none
-     - r12
+     - r23
    * - ``scan_en``
      - shift
      - none
@@ -694,71 +717,203 @@ first flip-flop of its synchronizer, with its hold check cut.
      - held by case analysis
      - constant
      - none
-     - r12
+     - r23
    * - ``scan_in*``
      - func, setup (SS)
      - 235.75
      - 679.25
      - sign-off setting
-     - 306.1
-     - +373.2
-     - r12
+     - 377.1
+     - +302.1
+     - r23
    * - ``scan_in*``
      - func, hold (FF)
      - 0
      - 8
      - sign-off setting
-     - 12.4
-     - +4.4
-     - r12
+     - 16.0
+     - +8.0
+     - r23
    * - ``scan_in*``
      - shift, setup (SS)
      - 1,000
      - 2,972
      - locked limit
-     - 306.1
-     - +2,665.9
-     - r12
+     - 377.1
+     - +2,594.9
+     - r23
    * - ``scan_in*``
      - shift, hold (FF)
      - 0
      - 8
      - locked limit
-     - 12.4
-     - +4.4
-     - r12
+     - 15.9
+     - +7.9
+     - r23
    * - ``scan_out*``
      - func, setup (SS)
      - 235.75
      - 679.25
      - sign-off setting
-     - 511.1
-     - +168.1
-     - r12
+     - 599.1
+     - +80.2
+     - r23
    * - ``scan_out*``
      - func, hold (FF)
      - 0
      - 8
      - sign-off setting
-     - 122.0
-     - +114.0
-     - r12
+     - 112.5
+     - +104.5
+     - r23
    * - ``scan_out*``
      - shift, setup (SS)
      - 1,000
      - 2,972
      - locked limit
-     - 511.1
-     - +2,460.9
-     - r12
+     - 599.1
+     - +2,372.9
+     - r23
    * - ``scan_out*``
      - shift, hold (FF)
      - 0
      - 8
      - locked limit
-     - 122.0
-     - +114.0
-     - r12
+     - 112.7
+     - +104.7
+     - r23
+
+The lateness D at each boundary, from flat hold timing of the 2.1 layouts
+(``make boundary-hold``, r23):
+
+.. list-table:: Level boundaries
+   :header-rows: 1
+
+   * - Boundary
+     - Ports
+     - Credit pin
+   * - ``top`` to ``u_stage1``
+     - vector 273, reset 1, scan 4, stage number 2
+     - ``clock_delay_6/Y``
+   * - ``u_stage1`` to ``top``
+     - ready 1, scan 3
+     - ``clock_delay_6/Y``
+   * - ``u_stage1`` to ``u_stage2``
+     - vector 546
+     - ``stage_branch_west/Y``
+   * - ``u_stage2`` to ``u_stage1``
+     - ready 2
+     - ``stage_branch_west/Y``
+   * - ``u_stage2`` to ``u_stage3``
+     - vector 546
+     - ``stage_trunk_root/Y``
+   * - ``u_stage3`` to ``u_stage2``
+     - ready 2
+     - ``stage_trunk_root/Y``
+   * - ``u_stage3`` to ``u_stage4``
+     - vector 546
+     - ``stage_branch_east/Y``
+   * - ``u_stage4`` to ``u_stage3``
+     - ready 2
+     - ``stage_branch_east/Y``
+   * - ``u_stage4`` to ``top``
+     - vector 273, scan 3
+     - ``clock_delay_6/Y``
+   * - ``top`` to ``u_stage4``
+     - ready 1, reset 1, scan 4, stage number 2
+     - ``clock_delay_6/Y``
+   * - ``top`` to ``u_stage2``
+     - reset 1, scan 4, stage number 2
+     - ``clock_delay_6/Y``
+   * - ``top`` to ``u_stage3``
+     - reset 1, scan 4, stage number 2
+     - ``clock_delay_6/Y``
+   * - ``u_stage2`` to ``top``
+     - scan 3
+     - ``clock_delay_6/Y``
+   * - ``u_stage3`` to ``top``
+     - scan 3
+     - ``clock_delay_6/Y``
+
+.. list-table:: Clock lateness D at the level boundaries, worst of the modes (ps)
+   :header-rows: 1
+
+   * - Boundary
+     - SS
+     - TT
+     - FF
+     - Worst hold slack
+   * - ``top`` to ``u_stage1``
+     - -10.6
+     - -7.6
+     - -5.1
+     - +16.7 (shift, FF)
+   * - ``u_stage1`` to ``top``
+     - +8.6
+     - +6.7
+     - +5.0
+     - +67.8 (func, FF)
+   * - ``u_stage1`` to ``u_stage2``
+     - +4.4
+     - +3.5
+     - +3.0
+     - +75.5 (func, FF)
+   * - ``u_stage2`` to ``u_stage1``
+     - +4.5
+     - +3.7
+     - +3.2
+     - none
+   * - ``u_stage2`` to ``u_stage3``
+     - +9.4
+     - +7.3
+     - +6.1
+     - +81.9 (func, FF)
+   * - ``u_stage3`` to ``u_stage2``
+     - +11.8
+     - +9.4
+     - +8.0
+     - none
+   * - ``u_stage3`` to ``u_stage4``
+     - +4.0
+     - +3.0
+     - +2.5
+     - +76.0 (func, FF)
+   * - ``u_stage4`` to ``u_stage3``
+     - +4.6
+     - +3.7
+     - +3.2
+     - none
+   * - ``u_stage4`` to ``top``
+     - +10.1
+     - +8.1
+     - +6.3
+     - +65.8 (func, FF)
+   * - ``top`` to ``u_stage4``
+     - -12.4
+     - -9.2
+     - -6.6
+     - +13.0 (shift, FF)
+   * - ``top`` to ``u_stage2``
+     - -10.7
+     - -7.7
+     - -5.2
+     - +16.8 (shift, FF)
+   * - ``top`` to ``u_stage3``
+     - -12.0
+     - -8.8
+     - -6.2
+     - +13.1 (shift, FF)
+   * - ``u_stage2`` to ``top``
+     - +8.7
+     - +6.8
+     - +5.1
+     - +107.8 (func, FF)
+   * - ``u_stage3`` to ``top``
+     - +9.8
+     - +7.8
+     - +6.0
+     - +104.5 (func, FF)
+
 
 Supplies
 --------
@@ -778,16 +933,16 @@ Power by supply
 ~~~~~~~~~~~~~~~
 
 Average power at TT (0.70 V, 25 C) on the testbench's workload, release
-2.0, from the whole sign-off runs of ``mau_stage`` and ``mau_top`` (r21;
+2.1, from the whole sign-off runs of ``mau_stage`` and ``mau_top`` (r23;
 ``make analysis-power`` splits them). The standard cells' figure is
-sign-off's power of the placed cells with the workload's activity. The SRAM
-rows hold the SRAMs' own Liberty power, which is mostly the clock pins'
-power and now follows each gate's enabled cycles (banks 92%, queue ports
-31%), and the specification's allowances, 2.5 mW a 256x64 bank and 1.2 mW a
-64x64 queue SRAM, which sign-off adds whatever the activity. The monitor's
-row is its data sheet's 0.4 mW and its allowance.
+sign-off's power of the placed cells with the workload's activity, spare
+cells included. The SRAM rows hold the SRAMs' own Liberty power, which is
+mostly the clock pins' power and follows each gate's enabled cycles (banks
+92%, queue ports 31%), and the specification's allowances, 2.5 mW a 256x64
+bank and 1.2 mW a 64x64 queue SRAM, which sign-off adds whatever the
+activity. The monitor's row is its data sheet's 0.4 mW and its allowance.
 
-.. list-table:: Average power at TT on the workload by supply, release 2.0 (mW)
+.. list-table:: Average power at TT on the workload by supply, release 2.1 (mW)
    :header-rows: 1
 
    * - Supply
@@ -796,16 +951,16 @@ row is its data sheet's 0.4 mW and its allowance.
      - Block (``mau_top``)
    * - ``VDD``
      - standard cells: clock network, registers, logic and repair buffers
-     - 19.27 (3.85, 8.47, 6.95)
-     - 87.58 (4 stages 77.07, top 10.51)
+     - 19.52 (4.06, 8.78, 6.68)
+     - 88.64 (4 stages 78.08, top 10.56)
    * - ``VDD``
      - SRAM clock gates
      - 0.13
-     - 0.58 (32 bank gates 0.51, 10 queue gates 0.06)
+     - 0.58 (32 bank gates 0.52, 10 queue gates 0.06)
    * - ``VDD``
      - table banks, 8 a stage: Liberty power (clock pins 21.03)
      - 22.51
-     - 90.04
+     - 90.05
    * - ``VDD``
      - table banks: allowance
      - 20.00
@@ -813,19 +968,21 @@ row is its data sheet's 0.4 mW and its allowance.
    * - ``VDD``
      - queue SRAMs, 5: Liberty power (clock pins 8.75), allowance
      - \-
-     - 9.48, 6.00
+     - 9.47, 6.00
    * - ``VDD``
      - total
-     - 61.91
-     - 273.67
+     - 62.16
+     - 274.74
    * - ``VDDA``
      - monitor: view, allowance
      - \-
      - 0.40, 0.40
 
-Sign-off's ``power_mw`` is 61.905 mW a stage and 274.47 mW for the block
-(r21; 1.1: 64.0 and 301.5 mW). ``VDD`` and ``VSS`` carry the same current;
-``VDDA`` returns on ``VSS``.
+Sign-off's ``power_mw`` is 62.160 mW a stage and 275.54 mW for the block
+(r23; 2.0: 61.905 and 274.47 mW). The spare flip-flops and their gates add
+about 0.3 mW of clock and register power a stage, and the fewer delay cells
+take about 0.3 mW off the stage's logic. ``VDD`` and ``VSS`` carry the same
+current; ``VDDA`` returns on ``VSS``.
 
 Monitor
 -------
@@ -893,12 +1050,33 @@ Scan
 
 The block has sixteen scan chains. ``scan_en`` high shifts every chain at up
 to 250 MHz, opens every clock gate and holds every SRAM disabled. Chains 0
-to 3 run through the top level (707 to 709 flip-flops each), and chains 4
-to 15 through the stages, three a stage, of 2,016 or 2,017 flip-flops.
-The scan flip-flops drive their inverted output into the next, so a chain
-inverts the shifted data once for each flip-flop it holds, and a chain of
-odd length (chains 1 to 3, and every stage chain of 2,017) delivers the
-complement of what entered.
+to 3 run through the top level, and chains 4 to 15 through the stages, three
+a stage. The scan flip-flops drive their inverted output into the next, so a
+chain inverts the shifted data once for each flip-flop it holds, and a chain
+of odd length delivers the complement of what entered. ``scan_chains.txt``
+of the hand-off lists every chain's flip-flops in order.
+
+.. list-table:: Scan chains of release 2.1
+   :header-rows: 1
+
+   * - Chains
+     - Ports
+     - Flip-flops
+     - Parity
+   * - 0, 1, 2, 3 (top)
+     - ``scan_in[0:3]`` to ``scan_out[0:3]``
+     - 726, 726, 726, 725
+     - even, even, even, odd
+   * - 4 + 3k, 5 + 3k, 6 + 3k (stage k + 1, k = 0 to 3)
+     - the stage's ``scan_in[0:2]`` to ``scan_out[0:2]``
+     - 2,063, 2,063, 2,064
+     - odd, odd, even
+
+Release 2.1 stitches the chains in the order of the clock tree's leaves and
+adds the spare flip-flops (70 at the top, 140 a stage), so every chain
+changes its order and length, and the scan description of 2.0 no longer
+fits. Each chain keeps the parity of its length in 2.0 (2.0 had 708, 708,
+710 and 707 at the top, and 2,017, 2,017 and 2,016 a stage).
 
 Estimates and what is not checked
 ---------------------------------
@@ -918,12 +1096,25 @@ Antennas are not checked, because the kit has no antenna rules.
 Release history
 ---------------
 
-Main builds release 2.0 alone. The earlier releases are rebuilt from their
-own commits: 1.0 from c40b495, 1.1 from 298973e and the unreleased 1.2 from
-02c76a9, each with the ``make signoff`` of that commit. Their figures and
+Main builds release 2.1 alone. The earlier releases are rebuilt from their
+own commits: 2.0 from 30ba294, 1.0 from c40b495, 1.1 from 298973e and the
+unreleased 1.2 from 02c76a9, each with the ``make signoff`` of that commit. Their figures and
 open items follow as their own records give them; the runs named are those
 of ``runs/``. The text of each release below is that of the README at
 02c76a9, so that "main" and ``make`` there mean that commit.
+
+Release 2.0 (commit 30ba294)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 has the function of release 1.1 (table read-back, opcode 7)
+and gates the clock of every SRAM by that SRAM's own enable. It was built
+again from RTL to GDS on the floorplan of 1.0. Outline, pin names, pin
+places and shapes, supplies, modes and constraints are unchanged, and the
+LEF equals that of 1.0 (``make lef-pins``), so you swap only the timing
+views, the netlists, the parasitics and the GDS. ``views/1.0/mau_top.lef``
+keeps the LEF of 1.0 as the reference of that check. Software must treat
+opcode 7 as malformed on a block of release 1.0. Sign-off's power at TT on
+the workload falls from 301.5 mW in 1.1 to 274.47 mW (r21).
 
 Release 1.2 (not signed off)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

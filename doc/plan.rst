@@ -737,3 +737,224 @@ within 0.3 mW of the estimate above. The gates draw 0.58 mW with their
 wires to the SRAM pins rather than 0.18 mW, the SRAMs' other power is
 0.4 mW higher, and the other standard cells draw 1.1 mW less than in 1.1
 (``make analysis-power``, r21).
+
+Hold repair and spare cells (release 2.1)
+-----------------------------------------
+
+Release 2.1 keeps the RTL, outline, pins, floorplan, modes and constraints of
+2.0, apart from the stage's boundary hold budget, and adds spare cells to
+both levels for a metal-only ECO. The room for the spares comes from the
+stage's hold repair, which in 2.0 was the largest single use of its rows.
+2.1 is an all-layer release. The chip takes a new GDS, new timing views, a
+new netlist and a new scan chain description, and the LEF of 1.0 stays.
+
+Delay cells of 2.0
+~~~~~~~~~~~~~~~~~~
+
+Hold repair in the 2.0 stage placed 4,975 of the kit's delay cells and 21
+buffers (314.7 um2, 7.4% of the standard-cell area). ``make
+analysis-delay-cells`` follows every chain of them to the pins that it ends
+at.
+
+.. list-table:: Stage delay cells of 2.0 by where they end
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - Area
+     - Cause
+   * - scan inputs
+     - 2,687
+     - 157.1 um2
+     - The chains were stitched after global placement in a serpentine of
+       places, before the tree existed. 2,680 of them stand on the 3,334
+       steps between clock leaves, and 2 on the 2,713 steps within a leaf.
+   * - output ports
+     - 836
+     - 55.2 um2
+     - Outputs held 50 ps after the stage's mean clock.
+   * - input ports
+     - 429
+     - 38.2 um2
+     - Inputs could change at the mean clock, while the port registers are
+       clocked up to 11.6 ps (SS) and 20.3 ps (FF) after it.
+   * - SRAM inputs
+     - 127
+     - 8.0 um2
+     - Bank address and data pins.
+   * - inside
+     - 917
+     - 56.3 um2
+     - Registers on different leaves (hit select and way compare ranks, the
+       input skid's mux, the hash seeds).
+
+The stage's worst setup path of 2.0 (+26.6 ps at SS) ran from ``out_ready``
+through a delay cell that hold repair put on the port's trunk, to the output
+skid's gate enable. Repair had delayed the whole net for its hold loads.
+
+Chain order after the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stitch step still stitches the chains after global placement, so that
+the placed netlist is a scan design. The tree step stitches them again once
+the tree, the bank leaves and the delay line are built and before any
+repair, so that the tree step's own hold repair sees only the new links.
+The chains are cut from west to east by clock leaf, and each chain runs up
+the half of its leaves nearer its ``scan_in`` and down the other half in
+bands of 10 um of rows. Within a band the leaves follow from the latest
+clock to the earliest at FF, so a step onto a later leaf falls only where a
+band begins, and the step count at SS is reported beside it. Within a leaf
+the flip-flops follow by nearest place. Each synchronizer's two flip-flops
+are one unit, first stage then second, and a chain never ends on one.
+
+Chain count, port names and the south-edge ports stay. The spare flip-flops
+lengthen every chain, and each chain keeps the parity of its length in 2.0,
+because a chain of odd length delivers its input inverted and the chip's
+patterns count the inversions. The parities are odd, odd, even in the stage
+and even, even, even, odd at the top, and the lengths differ by at most 2.
+
+Boundary hold budget
+~~~~~~~~~~~~~~~~~~~~
+
+Every level boundary uses one split. The driving level holds its outputs H
+after its own mean clock, and the receiving level takes an input as changing
+H - D after its own mean. D is the lateness of the receiving level's clock
+over the driving level's in flat hold timing: the receiving level's entry
+late and the driving level's early, each with the 5% derates, plus each
+level's own mean, less the common-path credit at the last pin that both
+entries share. Each level's own timing already covers the variation inside
+the level. ``make boundary-hold`` measures D for every boundary, direction,
+corner and mode, and fails unless D and a margin of 2 ps fit within H less
+H - D.
+
+On the 2.0 layouts, D lies between -8.5 and +12.9 ps. The largest is the
+ready link from stage 3 into stage 2 at SS, where the two stages part at the
+trunk's root and 77 to 80 ps of each clock path is not shared. Between
+stages 1 and 2, and 3 and 4, a branch buffer is shared and about 32 ps is
+not. The top is later than the stages at FF and earlier at SS, so D changes
+sign between corners for the top's boundaries.
+
+The stage takes H = 30 ps and H - D = 14 ps, so the budget covers 16 ps,
+3.1 ps above the largest D. The split leaves the input side 14 ps of the 28
+ps that its port registers need at FF with the hold uncertainty, and the
+output side 20 ps less than 2.0. The stage's sign-off port entries carry 14
+ps as their least input delay. The top's own ports keep their budgets. The
+top times every boundary with the stages' views, so any hold that the split
+leaves uncovered appears there and is repaired on the top's link nets.
+
+Hold repair off setup-critical trunks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold repair delays a net for all of its loads whose hold falls short, so a
+trunk that also feeds a setup-critical branch delays that branch. Before
+each hold repair, every net on a path with less than 40 ps of setup slack
+(judged with ``scan_en`` low) gets its hold loads that are not on such a
+path moved behind a buffer of their own, and the net itself is kept from the
+repair. The delay then goes onto the hold branch. The 40 ps are the step's
+own estimate, 13 ps above the worst setup path of 2.0 in sign-off.
+
+Spare cells
+~~~~~~~~~~~
+
+A spare group holds cells for functional fixes, with tie cells of its own.
+
+.. list-table:: Spare group
+   :header-rows: 1
+
+   * - Cell
+     - Stage
+     - Top
+     - Use
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 4
+     - 2
+     - state for a fix, stitched into the chains
+   * - ``ICGx1_ASAP7_75t_R``
+     - 1
+     - 1
+     - clock of the group's flip-flops
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - 1 each
+     - any small function
+   * - ``AOI22x1``, ``OAI22x1``
+     - 2 each
+     - 1 each
+     - muxes and enables
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+     - 1 (XOR2)
+     - compare fixes
+   * - ``INVx2``, ``BUFx2``
+     - 4, 2
+     - 1, 1
+     - polarity and drive
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - 1 each
+     - the group's inputs
+   * - area
+     - 3.47 um2
+     - 1.85 um2
+     -
+
+Every spare is named ``eco_spare_g<group>_<role><index>``, a prefix that no
+RTL name uses (the RTL has ``u_spare`` registers and gates). The gates'
+inputs are on the group's tie-low net and their outputs are open. The gates,
+tie cells and tie nets are dont_touch, and the top's scan stitch, which
+removes buffers without loads, leaves the spares alone.
+
+Nearly every register of the stage is behind a clock gate, and a rank
+freezes while the link stalls, so a spare flip-flop on the free clock could
+not hold state in a frozen rank. Each group's flip-flops therefore run
+behind the group's own register clock gate. Its enable is tied high and its
+test enable is ``scan_en``, and the tree levels it like the register gates,
+so the spare flip-flops sit in the flip-flops' window. An ECO that adds
+state to a rank moves the gate's enable onto the rank's enable in metal,
+with no new clock wire. The flip-flops take D from the tie-low cell.
+
+The groups are placed after global placement. A greedy cover puts a group
+within 15 um of every flip-flop and logic gate in the stage (buffers, delay
+cells, clock buffers and tie cells aside), and more groups go where the spares stand
+thinnest until they reach their share of the cell area at insertion, 2.5%
+in the stage and 3.0% at the top, whose cell area then grows by about a
+third. The finished layout is held to 20 um of reach and to 2 to 3% of the
+cell area. Groups at the top stand in the channels between stages and in the
+monitor gap as well as in the west and east regions, and keep out of the
+monitor's keep-out and the fences.
+
+Cells that global placement left over a macro are counted at the macro's
+nearest edge, where legalizing takes them, and each SRAM clock gate at its
+SRAM's clock pin, where the tree step places it. At the top the cover uses
+17 um, because 15 um took 47 groups, 3.4% of the finished top's cells, and
+cells moved less than 1 um from their estimate in the stage. A group whose
+place falls in one of the top's fences joins that fence.
+
+The stage holds 35 groups (121.5 um2, 2.9% of its cells and 1.5% of its
+rows) and the top 35 (64.8 um2, 2.6%). The stage's groups move the placed
+utilization aim from 48.5% to 49.9% of the rows. Their
+flip-flops add 140 clock sinks and 35 gates to the stage's tree, and 70 and
+35 to the top's, and the spares draw only leakage and the clock power of
+their gates and flip-flops.
+
+A metal-only ECO keeps the base layers, so this release fixes what it will
+need of them: the group mix and reach, a tie cell of each kind per group,
+clocked and stitched spare flip-flops behind their own gate, and filler
+cells that a metal change can leave in place.
+
+Top tree with the spares
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's tree levels the spare gates with the register gates. The tree
+step's repair moved the top's flip-flops 11 to 24 ps later than the tree's
+estimate without touching a tree cell, so the tree cells, the clock gates
+and the spare flip-flops are kept from repair, and the flip-flops' tap on the
+delay line is sized again after repair. Where the shift comes from was not
+traced. The top's flip-flops aim at 570 ps.
+
+The spare groups stand apart from the logic, and their routed clock wires
+come out up to 20 ps later than the tree step's estimate. The top's
+flip-flops then spread over 35 ps at SS, and the latest spare flip-flops
+miss the 595 ps cap (r23). Moving every late spare gate up the tree at the
+tree step overshot, to a spread of 70 ps, and was taken back. The insertion
+window of the top is open in 2.1.

@@ -233,3 +233,12 @@ until a clock tree exists. A record of each run stands beside this table.
      - none
      - 0 judged
      - 4,236; 2,552
+   * - `r23 <r23_release_2_1.rst>`_
+     - both
+     - release 2.1 in the working build of d1e6397: spares, clock-order chains, boundary hold budget; SIGNOFF PASS at both levels with the release bars, own checks fail on the top's insertion window and the stage's view at ``in_valid``
+     - stage +43.3, top +15.2 (flat +23.0)
+     - 0
+     - stage +11.8, top +10.3 (FF; flat +8.0)
+     - none
+     - 0 judged
+     - 4,177; 2,507

@@ -520,7 +520,7 @@ def main(args):
     stage_mw = (own["stage"] + allowed["stage"]) * 1e3
     top_own_mw = (own["top"] + allowed["top"]) * 1e3
     block_mw = STAGES * stage_mw + top_own_mw
-    lines = [f"Release 2.0 power at TT on the workload, sign-off runs {items['stage']['run']} "
+    lines = [f"Power at TT on the workload, sign-off runs {items['stage']['run']} "
              f"({items['stage']['verdict']}) and {items['top']['run']} ({items['top']['verdict']})", ""]
 
     # Sign-off's figures and the allowances that they hold

@@ -12,88 +12,76 @@ thermal and voltage monitor from the analog team sits between stages 2 and
 
 ![Routed top level](doc/images/mau_top_routed.png)
 
-## Release 2.0
+## Release 2.1 (not signed off)
 
-This is release 2.0, commit 30ba294, signed off. Release 2.0 is the function of release 1.1 (table read-back, opcode 7)
-built again from RTL to GDS, with the clock of every SRAM gated by that
-SRAM's own enable: 32 bank clocks and the write and read clocks of the five
-queue SRAMs, 42 gates in all, each a strong latch-based gate beside its
-SRAM. Outline, pins, floorplan, modes and constraints are those of 1.0, and
-the block's LEF equals 1.0's, so the chip only swaps the timing views.
-Both tree scripts clock each gate ahead of the flip-flops by the gate's own
-delay, so that the SRAM pins stay in the clock windows of 1.0
-(implementation plan, Gated SRAM clocks).
+Release 2.1 prepares the block for a metal-only ECO. Both levels hold spare
+cells: 35 groups in each stage and 35 at the top, each with scan flip-flops
+behind a register clock gate of its own, the gates of most functional fixes
+and its own tie cells, named `eco_spare_g<group>_<role><index>` and listed
+in a spare map. The room comes from hold repair at its causes: the scan
+chains are stitched again in clock order once the tree is built, every
+level boundary shares one hold budget (outputs hold 30 ps after the level's
+mean clock, inputs change 14 ps after it), and hold repair keeps its delay
+off nets on setup-critical paths. The RTL, outline, pins, modes and the LEF
+are those of 2.0 (implementation plan, Hold repair and spare cells).
 
-Both configurations of main print SIGNOFF PASS, the top with its power
-goal, and every own check and both scan shift simulations pass on the 2.0
-layouts. The figures below come from the build of commit 33d35d2 (run
-r21). One `make signoff SIGNOFF_ARGS=--release` from a clean checkout of the
-release commit 30ba294 gave the same figures and layouts in 41 minutes,
-with the release bars (r22). Later commits change documents alone. Release
-1.1 (commit 298973e) was the signed-off release before 2.0. Earlier releases are rebuilt
-from their own commits: 1.0 from c40b495, 1.1 from 298973e and the
-unreleased 1.2 from 02c76a9. Their figures and what each left open are in
-the release history of the integration notes
-([doc/integration.rst](doc/integration.rst)).
+Release 2.1 is not signed off, and release 2.0 (commit 30ba294) remains the
+signed-off release. Both levels print SIGNOFF PASS with the release bars and
+the power goal, both scan shift simulations pass, and so does every own
+check but two: the top's insertion window (the latest spare flip-flops reach
+602.5 ps against the 595 ps cap, and a queue SRAM leads the top's
+flip-flops by 22.1 ps against 20 ps) and the stage's timing view, which is
+16.06 ps pessimistic for hold at `in_valid` against a limit of 10 ps (open
+items below). The figures come from the working build of commit
+d1e6397 (run r23). No clean-checkout `make signoff` of 2.1 was run.
 
-| Target | Specification | 1.1 (298973e) | 2.0 | Run |
+| Target | Specification | 2.0 (30ba294) | 2.1 | Run |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels | PASS `mau_stage-eco` (29 checks), `mau_top-eco` (31) | PASS `mau_stage` (29 checks), `mau_top` (31, with the power goal), with the release bars | r14; r21, r22 |
-| power at TT on the workload | 2.0: at most 290.0 mW | 301.5 mW, 64.0 mW a stage | 274.47 mW, 61.905 mW a stage | r14; r21 |
-| SRAM clock pins | 2.0: each behind its own gate | 42 ungated, 119.8 mW | 42 gated, 92.9 mW (banks 84.1, queue 8.8), gates 0.6 mW | r16; r21 |
-| clock at SS, setup | 943 ps | stage +47.5 ps, top +17.5 ps, flat `func` +15.6 ps, vector links +36.9 ps (est.) | stage +26.6 ps, top +18.0 ps, flat `func` +11.8 ps, vector links +24.8 ps (est.) | r14; r21 |
-| hold | met at every corner | stage +11.4 ps, top +10.1 ps, flat +7.4 ps (FF) | stage +12.1 ps, top +12.9 ps, flat +11.2 ps (FF, est.) | r14; r21 |
-| insertion delay | at most 595 ps to every sink, 590 ps by the tree's aim | 558.5 to 588.5 ps at SS | 557.1 to 586.9 ps at SS, 408.1 to 450.9 at TT, 322.8 to 373.9 at FF (SRAM pins through their gates, est.) | r14; r21 |
-| port registers | 560 to 595 ps at SS | 564.6 to 581.3 ps | 561.5 to 575.2 ps | r14; r21 |
-| SRAM lead | at most 20 ps ahead of their level's flip-flops | at most 18.2 ps (1.0, FF) | at most 7.9 ps at SS, 13.2 at TT, 15.5 at FF; gates advanced 40.4 to 66.8 ps at SS | r12; r21 |
-| skew | within 100 ps | 30.0 ps (SS) | 29.7 ps (SS), 42.8 (TT), 51.2 (FF) | r14; r21 |
-| monitor interface | met in every mode; internal clock within 30 ps of the flip-flops | +136.4 ps | +106.1 ps; -7.5 ps (SS), +7.4 ps (FF) | r14; r21 |
-| static IR drop | 3% on `VDD`, `VSS`; 2% on `VDDA` | `VDD` 1.64%, `VSS` 2.13%, `VDDA` 0.19% | `VDD` 0.36 + 1.26 = 1.62%, `VSS` 0.36 + 1.70 = 2.06%, `VDDA` 0.19% | r14; r21 |
-| stage utilization | 53 +/- 1% | 53.4% | 53.7% | r14; r21 |
-| outline, pins | those of 1.0 | unchanged | unchanged: 82.080 x 180.360 um stage, 449.604 x 204.120 um block, LEF pins equal to 1.0's (`make lef-pins`) | r14; r21 |
-| cells | | stage 19,864, top 7,667 synthesized | stage 19,756, top 7,705 synthesized | r14; r21 |
-| scan | 16 chains | all shift intact | all shift intact (3 chains a stage, 4 at the top) | r14; r21 |
-| coverage, mutants | 90% lines and branches; 26 of 30 mutants, 14 of 20 in control | stage 100/100%, 30 of 30, control 20 of 20; top 100/99.2%, 29 of 30, control 19 of 20 | stage 100/100%, 30 of 30, control 19 of 20; top 100/99.2%, 29 of 30, control 19 of 20; the six SRAM gate mutants killed (`make gate-mutants`) | r14; r21 |
-| timing views | (hand-off) | 0.09 ps optimistic, 5.11 pessimistic | 0.23 ps optimistic, 1.09 pessimistic | r14; r21 |
-| throughput, bounds | 0.70 G packets/s; stage 9, return 8 cycles | 0.7072 G packets/s; 9 and 6 cycles | 0.7072 G packets/s; 9 and 6 cycles | r14; r21 |
+| sign-off | SIGNOFF PASS at both levels | PASS `mau_stage` (29 checks), `mau_top` (31, with the power goal), release bars | PASS `mau_stage` (29), `mau_top` (31, with the power goal), release bars | r21; r23 |
+| power at TT on the workload | at most 290.0 mW | 274.47 mW, 61.905 mW a stage | 275.54 mW, 62.160 mW a stage | r21; r23 |
+| stage delay cells | 2.1: cut at their causes | 4,996, 314.7 um2 (7.4% of cells) | 2,062, 124.5 um2 (3.0%); scan inputs 2,687 to 265 | r21; r23 |
+| spare cells | 2.1: 2 to 3% of each level, within about 20 um | none | stage 35 groups, 2.9%, reach 15.5 um; top 35 groups, 2.6%, reach 17.5 um | r23 |
+| clock at SS, setup | 943 ps | stage +26.6 ps, top +18.0 ps, flat `func` +11.8 ps | stage +43.3 ps, top +15.2 ps, flat `func` +23.0 ps | r21; r23 |
+| hold | met at every corner | stage +12.1 ps, top +12.9 ps, flat +11.2 ps (FF) | stage +11.8 ps, top +10.3 ps, flat +8.0 ps (FF) | r21; r23 |
+| boundary hold budget | 2.1: D with 2 ps margin in 16 ps | (50 ps between outputs and inputs) | D from -12.4 to +11.8 ps, within the budget (`make boundary-hold`) | r23 |
+| insertion delay | every sink at most 595 ps at SS, port registers 560 to 595 ps | 557.1 to 586.9 ps; port registers 561.5 to 575.2 ps | every sink 557.3 to 602.5 ps at SS (spare flip-flops over the cap); port registers 567.6 to 591.1 ps (missed) | r21; r23 |
+| SRAM lead | at most 20 ps | at most 15.5 ps (FF) | 22.1 ps at SS, a queue SRAM on the top's mean (missed) | r21; r23 |
+| static IR drop | 3% on `VDD`, `VSS`; 2% on `VDDA` | `VDD` 1.62%, `VSS` 2.06%, `VDDA` 0.19% | `VDD` 0.37 + 1.27 = 1.63%, `VSS` 0.35 + 1.71 = 2.06%, `VDDA` 0.19% | r21; r23 |
+| stage utilization | 53 +/- 1% | 53.7% | 52.9% | r21; r23 |
+| outline, pins | those of 1.0 | unchanged, LEF pins equal to 1.0's | unchanged, LEF pins equal to 1.0's (`make lef-pins`) | r21; r23 |
+| scan | 16 chains, parities of 2.0 | 3 chains a stage (2,017, 2,017, 2,016), 4 at the top (708, 708, 710, 707) | 3 a stage (2,063, 2,063, 2,064), 4 at the top (726, 726, 726, 725), parities kept, all shift intact | r21; r23 |
+| timing views | (hand-off) | 0.23 ps optimistic, 1.09 pessimistic | stage 16.06 ps pessimistic for hold at `in_valid` (missed); otherwise within 0.33 ps optimistic, 0.72 pessimistic | r21; r23 |
+| coverage, mutants | 90% lines and branches; 26 of 30 mutants, 14 of 20 in control | stage 100/100%, 30 of 30, control 19 of 20; top 100/99.2%, 29 of 30, control 19 of 20 | the same | r21; r23 |
+| throughput, bounds | 0.70 G packets/s; stage 9, return 8 cycles | 0.7072 G packets/s; 9 and 6 cycles | 0.7072 G packets/s; 9 and 6 cycles | r21; r23 |
 
-Figures marked (est.) rest on the SRAMs' typical-only views (below).
-
-Closed in 2.0: main's sources are those of 1.1; the SRAM clock gates in
-the RTL; the plan's section on them and review rows G1 to G3; both tree
-scripts with the SRAM gates; the top's pins placed from the 1.0 LEF; hold
-repair of the stage with the kit's delay cells, which holds utilization at
-53.7%; both levels rebuilt and signed off; the own checks of the LEF pins
-and of the SRAM gates' enables; the insertion report with every SRAM pin
-and its gate; the power split by SRAM group (`make analysis-power`); the
-2.0 views in `views/` and the hand-off set.
+Closed in 2.1: the plan's section on hold repair and spare cells and
+review rows S1 to S10; spare groups at both levels with their map; the
+chains stitched in clock order with their parities; the boundary hold
+budget, measured by `make boundary-hold`; hold repair off setup-critical
+trunks; the floorplan check with spares, reach and scan rules; the delay
+cells by class (`make analysis-delay-cells`); the hand-off's scan
+description and spare maps; both levels rebuilt and signed off; the 2.1
+views in `views/`.
 
 Open, with the reason:
 
-- The SRAMs have typical views only, timed with 10% derates at every
-  corner, and one set of extraction rules serves every corner. Every slack
-  through an SRAM pin and every insertion figure at an SRAM pin is an
-  estimate.
-- The top's own flip-flops land about 31 ps later in sign-off's flat
-  timing than the tree's estimate (r21). The tree aims that much earlier;
-  the cause of the 13 ps that the tree step's own repair and legalization
-  add was not traced.
-- Flat setup in `func` at SS is +11.8 ps (1.0: +22.5 ps), from `out_ready` to the
-  enable of a register gate in the top's output skid.
-- The stage's control mutants are 19 of 20 (1.1: 20 of 20). The survivor
-  makes bank 6 repeat a read during a hold that no output uses, which
-  sign-off set aside in 1.1 but not behind the new gate; it changes power
-  alone (verification notes, Release 2.0).
-- The late and shut gate mutants fail at the same vectors: the SRAM's own
-  enable pins take the enable undelayed, so the check shows that a lost
-  access is seen, not a one-cycle timing fault. A gate held open shows only
-  in sign-off's power figure.
-- As in 1.0: two top mutants survive (full queue out of reach), one
-  unreachable branch, sign-off's DRC on sampled windows, LVS without device
+- The top's insertion window. The spare groups' routed clock wires come out
+  up to 20 ps later than the tree step's estimate, and the tree step's
+  repair moved the top's flip-flops 11 to 24 ps later than its estimate for
+  reasons not traced. Three aims and a levelling rule for the spare gates
+  were tried (implementation plan, Top tree with the spares); the best,
+  kept here, puts the latest spare flip-flops at 602.5 ps.
+- The stage's timing view is 16.06 ps pessimistic for hold at `in_valid`
+  (11.41 at TT). The layout tool times one AO221 gate on that path, whose
+  A1 and B1 share a net, 15 ps faster than the sign-off timer, and the view
+  takes the layout tool's figure. The view errs on the safe side.
+- The SRAMs have typical views only, timed with 10% derates at every corner,
+  so every slack and insertion figure at an SRAM pin is an estimate.
+- As in 2.0: the stage's control mutants are 19 of 20, the late and shut
+  gate mutants fail at the same vectors, two top mutants survive, one
+  unreachable branch, DRC on sampled windows, LVS without device
   extraction, and the monitor's views are the project's reading of its data
   sheet.
-
-Nothing is pending: `tb/pending` is empty.
 
 ## Using it
 
@@ -112,7 +100,8 @@ KLayout, Verilator and Python 3.11. The ASAP7 platform is read from
 | `make handoff-views`, `make update-views` | the block's LEF and timing views, and their committed copies in `views/` |
 | `make handoff` | every view for the chip in `build/handoff`, after the sign-off runs |
 | `make signoff-stage`, `make signoff-top` | the whole sign-off of one level |
-| `make own-checks` | flat timing, insertion delay with every SRAM gate, monitor interface, IR split, bounds, four-state reset, floorplan, timing views, monitor views, port budgets, LEF pins against 1.0, SRAM gate mutants |
+| `make own-checks` | flat timing, insertion delay with every SRAM gate, monitor interface, IR split, bounds, four-state reset, floorplan with spares and scan chains, timing views, monitor views, port budgets, LEF pins against 1.0, boundary hold budget, SRAM gate mutants |
+| `make analysis-delay-cells` | delay cells of hold repair by class, and scan steps by clock leaf, against an earlier build |
 | `make analysis-power`, `make sram-activity` | the sign-off power split by level, group and SRAM group; the SRAM gates' enabled cycles on the workload |
 | `make scan-sim-stage`, `make scan-sim-top` | a pattern through every scan chain of the final netlists |
 | `signoff run signoff/mau_top.toml --only bench` | the testbench's twelve runs on the RTL |
