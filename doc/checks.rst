@@ -349,8 +349,8 @@ the insertion cap and skew, and the SRAM lead.
        edges. From release 2.1 it also reads each level's scan chains and
        spare map, and checks the names, mix, connections and area of the
        ``eco_spare_`` groups, the distance from every flip-flop and logic
-       gate to the nearest group centre (buffers, delay cells, clock
-       inverters, tie cells, taps, fill and decap left out), and that the
+       gate to the nearest group centre (buffers, clock buffers among them,
+       delay cells, tie cells, taps, fill and decap left out), and that the
        chains hold every scan flip-flop, spares included, wired in the DEF
        in the file's order
      - utilization 53% +-1; channels at most 12 um; SLVT at most 25% of
@@ -366,7 +366,9 @@ the insertion cap and skew, and the SRAM lead.
        which have no spares, fail with 16 faults, among them ``stage: no
        spare cells (no instance begins with eco_spare_)``, ``top: chain
        lengths 707 to 710 differ by more than 2`` and 2,903 chain links
-       through hold buffers and repeaters
+       through hold buffers and repeaters. The top built by the flow of
+       a6a1afb fails with ``top reach: remap9682 (AND2x2_ASAP7_75t_SL) at
+       402.79 197.78 stands 49.16 um from the nearest group`` (r24)
    * - Timing views
      - Each level's views (``mau_stage`` and ``mau_top``, SS, TT and FF) in
        a wrapper against the routed netlist with its parasitics: input setup

@@ -413,10 +413,10 @@ def standard(master):
 
 
 def reach_cell(master_name, master):
-    """Flip-flops and logic gates that a spare group must stand near, inverters of the repair included."""
+    """Flip-flops and logic gates that a spare group must stand near, every inverter included."""
     if master["class"] != "CORE":
         return False
-    return not re.match(r"(BUF|HB|CKINV|TAP|FILL|DECAP)", master_name)
+    return not re.match(r"(BUF|HB|TAP|FILL|DECAP)", master_name)
 
 
 def read_spare_map(path):
@@ -664,15 +664,6 @@ def check_spares(level, layout, lef, wiring, args, map_path):
     return faults, groups
 
 
-def on_long_wire(wiring, name, master):
-    """A gate that timing repair built into a chain of repeaters: every other cell on its nets is a buffer."""
-    if re.match(r"(SDF|DFF|ICG)", master) or wiring.layout["components"][name].get("source") != "TIMING":
-        return False
-    others = [cell for pin in wiring.pins_of(name, True) + wiring.pins_of(name, False)
-              for cell, _ in wiring.other_pins(name, pin)]
-    return bool(others) and all(cell != "PIN" and re.match(r"(BUF|HB)", wiring.master(cell) or "") for cell in others)
-
-
 def check_reach(level, layout, lef, args, groups, gaps, wiring):
     """Distance from every flip-flop and logic gate to the nearest spare group."""
     faults = []
@@ -687,7 +678,6 @@ def check_reach(level, layout, lef, args, groups, gaps, wiring):
         return min(math.hypot(gx - x, gy - y) for gx, gy in centres)
 
     judged = 0
-    wired = []
     beyond = []
     worst = (0.0, None)
     gap_cells, gap_worst = 0, 0.0
@@ -696,23 +686,19 @@ def check_reach(level, layout, lef, args, groups, gaps, wiring):
             continue
         if not reach_cell(component["master"], lef["masters"][component["master"]]):
             continue
-        if on_long_wire(wiring, name, component["master"]):
-            wired.append(name)
-            continue
         judged += 1
         x, y = centre_of(component, lef, units)
         distance = nearest(x, y) if centres else math.inf
         if distance > worst[0] or worst[1] is None:
             worst = (distance, name)
         if distance > args.reach:
-            beyond.append(name)
+            beyond.append((distance, name, component["master"], x, y))
         if any(x0 <= x <= x1 for x0, x1 in gaps):
             gap_cells += 1
             gap_worst = max(gap_worst, distance)
     text = f"{worst[0]:.2f} um at {worst[1]}" if centres else "no groups"
-    print(f"  {level} reach leaves out buffers (BUF*), delay cells (HB*), clock inverters (CKINV*), tie cells, "
-          "taps, fill, decap, macros and the spares, and gates that timing repair made (SOURCE TIMING) whose "
-          f"every neighbour is a buffer, built into long wires ({len(wired)}" + (f", such as {wired[0]})" if wired else ")"))
+    print(f"  {level} reach leaves out buffers (BUF*, clock buffers included), delay cells (HB*), tie cells, "
+          "taps, fill, decap, macros and the spares")
     print(f"  {level} reach: {judged} flip-flops and logic gates, {len(beyond)} beyond {args.reach} um, worst {text}")
     if gaps:
         print(f"  {level} reach in the channels and the monitor gap: {gap_cells} cells, worst "
@@ -720,6 +706,9 @@ def check_reach(level, layout, lef, args, groups, gaps, wiring):
     if beyond:
         faults.append(f"{level}: {len(beyond)} flip-flops and logic gates stand beyond {args.reach} um "
                       f"of a spare group, worst {text}")
+        faults += capped([f"{level} reach: {name} ({master}) at {x:.2f} {y:.2f} stands {distance:.2f} um "
+                          f"from the nearest group" for distance, name, master, x, y in sorted(beyond, reverse=True)],
+                         f"{level} reach")
     return faults
 
 
