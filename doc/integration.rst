@@ -1222,9 +1222,9 @@ Open).
      - r10, r11, r12 (1.0), r14 (1.1), r19, r20 (1.2)
    * - throughput
      - at least 0.70 G packets/s
-     - 0.7072 G packets/s (workload run)
-     - 0.7072 G packets/s
-     - 0.7072 G packets/s
+     - 0.7070 G packets/s at 1.5 passes a packet (one vector a cycle; the workload run's window, at fewer passes, 0.7072)
+     - 0.7070 G packets/s at 1.5 passes a packet
+     - 0.7070 G packets/s at 1.5 passes a packet
      - bench (1.0), r14 (1.1), r19, r20 (1.2)
    * - stage bound
      - at most 9 cycles

@@ -259,8 +259,8 @@ stage with ``out_ready`` high moves one vector per cycle. Advance is the
 output skid's ready flip-flop, so the whole stage holds while the output skid
 holds two vectors, even when rank 7 is empty. A vector that waits in the
 input skid's second entry spends 9 cycles in the stage, which is the bound. While advance is low the whole stage holds. Its pipeline registers are
-clock-gated by advance and by their valid bits. The SRAMs are clocked in
-every cycle. While the stage holds after a read, each bank repeats the read
+clock-gated by advance and by their valid bits. Each SRAM's clock is gated
+by that SRAM's own enable. While the stage holds after a read, each bank repeats the read
 that it last took, so the read data stays that of the held vector. While it
 holds after a table write, the bank's enable and write enable stay low, so
 the write is never repeated with another slot's datum.
@@ -293,7 +293,7 @@ lookup, and passes every stage to the output, where it leaves as the reply.
    * - 79:32
      - ``value48``: seed or key
    * - 95:80
-     - ``value16``: offset, map entry, action word or datum
+     - ``value16``: offset (``value16[4:0]``), map entry, action word or datum
    * - 111:96
      - reply: thermal reading
    * - 127:112
@@ -333,12 +333,14 @@ lookup, and passes every stage to the output, where it leaves as the reply.
        word's key (bits 63 to 16) and ``value16`` its datum (bits 15 to 0)
        (release 1.1)
 
+Bits that an opcode does not name are ignored, by the decoder's checks too.
+
 A reading in the reply is ``{valid, 3'b0, code[11:0]}``. The top's
 configuration decoder checks each configuration vector before it enters stage
 1. A vector is malformed when its magic is wrong, its opcode is above 7, its
-table is ``TABLES`` or more (offset, seed and action), its offset is above
-26, or its map size is 3. A malformed vector gets ``error`` and is ignored by
-every stage. A well-formed command for stage ``s`` is carried out by the
+table is ``TABLES`` or more (offset, seed and action), its offset
+(``value16[4:0]``) is above 26, or its map size is 3. A malformed vector
+gets ``error`` and is ignored by every stage. A well-formed command for stage ``s`` is carried out by the
 stage whose ``stage_id`` is ``s``, which sets ``done`` at rank 7 (opcodes 1
 to 5 and 7). Other stages pass it unchanged. The table check applies to
 opcodes 1, 2 and 4, the offset check to opcode 1 and the size check to opcode
@@ -346,12 +348,16 @@ opcodes 1, 2 and 4, the offset check to opcode 1 and the size check to opcode
 readings only into well-formed monitor commands (opcode 6). A reading that is not valid reads as
 zero, and a reply carries readings at least 2 cycles old. The decoder clears
 ``resubmit`` on every configuration vector, and configuration vectors never
-set it, so they never return.
+set it, so they never return. The decoder judges the fields alone, so a nop or
+monitor command that arrives with ``error`` set still gets ``done``, and
+opcode 6 its readings.
 
 Stages raise flags and never clear them, so a ``done`` or ``drop`` that a
 configuration vector brings in stays set. A configuration vector never hits,
-so stages never set its ``drop`` or ``hit`` bits. A vector that arrives with
-``error`` set is ignored by every stage, even when its fields are well formed.
+so stages never set its ``drop`` or ``hit`` bits. A configuration vector that
+arrives with ``error`` set is ignored by every stage, even when its fields are
+well formed. A data vector with ``error`` set is looked up and acted on like
+any other.
 ``bypass`` does not stop a configuration command.
 
 Each setting is stored at the rank that reads it, and a configuration vector
@@ -525,6 +531,8 @@ Scan
 ``scan_en`` is high every SRAM's enables are held low. The top has chains 0
 to 3, and each stage three chains of its own, which the top connects as
 chains ``4+3*s`` to ``6+3*s``.
+A scan test leaves every register undefined and may change any bank word.
+After it, reset the block and write the tables again.
 
 Where requests meet
 -------------------

@@ -605,8 +605,7 @@ Test enable
 ``scan_en`` opens every gate in ``shift``, so every SRAM clock runs while
 every SRAM enable is held low (``bank_enable``, ``write_north``,
 ``write_south`` and ``read_enable`` each include ``~scan_en``). The SRAMs
-then neither read nor write, and keep their contents and their read words
-through the shift. In ``func`` ``scan_en`` is low and each gate follows its
+then neither read nor write, and keep their contents through the shift. In ``func`` ``scan_en`` is low and each gate follows its
 enable alone.
 
 Read data

@@ -87,7 +87,11 @@ Results
      - 3 chains of 2,016 and 2,017 flip-flops pass
      - 16 chains pass (4 of 707 to 710 flip-flops, 12 in the stages)
 
-The packet rate of the workload run is 0.7072 G packets/s at 943 ps.
+The workload run, in which half of the packets take a second pass, reads
+0.7072 G packets/s at 943 ps over its measured window. Stage 1 takes at most
+one vector a cycle, 1.0604 G vectors/s, so that window carried at most 1.4995
+passes a packet. At exactly 1.5 passes a packet the block carries
+1.0604 / 1.5 = 0.7070 G packets/s.
 
 The one branch that no run takes is the ``else`` side of a condition in the
 bookkeeping behind the return-bound assertion (``mau_top.sv``, the case in

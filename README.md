@@ -52,7 +52,7 @@ d1e6397 (run r23). No clean-checkout `make signoff` of 2.1 was run.
 | scan | 16 chains, parities of 2.0 | 3 chains a stage (2,017, 2,017, 2,016), 4 at the top (708, 708, 710, 707) | 3 a stage (2,063, 2,063, 2,064), 4 at the top (726, 726, 726, 725), parities kept, all shift intact | r21; r23 |
 | timing views | (hand-off) | 0.23 ps optimistic, 1.09 pessimistic | stage 16.06 ps pessimistic for hold at `in_valid` (missed); otherwise within 0.33 ps optimistic, 0.72 pessimistic | r21; r23 |
 | coverage, mutants | 90% lines and branches; 26 of 30 mutants, 14 of 20 in control | stage 100/100%, 30 of 30, control 19 of 20; top 100/99.2%, 29 of 30, control 19 of 20 | the same | r21; r23 |
-| throughput, bounds | 0.70 G packets/s; stage 9, return 8 cycles | 0.7072 G packets/s; 9 and 6 cycles | 0.7072 G packets/s; 9 and 6 cycles | r21; r23 |
+| throughput, bounds | 0.70 G packets/s; stage 9, return 8 cycles | 0.7070 G packets/s at 1.5 passes a packet; 9 and 6 cycles | 0.7070 G packets/s at 1.5 passes a packet; 9 and 6 cycles | r21; r23 |
 
 Closed in 2.1: the plan's section on hold repair and spare cells and
 review rows S1 to S10; spare groups at both levels with their map; the
