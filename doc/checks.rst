@@ -170,7 +170,8 @@ figures that a check judges:
    * - Floorplan targets, spares and scan
      - channels 11.856 to 12.000 um, stage utilization 52.9%; spares 2.92%
        of the stage's cell area and 2.62% of the top's, every flip-flop and
-       logic gate within 15.50 um (stage) and 17.55 um (top) of a group;
+       logic gate within 15.50 um (stage) and 17.55 um (top) of a group
+       (r24, 21,307 and 7,702 cells judged);
        chains 2,063, 2,063, 2,064 and 726, 726, 726, 725 with the parities
        of 2.0
    * - Timing views

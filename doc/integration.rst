@@ -95,7 +95,8 @@ tie-high and tie-low cell. A top group holds half of that. The gate's enable
 is tied high and its test enable is ``scan_en``, so the spare flip-flops are
 clocked every cycle until an ECO moves the enable in metal. The spare logic
 inputs are tied low and their outputs are open. Every flip-flop and logic
-gate is within 20 um of a group, and the spare maps of both levels list
+gate is within 20 um of a group (at most 15.50 um in a stage and 17.55 um at
+the top, r24), and the spare maps of both levels list
 each cell with its place (``spare_map_mau_top.tsv`` and
 ``spare_map_mau_stage.tsv`` in the hand-off).
 
@@ -133,10 +134,14 @@ Clock and reset
 ---------------
 
 ``clk`` enters near the middle of the south edge. The chip's clock plan
-balances the block at an insertion delay of 595 ps at SS, and the block's
-tree puts every sink at most 590 ps at SS and its port registers between
-560 and 595 ps, so that the port budgets below hold against that latency.
-By sign-off's extraction (``make clock-report``, r12):
+balances the block at an insertion delay of 595 ps at SS. The block's tree is
+to put every sink at most 595 ps at SS and its port registers between 560
+and 595 ps, so that the port budgets below hold against that latency. Release
+2.1 misses the cap: its latest sinks, spare flip-flops of the top, are at
+602.5 ps at SS, 7.5 ps over it, and a queue SRAM's clock pin leads the top's
+flip-flops' mean by 22.1 ps at SS against 20 ps. Its port registers are
+within their window. By sign-off's extraction (``make clock-report``, r23,
+repeated in r24):
 
 .. list-table::
    :header-rows: 1
@@ -146,22 +151,22 @@ By sign-off's extraction (``make clock-report``, r12):
      - TT
      - FF
    * - every flip-flop, SRAM clock pin and the monitor
-     - 558.5 to 587.9 ps
-     - 412.5 to 442.7 ps
-     - 327.5 to 358.9 ps
+     - 557.3 to 602.5 ps
+     - 411.1 to 449.6 ps
+     - 323.9 to 361.0 ps
    * - port registers
-     - 564.6 to 581.3 ps
-     - 417.5 to 434.8 ps
-     - 332.5 to 351.0 ps
+     - 567.6 to 591.1 ps
+     - 423.1 to 441.1 ps
+     - 340.3 to 354.3 ps
    * - skew over every sink
-     - 29.4 ps
-     - 30.2 ps
-     - 31.4 ps
+     - 45.2 ps
+     - 38.5 ps
+     - 37.2 ps
 
 The vector links, timed flat against a clock at 595 ps (SS), 444 ps (TT)
-and 358 ps (FF), meet setup by 36.9 ps and hold by 14.6 ps (r12). If your
-tree reaches the block at another latency at TT or FF, time the links again
-with ``make flat-timing`` or with the chip's constraints. ``rst_n`` is
+and 358 ps (FF), meet setup by 38.6 ps and hold by 18.6 ps (r23, repeated
+in r24). If your tree reaches the block at another latency at TT or FF, time
+the links again with ``make flat-timing`` or with the chip's constraints. ``rst_n`` is
 asynchronous at the pin and is synchronized inside the block. The block is
 in reset two cycles after ``rst_n`` is sampled low and leaves reset two
 cycles after it is sampled high, and the stages follow two cycles later.

@@ -242,3 +242,12 @@ until a clock tree exists. A record of each run stands beside this table.
      - none
      - 0 judged
      - 4,177; 2,507
+   * - `r24 <r24_spare_reach.rst>`_
+     - both
+     - the 2.1 layouts built again from 5bcb332 (views unchanged): the floorplan check's spare reach judged in full, 0 cells beyond 20 um (worst 15.50 and 17.55 um); it fails on the top of the flow of a6a1afb (49.16 um); sign-off and own checks as in r23
+     - stage +43.3, top +15.2 (flat +23.0)
+     - 0
+     - stage +11.8, top +10.3 (FF; flat +8.0)
+     - none
+     - 0 judged
+     - 4,177; 2,507

@@ -33,18 +33,21 @@ check but two: the top's insertion window (the latest spare flip-flops reach
 flip-flops by 22.1 ps against 20 ps) and the stage's timing view, which is
 16.06 ps pessimistic for hold at `in_valid` against a limit of 10 ps (open
 items below). The figures come from the working build of commit
-d1e6397 (run r23). No clean-checkout `make signoff` of 2.1 was run.
+d1e6397 (run r23); run r24 built the same layouts again from commit
+5bcb332, with equal views and sign-off figures, and judged the spare reach
+of every flip-flop and logic gate with the floorplan check of commit
+98a33ed. No clean-checkout `make signoff` of 2.1 was run.
 
 | Target | Specification | 2.0 (30ba294) | 2.1 | Run |
 |---|---|---|---|---|
 | sign-off | SIGNOFF PASS at both levels | PASS `mau_stage` (29 checks), `mau_top` (31, with the power goal), release bars | PASS `mau_stage` (29), `mau_top` (31, with the power goal), release bars | r21; r23 |
 | power at TT on the workload | at most 290.0 mW | 274.47 mW, 61.905 mW a stage | 275.54 mW, 62.160 mW a stage | r21; r23 |
 | stage delay cells | 2.1: cut at their causes | 4,996, 314.7 um2 (7.4% of cells) | 2,062, 124.5 um2 (3.0%); scan inputs 2,687 to 265 | r21; r23 |
-| spare cells | 2.1: 2 to 3% of each level, within about 20 um | none | stage 35 groups, 2.9%, reach 15.5 um; top 35 groups, 2.6%, reach 17.5 um | r23 |
+| spare cells | 2.1: 2 to 3% of each level, within about 20 um | none | stage 35 groups, 2.9%, every flip-flop and logic gate within 15.5 um; top 35 groups, 2.6%, within 17.5 um | r23; r24 |
 | clock at SS, setup | 943 ps | stage +26.6 ps, top +18.0 ps, flat `func` +11.8 ps | stage +43.3 ps, top +15.2 ps, flat `func` +23.0 ps | r21; r23 |
 | hold | met at every corner | stage +12.1 ps, top +12.9 ps, flat +11.2 ps (FF) | stage +11.8 ps, top +10.3 ps, flat +8.0 ps (FF) | r21; r23 |
 | boundary hold budget | 2.1: D with 2 ps margin in 16 ps | (50 ps between outputs and inputs) | D from -12.4 to +11.8 ps, within the budget (`make boundary-hold`) | r23 |
-| insertion delay | every sink at most 595 ps at SS, port registers 560 to 595 ps | 557.1 to 586.9 ps; port registers 561.5 to 575.2 ps | every sink 557.3 to 602.5 ps at SS (spare flip-flops over the cap); port registers 567.6 to 591.1 ps (missed) | r21; r23 |
+| insertion delay | every sink at most 595 ps at SS, port registers 560 to 595 ps | 557.1 to 586.9 ps; port registers 561.5 to 575.2 ps | every sink 557.3 to 602.5 ps at SS (spare flip-flops over the cap: missed); port registers 567.6 to 591.1 ps | r21; r23 |
 | SRAM lead | at most 20 ps | at most 15.5 ps (FF) | 22.1 ps at SS, a queue SRAM on the top's mean (missed) | r21; r23 |
 | static IR drop | 3% on `VDD`, `VSS`; 2% on `VDDA` | `VDD` 1.62%, `VSS` 2.06%, `VDDA` 0.19% | `VDD` 0.37 + 1.27 = 1.63%, `VSS` 0.35 + 1.71 = 2.06%, `VDDA` 0.19% | r21; r23 |
 | stage utilization | 53 +/- 1% | 53.7% | 52.9% | r21; r23 |
