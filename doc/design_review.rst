@@ -348,10 +348,10 @@ of 2.1, and the runs that now cover them are named (r23).
        cells of 2.0 lie more than 20 um from any place where a group may
        stand, among them the stage resets and the loop-count guard.
      - serious
-     - Reach applies to flip-flops and logic gates, repeaters aside, and
+     - Reach applies to flip-flops and logic gates, buffers aside, and
        the groups follow the placed logic at the top, in the channels and
        the monitor gap as well as in the regions.
-     - the floorplan check's reach of the spares at both levels (r23)
+     - the floorplan check's reach of the spares at both levels (r23; every flip-flop and logic gate judged in r24)
    * - S6
      - Spare flip-flops lengthen every chain and clock order reorders every
        flip-flop, so the chip's scan description and patterns of 2.0 fail
