@@ -61,7 +61,8 @@ Closed in 2.1: the plan's section on hold repair and spare cells and
 review rows S1 to S10; spare groups at both levels with their map; the
 chains stitched in clock order with their parities; the boundary hold
 budget, measured by `make boundary-hold`; hold repair off setup-critical
-trunks; the floorplan check with spares, reach and scan rules; the delay
+trunks; the floorplan check with spares, reach (every flip-flop and logic
+gate, r24) and scan rules; the delay
 cells by class (`make analysis-delay-cells`); the hand-off's scan
 description and spare maps; both levels rebuilt and signed off; the 2.1
 views in `views/`.
@@ -80,6 +81,12 @@ Open, with the reason:
   takes the layout tool's figure. The view errs on the safe side.
 - The SRAMs have typical views only, timed with 10% derates at every corner,
   so every slack and insertion figure at an SRAM pin is an estimate.
+- Two make rules lack a prerequisite: the top's timing views read the
+  stage's view of the same corner without building it, so `make
+  update-views` stops in a build that holds only the stage's SS and FF views
+  (`make stage-abstract` first serves), and `make own-checks` does not
+  build the routed netlists that its timing-view check reads (`make
+  signoff` builds them first).
 - As in 2.0: the stage's control mutants are 19 of 20, the late and shut
   gate mutants fail at the same vectors, two top mutants survive, one
   unreachable branch, DRC on sampled windows, LVS without device
