@@ -86,7 +86,7 @@ Open, with the reason:
   update-views` stops in a build that holds only the stage's SS and FF views
   (`make stage-abstract` first serves), and `make own-checks` does not
   build the routed netlists that its timing-view check reads (`make
-  signoff` builds them first).
+  signoff` builds them first, in its scan shift simulations).
 - As in 2.0: the stage's control mutants are 19 of 20, the late and shut
   gate mutants fail at the same vectors, two top mutants survive, one
   unreachable branch, DRC on sampled windows, LVS without device
