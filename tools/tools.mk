@@ -9,6 +9,7 @@ TOOLS_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
 
 # Settings of the layout tool that the flow's scripts source where given
 LAYOUT_ESTIMATES_HOOK := $(TOOLS_DIR)layout_estimates.tcl
+LAYOUT_VIEWS_HOOK := $(TOOLS_DIR)layout_views.tcl
 
 # A layout session of one thread for the analysis scripts, which add the script
 LAYOUT_SESSION = $(LAYPNR) -exit -no_init -no_splash -threads 1
