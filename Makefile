@@ -295,9 +295,11 @@ picture-stage: $(STAGE_PICTURES)
 # built clock tree, so the top sees the stage's own insertion delay.
 STAGE_ABSTRACT = $(foreach corner,SS TT FF,$(STAGE_DIR)/abstract/$(STAGE)_$(corner).lib)
 
-$(STAGE_DIR)/abstract/$(STAGE)_%.lib: $(STAGE_DIR)/$(STAGE_FINAL_STEP).odb flow/common/abstract.tcl $(STAGE_VIEWS_SDC) $(STAGE_SDC)
+$(STAGE_DIR)/abstract/$(STAGE)_%.lib: $(STAGE_DIR)/$(STAGE_FINAL_STEP).odb flow/common/abstract.tcl $(LAYOUT_VIEWS_HOOK) \
+  $(STAGE_VIEWS_SDC) $(STAGE_SDC)
 	@mkdir -p $(dir $@)
 	$(call layout_step,flow/common/abstract.tcl,$(STAGE_DIR)/logs/abstract_$*.log,$(STAGE_LAYOUT_ENV) SDC_FILE=$(STAGE_VIEWS_SDC) \
+	  VIEWS_HOOK=$(LAYOUT_VIEWS_HOOK) \
 	  ABSTRACT_STEP=$(STAGE_FINAL_STEP) ABSTRACT_CORNER=$* LIB_FILES="$(STAGE_LIBS_$*)" KIT_RCX_RULES=$(KIT_RCX_RULES))
 
 stage-abstract: $(STAGE_ABSTRACT)

@@ -18,9 +18,11 @@ TOP_LIBS_TT = $(call kit_cell_libs,TT,$(KIT_VTS)) $(TOP_MACRO_LIBS_TT)
 # with scan_en free, so that one view holds the arcs of both modes.
 TOP_ABSTRACT = $(foreach corner,$(HANDOFF_CORNERS),$(TOP_DIR)/abstract/$(TOP)_$(corner).lib)
 
-$(TOP_DIR)/abstract/$(TOP)_%.lib: $(TOP_DIR)/$(TOP_FINAL_STEP).odb flow/common/abstract.tcl $(TOP_VIEWS_SDC) $(TOP_SDC)
+$(TOP_DIR)/abstract/$(TOP)_%.lib: $(TOP_DIR)/$(TOP_FINAL_STEP).odb flow/common/abstract.tcl $(LAYOUT_VIEWS_HOOK) \
+  $(TOP_VIEWS_SDC) $(TOP_SDC)
 	@mkdir -p $(dir $@)
 	$(call layout_step,flow/common/abstract.tcl,$(TOP_DIR)/logs/abstract_$*.log,$(TOP_LAYOUT_ENV) SDC_FILE=$(TOP_VIEWS_SDC) \
+	  VIEWS_HOOK=$(LAYOUT_VIEWS_HOOK) \
 	  ABSTRACT_STEP=$(TOP_FINAL_STEP) ABSTRACT_CORNER=$* LIB_FILES="$(TOP_LIBS_$*)")
 
 $(TOP_DIR)/abstract/$(TOP).lef: $(TOP_DIR)/abstract/$(TOP)_SS.lib ;

@@ -12,6 +12,11 @@ source $::env(FLOW_DIR)/common/constraints.tcl
 read_spef $::env(LAYOUT_DIR)/$::env(ABSTRACT_STEP).spef
 
 # Timing view of this corner
+# The tool's settings for views, where given, have it time the level as the
+# sign-off timer does.
+if { [info exists ::env(VIEWS_HOOK)] } {
+  source $::env(VIEWS_HOOK)
+}
 set corner $::env(ABSTRACT_CORNER)
 write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) \
   $::env(LAYOUT_DIR)/abstract/$::env(DESIGN)_$corner.lib
