@@ -145,7 +145,7 @@ $(TOP_STAMPS)/route: $(TOP_DIR)/8_global_route.odb FORCE
 	  --value "env=$(call unquote,$(TOP_CORNERS_ENV))"
 
 $(TOP_STAMPS)/eco: $(TOP_DIR)/9_route.odb FORCE
-	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< flow/top/eco.tcl flow/common/spares.tcl flow/top/corners.tcl flow/top/summary.tcl $(LAYOUT_ESTIMATES_HOOK) $(LAYOUT_COMMON) $(TOP_SDC) \
+	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< flow/top/eco.tcl flow/common/spares.tcl flow/top/corners.tcl flow/top/summary.tcl flow/top/clock_groups.tcl $(LAYOUT_ESTIMATES_HOOK) $(LAYOUT_COMMON) $(TOP_SDC) \
 	  --value "env=$(call unquote,$(TOP_CORNERS_ENV))"
 
 # Synthesis, with the stages, queue SRAMs and monitor as library cells

@@ -20,12 +20,14 @@ set south_middle [$block findRegion south_middle]
 # 595 ps. The top's port registers spread from 12 ps before the top's mean
 # to 9 ps after it, and its latest flip-flops 18 ps after it, so the top's
 # mean must land at 573 to 577 ps in sign-off's flat timing. Flat timing
-# reads it 2 to 8 ps later than this step's estimate once the tap is sized
-# after repair (r23). The stage pins' hand-built branch and the SRAM branch
-# land within 2 ps of their aims. So the top's flip-flops aim at 570 ps and
+# reads it about 11 ps later than this step's estimate once the tap is sized
+# after repair (r24: an aim of 570 ps, a mean of 580.9 ps), since sign-off's
+# extraction at the slow corner gives the tree's long upper nets about 10%
+# more capacitance than the layout tool's. The stage pins' hand-built branch
+# lands within 2 ps of its aim. So the top's flip-flops aim at 565 ps and
 # the stages at 568 ps. A stage's pin aims at that less the stage's own
 # tree, as its view gives it.
-set flop_target 570.0
+set flop_target 565.0
 set stage_aim 568.0
 set stage_tree [clock_tree_path $::env(STAGE_VIEW_SS)]
 set stage_target [expr {$stage_aim - $stage_tree}]
@@ -399,10 +401,16 @@ proc trim { prefix from to } {
 
 # Set the SRAMs' tap
 # The SRAM pins are timed through their gates, so each gate's clock pin
-# stands ahead of the flip-flops by the gate's delay. The pins aim at
-# 568 ps, where the flip-flops land in flat timing.
+# stands ahead of the flip-flops by the gate's delay. The flip-flops, which
+# aim at 570 ps here, land about 11 ps later in sign-off's flat timing (r24:
+# mean 580.9 ps), while this branch of large buffers and wide wires lands
+# about 4 ps before its aim (r24: queue SRAM pins at 558.8 to 564.6 ps for an
+# aim of 568 ps, 22.1 ps ahead of the flip-flops against a limit of 20). So
+# the pins aim at 576 ps, to land some 9 ps ahead of the flip-flops' mean.
+# The SRAMs' own paths have room: writes meet setup by 43.8 ps, reads by
+# 610.9 ps, and hold by 100.9 ps and more (r24).
 set ram_sinks [get_pins -of_objects [get_cells -filter "ref_name == fakeregfile_64x64" *] -filter "name =~ *clk"]
-set ram_target 568.0
+set ram_target 576.0
 set ram_tap_index 0
 proc settle_rams { last } {
   global ram_tap ram_sinks ram_target line_nets ram_tap_index

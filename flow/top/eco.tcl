@@ -20,6 +20,121 @@ proc extract { name } {
 extract 10_eco_before
 timing_summary $reports/timing_before.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical_before.txt
+# Level the late gated branches on routed wires
+# The tree step levels each register clock gate on estimated wires, where
+# the spare groups' gates read at most 7.5 ps after the rest. These gates
+# stand apart from the other loads of their leaves, and routed they came out
+# 16 to 19 ps after the top's flip-flops in this step's extraction, and the
+# latest 21.6 ps after them in sign-off's flat timing, over the 595 ps cap at
+# SS (r24). So a gate whose registers are later than the rest by more than a
+# third of its driver's delay moves to the driver's input, and a driver left
+# without loads goes. The moved nets are routed again and extracted before
+# the repair below, which covers the new hold paths of the scan shift.
+source $::env(FLOW_DIR)/top/clock_groups.tcl
+proc mean_arrival { pins corner } {
+  set times [lmap pin $pins { clock_arrival $pin $corner }]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+proc net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+set ram_gates [dict create]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "fakeregfile_64x64" } {
+    foreach name { wclk rclk } {
+      set gate [net_driver [[$inst findITerm $name] getNet]]
+      if { $gate ne "" } {
+        dict set ram_gates [$gate getName] 1
+      }
+    }
+  }
+}
+set gated [dict create]
+foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
+  if { [dict exists $ram_gates [get_full_name $gate]] } {
+    continue
+  }
+  set sinks {}
+  foreach pin [get_fanout -from [get_pins -of_objects $gate -filter "direction == output"] -endpoints_only -flat] {
+    if { [string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]] } {
+      lappend sinks $pin
+    }
+  }
+  if { $sinks ne {} } {
+    dict set gated [get_full_name $gate] $sinks
+  }
+}
+set gated_pins [concat {*}[dict values $gated]]
+set free_pins {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == CLK"] {
+  if { [lsearch -exact $gated_pins $pin] < 0 } {
+    lappend free_pins $pin
+  }
+}
+set free_mean [mean_arrival $free_pins ss]
+set moves {}
+dict for { name sinks } $gated {
+  set inst [$block findInst $name]
+  set driver [net_driver [[$inst findITerm CLK] getNet]]
+  if { $driver eq "" || ![string match BUF* [[$driver getMaster] getName]] } {
+    continue
+  }
+  set late [expr {[mean_arrival $sinks ss] - $free_mean}]
+  set step [expr {[clock_arrival [get_pins [$driver getName]/Y] ss] - [clock_arrival [get_pins [$driver getName]/A] ss]}]
+  set move [expr {$late > $step / 3.0}]
+  puts [format "eco: %s, %d registers %+.1f ps from the rest at SS, behind %s of %.1f ps%s" $name [llength $sinks] \
+    $late [$driver getName] $step [expr {$move ? ", moves to its input" : ""}]]
+  if { $move } {
+    lappend moves $inst $driver
+  }
+}
+set clock_nets [dict create]
+if { [llength $moves] } {
+  global_route -start_incremental
+  foreach { inst driver } $moves {
+    set clock_pin [$inst findITerm CLK]
+    set old [$clock_pin getNet]
+    set new [[$driver findITerm A] getNet]
+    $inst setDoNotTouch 0
+    $clock_pin disconnect
+    $clock_pin connect $new
+    $inst setDoNotTouch 1
+    dict set clock_nets [$old getName] $old
+    dict set clock_nets [$new getName] $new
+  }
+  set removed [dict create]
+  foreach driver [lsort -unique [lmap { inst driver } $moves { $driver getName }]] {
+    set driver [$block findInst $driver]
+    set output [[$driver findITerm Y] getNet]
+    if { [llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0 } {
+      dict unset clock_nets [$output getName]
+      dict set removed [$driver getName] 1
+      $driver setDoNotTouch 0
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $output
+    }
+  }
+  dict for { name net } $clock_nets {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [expr {[llength $moves] / 2}] gates moved, [dict size $removed] drivers removed, [dict size $clock_nets] clock nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc $reports/drc_clock.rpt -verbose 1
+  filler_placement {FILLER*_ASAP7_75t_*}
+  global_connect
+  extract 10_eco_clock
+  timing_summary $reports/timing_clock.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical_before.txt
+}
+
 # Repair below a margin of 5 ps
 # Sign-off's extraction read a clock gate's enable from out_ready 1.8 ps
 # below this step's own, so a path that passes here by less than the margin
