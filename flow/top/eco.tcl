@@ -197,8 +197,96 @@ if { $misses > 0 || $electrical > 0 } {
   puts "eco: $antennas antenna violations"
 }
 
-# Write the spare map of the final layout
+# Bring every flip-flop and logic gate within reach of a spare group
+# The groups go in after global placement, within 17 um of each cell then
+# placed. Gates that a later repair makes can stand further off: in r25 the
+# tree step's setup repair put an OA21 20.76 um from the nearest group, over
+# the 20 um that the finished layout keeps to. Each such cell moves straight
+# towards the centre of its nearest group until it stands 18 um from it, the
+# other cells are locked while the moved ones are legalized, and the moved
+# cells' nets are routed again.
 source $::env(FLOW_DIR)/common/spares.tcl
+set reach_limit 20.0
+set reach_aim 18.0
+set dbu [$block getDbUnitsPerMicron]
+set group_cells [dict create]
+foreach inst [$block getInsts] {
+  if { [regexp {^eco_spare_g(\d+)_} [$inst getName] -> group] } {
+    dict lappend group_cells $group [spare_centre $inst]
+  }
+}
+set centres [lmap { group points } $group_cells {
+  list [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}] \
+    [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+}]
+set far {}
+foreach inst [spare_reach_cells] {
+  lassign [spare_centre $inst] x y
+  set best ""
+  foreach centre $centres {
+    lassign $centre gx gy
+    set distance [expr {hypot($gx - $x, $gy - $y)}]
+    if { $best eq "" || $distance < [lindex $best 0] } {
+      set best [list $distance $gx $gy]
+    }
+  }
+  lassign $best distance gx gy
+  if { $distance > $reach_limit } {
+    lappend far $inst $distance $gx $gy
+  }
+}
+if { [llength $far] } {
+  remove_fillers
+  global_route -start_incremental
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set reach_nets [dict create]
+  foreach { inst distance gx gy } $far {
+    lassign [spare_centre $inst] x y
+    set scale [expr {$reach_aim / $distance}]
+    set nx [expr {$gx + ($x - $gx) * $scale}]
+    set ny [expr {$gy + ($y - $gy) * $scale}]
+    set box [$inst getBBox]
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {round($nx * $dbu - ([$box xMax] - [$box xMin]) / 2.0)}] \
+      [expr {round($ny * $dbu - ([$box yMax] - [$box yMin]) / 2.0)}]
+    puts [format "eco: %s (%s) at %.2f %.2f stood %.2f um from the nearest group, moves towards it" \
+      [$inst getName] [[$inst getMaster] getName] $x $y $distance]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] } {
+        dict set reach_nets [$net getName] $net
+      }
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach { inst distance gx gy } $far {
+    lassign [spare_centre $inst] x y
+    puts [format "eco: %s placed at %.2f %.2f, %.2f um from that group" [$inst getName] $x $y [expr {hypot($gx - $x, $gy - $y)}]]
+  }
+  dict for { name net } $reach_nets {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $reports/drc_reach.rpt -verbose 1
+  filler_placement {FILLER*_ASAP7_75t_*}
+  global_connect
+  check_placement -verbose
+}
+puts "eco: [expr {[llength $far] / 4}] cells beyond $reach_limit um of a spare group moved"
+
+# Write the spare map of the final layout
 write_spare_map $::env(LAYOUT_DIR)/reports/spare_map.tsv
 write_db $::env(LAYOUT_DIR)/10_eco.odb
 write_def $::env(LAYOUT_DIR)/10_eco.def
