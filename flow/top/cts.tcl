@@ -22,8 +22,8 @@ set south_middle [$block findRegion south_middle]
 # mean must land at 573 to 577 ps in sign-off's flat timing. Flat timing
 # reads it about 11 ps later than this step's estimate once the tap is sized
 # after repair (r24: an aim of 570 ps, a mean of 580.9 ps), since sign-off's
-# extraction at the slow corner gives the tree's long upper nets about 10%
-# more capacitance than the layout tool's. The stage pins' hand-built branch
+# extraction gives the tree's nets 7 to 12% more capacitance than the layout
+# tool's. The stage pins' hand-built branch
 # lands within 2 ps of its aim. So the top's flip-flops aim at 565 ps and
 # the stages at 568 ps. A stage's pin aims at that less the stage's own
 # tree, as its view gives it.
