@@ -98,7 +98,10 @@ TOP_SCAN_PARITY = even even even odd
 
 # Content stamps
 # The macros' views are stamped too, since a new stage abstract changes the
-# top's synthesis and floorplan.
+# top's synthesis and floorplan, and every layout step times the top with the
+# views of the corners that it loads.
+TOP_VIEWS_SS = $(TOP_MACRO_LIBS_SS)
+TOP_VIEWS_CORNERS = $(TOP_MACRO_LIBS_SS) $(TOP_MACRO_LIBS_FF)
 $(TOP_STAMPS)/synth: $(TOP_MACRO_LIBS_SS) FORCE
 	@$(PYTHON) $(STAMPS_SCRIPT) $@ $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(TOP_MACRO_LIBS_SS) \
 	  --value "env=$(call unquote,$(TOP_SYNTH_ENV))"
@@ -107,45 +110,45 @@ $(TOP_STAMPS)/synth: $(TOP_MACRO_LIBS_SS) FORCE
 flow/top/pins.tcl: views/1.0/$(TOP).lef flow/top/pins_from_lef.py
 	$(PYTHON) flow/top/pins_from_lef.py $< $@
 
-$(TOP_STAMPS)/floorplan: $(TOP_DIR)/synth.v $(TOP_STAGE_LEF) FORCE
-	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< flow/top/floorplan.tcl flow/top/pins.tcl $(LAYOUT_COMMON) $(TOP_SDC) \
+$(TOP_STAMPS)/floorplan: $(TOP_DIR)/synth.v $(TOP_STAGE_LEF) $(TOP_VIEWS_SS) FORCE
+	@$(PYTHON) $(STAMPS_SCRIPT) $@ $(TOP_VIEWS_SS) $< flow/top/floorplan.tcl flow/top/pins.tcl $(LAYOUT_COMMON) $(TOP_SDC) \
 	  $(TOP_STAGE_LEF) $(MONITOR_LEF) --value "env=$(call unquote,$(TOP_LAYOUT_ENV))"
 
-$(TOP_STAMPS)/scan: $(TOP_DIR)/1_floorplan.odb FORCE
-	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< flow/stage/scan_swap.tcl $(LAYOUT_COMMON) \
+$(TOP_STAMPS)/scan: $(TOP_DIR)/1_floorplan.odb $(TOP_VIEWS_SS) FORCE
+	@$(PYTHON) $(STAMPS_SCRIPT) $@ $(TOP_VIEWS_SS) $< flow/stage/scan_swap.tcl $(LAYOUT_COMMON) \
 	  --value "env=$(call unquote,$(TOP_LAYOUT_ENV))"
 
-$(TOP_STAMPS)/grid: $(TOP_DIR)/2_scan.odb FORCE
-	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< flow/top/grid.tcl $(LAYOUT_COMMON) \
+$(TOP_STAMPS)/grid: $(TOP_DIR)/2_scan.odb $(TOP_VIEWS_SS) FORCE
+	@$(PYTHON) $(STAMPS_SCRIPT) $@ $(TOP_VIEWS_SS) $< flow/top/grid.tcl $(LAYOUT_COMMON) \
 	  --value "env=$(call unquote,$(TOP_LAYOUT_ENV))"
 
-$(TOP_STAMPS)/global: $(TOP_DIR)/3_grid.odb FORCE
-	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< flow/top/place_global.tcl $(LAYOUT_COMMON) $(TOP_SDC) \
+$(TOP_STAMPS)/global: $(TOP_DIR)/3_grid.odb $(TOP_VIEWS_SS) FORCE
+	@$(PYTHON) $(STAMPS_SCRIPT) $@ $(TOP_VIEWS_SS) $< flow/top/place_global.tcl $(LAYOUT_COMMON) $(TOP_SDC) \
 	  --value "env=$(call unquote,$(TOP_LAYOUT_ENV))" --value "density=$(TOP_PLACE_DENSITY)"
 
-$(TOP_STAMPS)/stitch: $(TOP_DIR)/4_global.odb FORCE
-	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< flow/top/scan_stitch.tcl $(SPARE_SCRIPTS) $(LAYOUT_COMMON) $(TOP_SDC) \
+$(TOP_STAMPS)/stitch: $(TOP_DIR)/4_global.odb $(TOP_VIEWS_SS) FORCE
+	@$(PYTHON) $(STAMPS_SCRIPT) $@ $(TOP_VIEWS_SS) $< flow/top/scan_stitch.tcl $(SPARE_SCRIPTS) $(LAYOUT_COMMON) $(TOP_SDC) \
 	  --value "env=$(call unquote,$(TOP_LAYOUT_ENV))" --value "spares=$(call unquote,$(TOP_SPARE_ENV))"
 
-$(TOP_STAMPS)/detail: $(TOP_DIR)/5_stitch.odb FORCE
-	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< flow/top/place_detail.tcl $(LAYOUT_COMMON) $(TOP_SDC) \
+$(TOP_STAMPS)/detail: $(TOP_DIR)/5_stitch.odb $(TOP_VIEWS_SS) FORCE
+	@$(PYTHON) $(STAMPS_SCRIPT) $@ $(TOP_VIEWS_SS) $< flow/top/place_detail.tcl $(LAYOUT_COMMON) $(TOP_SDC) \
 	  --value "env=$(call unquote,$(TOP_LAYOUT_ENV))"
 
-$(TOP_STAMPS)/cts: $(TOP_DIR)/6_place.odb $(TOP_MACRO_LIBS_FF) $(STAGE_DIR)/scan_chains.txt FORCE
-	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< flow/top/cts.tcl flow/top/corners.tcl flow/top/clock_groups.tcl $(SCAN_ORDER_SCRIPTS) \
+$(TOP_STAMPS)/cts: $(TOP_DIR)/6_place.odb $(TOP_VIEWS_CORNERS) $(STAGE_DIR)/scan_chains.txt FORCE
+	@$(PYTHON) $(STAMPS_SCRIPT) $@ $(TOP_MACRO_LIBS_SS) $< flow/top/cts.tcl flow/top/corners.tcl flow/top/clock_groups.tcl $(SCAN_ORDER_SCRIPTS) \
 	  $(LAYOUT_ESTIMATES_HOOK) $(LAYOUT_COMMON) $(TOP_SDC) $(TOP_MACRO_LIBS_FF) $(STAGE_DIR)/scan_chains.txt \
 	  $(TOP_DIR)/scan_chains_placed.txt --value "env=$(call unquote,$(TOP_CORNERS_ENV))" --value "parity=$(TOP_SCAN_PARITY)"
 
-$(TOP_STAMPS)/global_route: $(TOP_DIR)/7_cts.odb FORCE
-	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< flow/top/route_global.tcl flow/top/corners.tcl flow/top/summary.tcl $(LAYOUT_ESTIMATES_HOOK) $(LAYOUT_COMMON) $(TOP_SDC) \
+$(TOP_STAMPS)/global_route: $(TOP_DIR)/7_cts.odb $(TOP_VIEWS_CORNERS) FORCE
+	@$(PYTHON) $(STAMPS_SCRIPT) $@ $(TOP_VIEWS_CORNERS) $< flow/top/route_global.tcl flow/top/corners.tcl flow/top/summary.tcl $(LAYOUT_ESTIMATES_HOOK) $(LAYOUT_COMMON) $(TOP_SDC) \
 	  --value "env=$(call unquote,$(TOP_CORNERS_ENV))"
 
-$(TOP_STAMPS)/route: $(TOP_DIR)/8_global_route.odb FORCE
-	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< flow/top/route_detail.tcl flow/top/corners.tcl flow/top/summary.tcl $(LAYOUT_ESTIMATES_HOOK) $(LAYOUT_COMMON) $(TOP_SDC) \
+$(TOP_STAMPS)/route: $(TOP_DIR)/8_global_route.odb $(TOP_VIEWS_CORNERS) FORCE
+	@$(PYTHON) $(STAMPS_SCRIPT) $@ $(TOP_VIEWS_CORNERS) $< flow/top/route_detail.tcl flow/top/corners.tcl flow/top/summary.tcl $(LAYOUT_ESTIMATES_HOOK) $(LAYOUT_COMMON) $(TOP_SDC) \
 	  --value "env=$(call unquote,$(TOP_CORNERS_ENV))"
 
-$(TOP_STAMPS)/eco: $(TOP_DIR)/9_route.odb FORCE
-	@$(PYTHON) $(STAMPS_SCRIPT) $@ $< flow/top/eco.tcl flow/common/spares.tcl flow/top/corners.tcl flow/top/summary.tcl flow/top/clock_groups.tcl $(LAYOUT_ESTIMATES_HOOK) $(LAYOUT_COMMON) $(TOP_SDC) \
+$(TOP_STAMPS)/eco: $(TOP_DIR)/9_route.odb $(TOP_VIEWS_CORNERS) FORCE
+	@$(PYTHON) $(STAMPS_SCRIPT) $@ $(TOP_VIEWS_CORNERS) $< flow/top/eco.tcl flow/common/spares.tcl flow/top/corners.tcl flow/top/summary.tcl flow/top/clock_groups.tcl $(LAYOUT_ESTIMATES_HOOK) $(LAYOUT_COMMON) $(TOP_SDC) \
 	  --value "env=$(call unquote,$(TOP_CORNERS_ENV))"
 
 # Synthesis, with the stages, queue SRAMs and monitor as library cells
