@@ -17,16 +17,16 @@ set south_middle [$block findRegion south_middle]
 # Targets at SS
 # Every flip-flop of the block is clocked at 545 to 595 ps, at most 590 ps
 # to leave margin under the chip's cap, and the port registers at 560 to
-# 595 ps. The top's port registers spread from 12 ps before the top's mean
-# to 9 ps after it, and its latest flip-flops 18 ps after it, so the top's
-# mean must land at 573 to 577 ps in sign-off's flat timing. Flat timing
-# reads it about 11 ps later than this step's estimate once the tap is sized
-# after repair (r24: an aim of 570 ps, a mean of 580.9 ps), since sign-off's
-# extraction gives the tree's nets 7 to 12% more capacitance than the layout
-# tool's. The stage pins' hand-built branch
-# lands within 2 ps of its aim. So the top's flip-flops aim at 565 ps and
-# the stages at 568 ps. A stage's pin aims at that less the stage's own
-# tree, as its view gives it.
+# 595 ps. The top's port registers spread from 7 to 13 ps before the top's
+# mean to 7 to 10 ps after it, and its latest flip-flops 19 to 22 ps after
+# it (r24, r25), so the top's mean should land near 572 ps in sign-off's
+# flat timing. Flat timing reads it 5 to 11 ps later than this step's
+# estimate once the tap is sized after repair (r24: 570.1 and 580.9 ps;
+# r25: 564.4 and 569.4 ps), since sign-off's extraction gives the tree's
+# nets 7 to 12% more capacitance than the layout tool's. The stage pins'
+# hand-built branch lands within 2 ps of its aim. So the top's flip-flops
+# aim at 565 ps and the stages at 568 ps. A stage's pin aims at that less
+# the stage's own tree, as its view gives it.
 set flop_target 565.0
 set stage_aim 568.0
 set stage_tree [clock_tree_path $::env(STAGE_VIEW_SS)]
@@ -401,14 +401,15 @@ proc trim { prefix from to } {
 
 # Set the SRAMs' tap
 # The SRAM pins are timed through their gates, so each gate's clock pin
-# stands ahead of the flip-flops by the gate's delay. The flip-flops, which
-# aim at 570 ps here, land about 11 ps later in sign-off's flat timing (r24:
-# mean 580.9 ps), while this branch of large buffers and wide wires lands
-# about 4 ps before its aim (r24: queue SRAM pins at 558.8 to 564.6 ps for an
-# aim of 568 ps, 22.1 ps ahead of the flip-flops against a limit of 20). So
-# the pins aim at 576 ps, to land some 9 ps ahead of the flip-flops' mean.
-# The SRAMs' own paths have room: writes meet setup by 43.8 ps, reads by
-# 610.9 ps, and hold by 100.9 ps and more (r24).
+# stands ahead of the flip-flops by the gate's delay. This branch of large
+# buffers and wide wires lands 0 to 4 ps before its aim in sign-off's flat
+# timing, while the flip-flops land 5 to 11 ps after theirs (r24: queue SRAM
+# pins at 558.8 to 564.6 ps for an aim of 568 ps, 22.1 ps ahead of the
+# flip-flops' mean of 580.9 ps against a limit of 20; r25: 571.4 to 577.7 ps
+# for an aim of 576 ps, behind a mean of 569.4 ps). So the pins aim at
+# 576 ps, within 10 ps of the flip-flops' mean either way. The SRAMs' own
+# paths have room: writes meet setup by 43.8 ps, reads by 610.9 ps, and
+# hold by 100.9 ps and more (r24).
 set ram_sinks [get_pins -of_objects [get_cells -filter "ref_name == fakeregfile_64x64" *] -filter "name =~ *clk"]
 set ram_target 576.0
 set ram_tap_index 0
