@@ -141,56 +141,65 @@ point, since the monitor's view has no arc into that pin. The bound from
 Results of release 2.1
 ----------------------
 
-``make own-checks`` on the sign-off runs of the 2.1 layouts (r23) passes
-every check but two: the insertion-delay report and the timing views. The
-figures that a check judges:
+``make own-checks`` on the sign-off runs of the 2.1 layouts (r25) passes
+every check. The figures that a check judges:
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Figure (2.1, r23)
+     - Figure (2.1, r25)
    * - Flat timing
-     - ``func`` setup +23.0 ps (SS), hold +8.0 ps (FF); ``shift`` hold
-       +7.9 ps (FF); against the chip's clock setup +38.6 ps (SS, inputs)
+     - ``func`` setup +2.5 ps (SS), hold +10.0 ps (FF); ``shift`` hold
+       +10.0 ps (FF); against the chip's clock setup +17.0 ps (SS, inputs),
+       hold +18.8 ps (FF, outputs)
    * - Clock insertion
-     - fails: every sink 557.3 to 602.5, 411.1 to 449.6 and 323.9 to
-       361.0 ps at SS, TT and FF; the latest top flip-flops are spare
-       flip-flops, up to 602.5 ps at SS against the 595 ps cap; port
-       registers 567.6 to 591.1 ps at SS; a queue SRAM leads the top's
-       flip-flops' mean by 22.1 ps at SS against 20 ps; monitor -14.3 ps
-       (SS) and +0.1 ps (FF)
+     - every sink 558.3 to 588.1, 409.9 to 443.9 and 323.1 to 361.0 ps,
+       skew 29.8, 34.0 and 37.8 ps at SS, TT and FF; the top's flip-flops
+       562.5 to 588.1 ps at SS with a mean of 569.4 ps; port registers
+       562.6 to 576.7 ps at SS; no SRAM leads its level's flip-flops' mean
+       by more than 6.1 ps at SS and 16.7 ps at FF; 42 of 42 SRAM pins
+       behind their own gates; monitor -10.8 ps (SS) and +4.9 ps (FF)
    * - Monitor interface
-     - worst +72.7 ps (``code``, ``func`` SS)
+     - worst +133.9 ps (``code``, ``func`` SS)
    * - IR split
-     - ``VDD`` 0.368 + 1.266 = 1.634%; ``VSS`` 0.353 + 1.707 = 2.060%;
+     - ``VDD`` 0.368 + 1.266 = 1.635%; ``VSS`` 0.353 + 1.707 = 2.060%;
        ``VDDA`` 0.192%
    * - Latency bounds, reset from an unknown state
      - pass, as in 2.0
    * - Floorplan targets, spares and scan
      - channels 11.856 to 12.000 um, stage utilization 52.9%; spares 2.92%
-       of the stage's cell area and 2.62% of the top's, every flip-flop and
-       logic gate within 15.50 um (stage) and 17.55 um (top) of a group
-       (r24, 21,307 and 7,702 cells judged);
-       chains 2,063, 2,063, 2,064 and 726, 726, 726, 725 with the parities
-       of 2.0
+       of the stage's cell area (35 groups) and 2.79% of the top's (38),
+       every flip-flop and logic gate within 15.50 um (stage) and 17.63 um
+       (top) of a group (21,307 and 7,697 cells judged); chains 2,063,
+       2,063, 2,064 and 726, 728, 728, 727 with the parities of 2.0
    * - Timing views
-     - fails: the stage's view is 16.06 ps (SS) and 11.41 ps (TT)
-       pessimistic for hold at ``in_valid``, over the 10 ps limit; every
-       other figure within 0.33 ps optimistic and 0.72 ps pessimistic
+     - within 0.21 ps optimistic and 9.51 ps pessimistic (the top's setup at
+       ``scan_in[2]`` in ``shift`` at SS; 4.19 and 2.79 ps at TT and FF);
+       every other figure within 1.03 ps
    * - Port budgets, monitor views, LEF pins
      - pass
    * - Boundary hold budget
-     - D from -12.4 ps (top into stage 4, SS) to +11.8 ps (stage 3 into
+     - D from -7.7 ps (top into stage 4, FF) to +11.9 ps (stage 3 into
        stage 2, SS), within the 16 ps budget less 2 ps of margin
    * - SRAM gate mutants
      - 6 of 6 killed, the 3 gates held open survive as expected
 
-The view's pessimism at ``in_valid`` comes from one gate. The layout tool,
-which writes the views, times the AO221 on that path (its A1 and B1 share a
-net) about 15 ps faster than the sign-off timer, so the view asks the input
-to hold about 16 ps longer than the netlist needs. The view errs on the safe
-side, and the check holds it to its limit all the same.
+The views are written with each input of a gate timed on its own, as the
+sign-off timer times it. The layout tool's default reads inputs that carry
+one signal as switching together and shortens the gate's early delay: on
+the 2.1 stage (r23, r24) it timed the AO221 ``_22074_``, whose A1 and B1
+share a net, 15 ps faster at B1 than the sign-off timer, and the stage's
+view asked ``in_valid`` to hold 16.06 ps (SS) and 11.41 ps (TT) longer than
+the netlist needs, over the 10 ps limit. The views of the same stage layout
+written the new way are within 0.81 ps of it (r25).
+
+The floorplan check failed once more in r25, on an intermediate top whose
+ECO did not yet move a gate beyond the reach: ``top reach: remap9690
+(OA21x2_ASAP7_75t_L) at 104.95 10.94 stands 20.76 um from the nearest
+group``. The clock report failed on the layouts of r23 and r24 (every sink
+up to 602.5 ps at SS, a queue SRAM 22.1 ps ahead of the top's
+flip-flops).
 
 Boundary hold budget
 --------------------

@@ -318,11 +318,13 @@ of 2.1, and the runs that now cover them are named (r23).
      - serious
      - Each group has a register clock gate of its own (test enable
        ``scan_en``, enable tied high) that clocks its spare flip-flops and is
-       levelled like the register gates. An ECO moves the enable in metal.
+       levelled like the register gates, on estimated wires at the tree
+       step and again on extracted wires at the top's routed ECO. An ECO
+       moves the enable in metal.
      - the insertion-delay report with the spare flip-flops
-       (``make clock-report``, r23: the latest spare flip-flops reach
-       602.5 ps at SS, over the 595 ps cap, which stays open); both scan
-       shift simulations (r23, pass)
+       (``make clock-report``, r25: every sink 558.3 to 588.1 ps at SS; in
+       r23 the latest spare flip-flops reached 602.5 ps); both scan shift
+       simulations (r25, pass)
    * - S3
      - Any H greater than D makes the stage's least input delay positive,
        but the stage's sign-off port entries gave the inputs a first value
@@ -350,8 +352,12 @@ of 2.1, and the runs that now cover them are named (r23).
      - serious
      - Reach applies to flip-flops and logic gates, buffers aside, and
        the groups follow the placed logic at the top, in the channels and
-       the monitor gap as well as in the regions.
-     - the floorplan check's reach of the spares at both levels (r23; every flip-flop and logic gate judged in r24)
+       the monitor gap as well as in the regions. The top's ECO moves a gate
+       that a later repair put beyond 20 um back towards its nearest group.
+     - the floorplan check's reach of the spares at both levels (r23; every
+       flip-flop and logic gate judged in r24; in r25 it failed on a repair
+       gate at 20.76 um in an intermediate top, before the ECO moved it to
+       18.05 um, and the final top passes at 17.63 um)
    * - S6
      - Spare flip-flops lengthen every chain and clock order reorders every
        flip-flop, so the chip's scan description and patterns of 2.0 fail

@@ -67,8 +67,13 @@ are the ``func`` mode's (``scan_en`` low), and those of the scan ports the
 groups with an ``sdf_cond``. The setup and hold arcs already hold the
 block's 5% on-chip variation, while the clock-to-output arcs do not. The
 timing view check (``make timing-model``) times the views against the
-routed netlists. In release 2.0 the views are nowhere more than 0.23 ps
-optimistic and 1.09 ps pessimistic (r21).
+routed netlists. The views time each input of a gate on its own, as
+sign-off does; the layout tool's default reading of inputs on one net as
+switching together would shorten some early delays. In release 2.1 the
+views are nowhere more than 0.21 ps optimistic and 9.51 ps pessimistic
+(r25; the pessimism is the top's setup at ``scan_in[2]`` in ``shift``,
+9.51, 4.19 and 2.79 ps at SS, TT and FF, and every other figure is within
+1.03 ps), in release 2.0 0.23 ps and 1.09 ps (r21).
 
 The chip's constraints set the corner by ``mau_corner`` (SS by default),
 clock ``clk`` at the mode's period and time the vector links against a
@@ -88,15 +93,15 @@ views and parasitics you also swap both netlists and the scan description
 ports keep their budgets.
 
 The spares stand in groups named ``eco_spare_g<group>_<role><index>``: 35
-groups in each stage and 35 at the top. A stage group holds four scan
+groups in each stage and 38 at the top. A stage group holds four scan
 flip-flops behind a register clock gate of its own, two each of NAND2, NOR2,
 AOI22 and OAI22, an XOR2 and an XNOR2, four inverters, two buffers and a
 tie-high and tie-low cell. A top group holds half of that. The gate's enable
 is tied high and its test enable is ``scan_en``, so the spare flip-flops are
 clocked every cycle until an ECO moves the enable in metal. The spare logic
 inputs are tied low and their outputs are open. Every flip-flop and logic
-gate is within 20 um of a group (at most 15.50 um in a stage and 17.55 um at
-the top, r24), and the spare maps of both levels list
+gate is within 20 um of a group (at most 15.50 um in a stage and 17.63 um at
+the top, r25), and the spare maps of both levels list
 each cell with its place (``spare_map_mau_top.tsv`` and
 ``spare_map_mau_stage.tsv`` in the hand-off).
 
@@ -136,12 +141,12 @@ Clock and reset
 ``clk`` enters near the middle of the south edge. The chip's clock plan
 balances the block at an insertion delay of 595 ps at SS. The block's tree is
 to put every sink at most 595 ps at SS and its port registers between 560
-and 595 ps, so that the port budgets below hold against that latency. Release
-2.1 misses the cap: its latest sinks, spare flip-flops of the top, are at
-602.5 ps at SS, 7.5 ps over it, and a queue SRAM's clock pin leads the top's
-flip-flops' mean by 22.1 ps at SS against 20 ps. Its port registers are
-within their window. By sign-off's extraction (``make clock-report``, r23,
-repeated in r24):
+and 595 ps, so that the port budgets below hold against that latency.
+Release 2.1 meets both: its latest sink, a register of the top's monitor
+control, is at 588.1 ps at SS, its port registers at 562.6 to 576.7 ps,
+and no SRAM clock pin leads its level's flip-flops' mean by more than
+16.7 ps (FF) against 20 ps; the queue SRAMs follow the top's mean by about
+6 ps at SS. By sign-off's extraction (``make clock-report``, r25):
 
 .. list-table::
    :header-rows: 1
@@ -151,22 +156,22 @@ repeated in r24):
      - TT
      - FF
    * - every flip-flop, SRAM clock pin and the monitor
-     - 557.3 to 602.5 ps
-     - 411.1 to 449.6 ps
-     - 323.9 to 361.0 ps
+     - 558.3 to 588.1 ps
+     - 409.9 to 443.9 ps
+     - 323.1 to 361.0 ps
    * - port registers
-     - 567.6 to 591.1 ps
-     - 423.1 to 441.1 ps
-     - 340.3 to 354.3 ps
+     - 562.6 to 576.7 ps
+     - 423.6 to 435.4 ps
+     - 343.1 to 354.5 ps
    * - skew over every sink
-     - 45.2 ps
-     - 38.5 ps
-     - 37.2 ps
+     - 29.8 ps
+     - 34.0 ps
+     - 37.8 ps
 
 The vector links, timed flat against a clock at 595 ps (SS), 444 ps (TT)
-and 358 ps (FF), meet setup by 38.6 ps and hold by 18.6 ps (r23, repeated
-in r24). If your tree reaches the block at another latency at TT or FF, time
-the links again with ``make flat-timing`` or with the chip's constraints. ``rst_n`` is
+and 358 ps (FF), meet setup by 17.0 ps and hold by 18.8 ps (r25). If
+your tree reaches the block at another latency at TT or FF, time the links
+again with ``make flat-timing`` or with the chip's constraints. ``rst_n`` is
 asynchronous at the pin and is synchronized inside the block. The block is
 in reset two cycles after ``rst_n`` is sampled low and leaves reset two
 cycles after it is sampled high, and the stages follow two cycles later.
@@ -235,7 +240,7 @@ the scan ports a quarter of the period in ``func``.
 
 The tables below set these budgets against flat timing of the whole block
 on the sign-off parasitics, with setup at SS and hold at FF. They are
-written by ``make port-budgets`` (r23).
+written by ``make port-budgets`` (r25).
 
 For a stage port, the neighbour is the stage on the other side of the link,
 or the top's logic where the port faces it (the inputs of ``u_stage1``, the
@@ -276,161 +281,161 @@ hold rows, Inside is the least delay that the stage itself must add: the
      - 565.8
      - 349.2
      - 60% of the period outside
-     - 470.5 (``u_stage1``)
-     - +132.0
-     - r23
+     - 402.1 (``u_stage1``)
+     - +193.6
+     - r25
    * - ``in_*``
      - func, hold (FF)
      - 14
      - -6
      - 14 ps from the mean clock
-     - 56.9 (``u_stage1``)
-     - +48.8
-     - r23
+     - 46.5 (``u_stage1``)
+     - +39.7
+     - r25
    * - ``in_*``
      - shift, setup (SS)
      - 2,400
      - 1,572
      - 60% of the period outside
-     - 470.5 (``u_stage1``)
-     - +3,189.0
-     - r23
+     - 402.1 (``u_stage1``)
+     - +3,250.6
+     - r25
    * - ``in_*``
      - shift, hold (FF)
      - 14
      - -6
      - 14 ps from the mean clock
-     - 56.9 (``u_stage1``)
-     - +48.8
-     - r23
+     - 46.5 (``u_stage1``)
+     - +39.7
+     - r25
    * - ``in_ready``
      - func, setup (SS)
      - 565.8
      - 349.2
      - 60% of the period outside
-     - 324.2 (``u_stage1``)
-     - +350.2
-     - r23
+     - 327.6 (``u_stage1``)
+     - +353.7
+     - r25
    * - ``in_ready``
      - func, hold (FF)
      - -30
      - 38
      - held 30 ps past the mean clock
-     - 11.6 (``u_stage1``)
-     - +67.8
-     - r23
-   * - ``in_ready``
-     - shift, setup (SS)
-     - 2,400
-     - 1,572
-     - 60% of the period outside
-     - 324.2 (``u_stage1``)
-     - +3,407.2
-     - r23
-   * - ``in_ready``
-     - shift, hold (FF)
-     - -30
-     - 38
-     - held 30 ps past the mean clock
-     - 11.6 (``u_stage1``)
-     - +67.8
-     - r23
-   * - ``out_*``
-     - func, setup (SS)
-     - 565.8
-     - 349.2
-     - 60% of the period outside
-     - 456.5 (``u_stage4``)
-     - +270.6
-     - r23
-   * - ``out_*``
-     - func, hold (FF)
-     - -30
-     - 38
-     - held 30 ps past the mean clock
-     - 1.3 (``u_stage4``)
-     - +65.8
-     - r23
-   * - ``out_*``
-     - shift, setup (SS)
-     - 2,400
-     - 1,572
-     - 60% of the period outside
-     - 456.5 (``u_stage4``)
-     - +3,327.6
-     - r23
-   * - ``out_*``
-     - shift, hold (FF)
-     - -30
-     - 38
-     - held 30 ps past the mean clock
-     - 1.3 (``u_stage4``)
-     - +65.8
-     - r23
-   * - ``out_ready``
-     - func, setup (SS)
-     - 565.8
-     - 349.2
-     - 60% of the period outside
-     - 459.6 (``u_stage4``)
-     - +152.2
-     - r23
-   * - ``out_ready``
-     - func, hold (FF)
-     - 14
-     - -6
-     - 14 ps from the mean clock
-     - 64.2 (``u_stage3``)
+     - 16.3 (``u_stage2``)
      - +72.2
-     - r23
+     - r25
+   * - ``in_ready``
+     - shift, setup (SS)
+     - 2,400
+     - 1,572
+     - 60% of the period outside
+     - 327.6 (``u_stage1``)
+     - +3,410.7
+     - r25
+   * - ``in_ready``
+     - shift, hold (FF)
+     - -30
+     - 38
+     - held 30 ps past the mean clock
+     - 16.3 (``u_stage2``)
+     - +72.2
+     - r25
+   * - ``out_*``
+     - func, setup (SS)
+     - 565.8
+     - 349.2
+     - 60% of the period outside
+     - 503.1 (``u_stage4``)
+     - +198.5
+     - r25
+   * - ``out_*``
+     - func, hold (FF)
+     - -30
+     - 38
+     - held 30 ps past the mean clock
+     - 3.0 (``u_stage4``)
+     - +69.9
+     - r25
+   * - ``out_*``
+     - shift, setup (SS)
+     - 2,400
+     - 1,572
+     - 60% of the period outside
+     - 503.1 (``u_stage4``)
+     - +3,255.5
+     - r25
+   * - ``out_*``
+     - shift, hold (FF)
+     - -30
+     - 38
+     - held 30 ps past the mean clock
+     - 3.0 (``u_stage4``)
+     - +69.9
+     - r25
+   * - ``out_ready``
+     - func, setup (SS)
+     - 565.8
+     - 349.2
+     - 60% of the period outside
+     - 463.8 (``u_stage4``)
+     - +142.1
+     - r25
+   * - ``out_ready``
+     - func, hold (FF)
+     - 14
+     - -6
+     - 14 ps from the mean clock
+     - 64.0 (``u_stage3``)
+     - +72.1
+     - r25
    * - ``out_ready``
      - shift, setup (SS)
      - 2,400
      - 1,572
      - 60% of the period outside
-     - 459.6 (``u_stage4``)
-     - +3,209.2
-     - r23
+     - 463.8 (``u_stage4``)
+     - +3,199.1
+     - r25
    * - ``out_ready``
      - shift, hold (FF)
      - 14
      - -6
      - 14 ps from the mean clock
-     - 64.2 (``u_stage3``)
-     - +72.2
-     - r23
+     - 64.0 (``u_stage3``)
+     - +72.1
+     - r25
    * - ``rst_n``
      - func, setup (SS)
      - 565.8
      - 349.2
      - 60% of the period outside
-     - 311.4 (``u_stage4``)
-     - +313.4
-     - r23
+     - 232.6 (``u_stage4``)
+     - +399.1
+     - r25
    * - ``rst_n``
      - func, hold (FF)
      - 14
      - -6
      - 14 ps from the mean clock
-     - 48.9 (``u_stage2``)
-     - +95.1
-     - r23
+     - 49.4 (``u_stage2``)
+     - +95.7
+     - r25
    * - ``rst_n``
      - shift, setup (SS)
      - 2,400
      - 1,572
      - 60% of the period outside
-     - 311.4 (``u_stage4``)
-     - +3,370.4
-     - r23
+     - 232.6 (``u_stage4``)
+     - +3,456.1
+     - r25
    * - ``rst_n``
      - shift, hold (FF)
      - 14
      - -6
      - 14 ps from the mean clock
-     - 48.9 (``u_stage2``)
-     - +95.1
-     - r23
+     - 49.4 (``u_stage2``)
+     - +95.7
+     - r25
    * - ``stage_id*``
      - func
      - none
@@ -438,7 +443,7 @@ hold rows, Inside is the least delay that the stage itself must add: the
      - tied at the top
      - constant
      - none
-     - r23
+     - r25
    * - ``stage_id*``
      - shift
      - none
@@ -446,7 +451,7 @@ hold rows, Inside is the least delay that the stage itself must add: the
      - tied at the top
      - constant
      - none
-     - r23
+     - r25
    * - ``scan_en``
      - func
      - none
@@ -454,7 +459,7 @@ hold rows, Inside is the least delay that the stage itself must add: the
      - held by case analysis
      - constant
      - none
-     - r23
+     - r25
    * - ``scan_en``
      - shift
      - none
@@ -462,72 +467,71 @@ hold rows, Inside is the least delay that the stage itself must add: the
      - held by case analysis
      - constant
      - none
-     - r23
+     - r25
    * - ``scan_in*``
      - func, setup (SS)
      - 565.8
      - 349.2
      - 60% of the period outside
-     - 321.3 (``u_stage2``)
-     - +373.5
-     - r23
+     - 327.0 (``u_stage1``)
+     - +366.6
+     - r25
    * - ``scan_in*``
      - func, hold (FF)
      - 14
      - -6
      - 14 ps from the mean clock
-     - 25.7 (``u_stage3``)
-     - +13.3
-     - r23
+     - 28.9 (``u_stage1``)
+     - +16.6
+     - r25
    * - ``scan_in*``
      - shift, setup (SS)
      - 2,400
      - 1,572
      - 60% of the period outside
-     - 1,085.6 (``u_stage2``)
-     - +2,666.3
-     - r23
+     - 1,089.5 (``u_stage1``)
+     - +2,661.1
+     - r25
    * - ``scan_in*``
      - shift, hold (FF)
      - 14
      - -6
      - 14 ps from the mean clock
-     - 25.6 (``u_stage3``)
-     - +13.1
-     - r23
+     - 28.6 (``u_stage1``)
+     - +16.3
+     - r25
    * - ``scan_out*``
      - func, setup (SS)
      - 565.8
      - 349.2
      - 60% of the period outside
-     - 372.7 (``u_stage1``)
-     - +371.3
-     - r23
+     - 389.9 (``u_stage2``)
+     - +358.4
+     - r25
    * - ``scan_out*``
      - func, hold (FF)
      - -30
      - 38
      - held 30 ps past the mean clock
-     - 42.0 (``u_stage3``)
-     - +104.5
-     - r23
+     - 46.5 (``u_stage3``)
+     - +110.6
+     - r25
    * - ``scan_out*``
      - shift, setup (SS)
      - 2,400
      - 1,572
      - 60% of the period outside
-     - 1,137.0 (``u_stage1``)
-     - +2,664.0
-     - r23
+     - 1,155.8 (``u_stage2``)
+     - +2,649.4
+     - r25
    * - ``scan_out*``
      - shift, hold (FF)
      - -30
      - 38
      - held 30 ps past the mean clock
-     - 42.1 (``u_stage3``)
-     - +104.7
-     - r23
-
+     - 46.8 (``u_stage3``)
+     - +110.9
+     - r25
 
 The top's neighbours (the parser, the deparser and the scan tester) lie
 outside the block, so this table gives the delay taken inside the block
@@ -552,137 +556,137 @@ first flip-flop of its synchronizer, with its hold check cut.
      - 380
      - 535
      - locked limit
-     - 387.3
-     - +147.7
-     - r23
+     - 441.0
+     - +94.0
+     - r25
    * - ``in_*``
      - func, hold (FF)
      - 0
      - 8
      - locked limit
-     - 17.1
-     - +9.1
-     - r23
+     - 36.4
+     - +28.4
+     - r25
    * - ``in_*``
      - shift, setup (SS)
      - 380
      - 3,592
      - sign-off setting
-     - 387.3
-     - +3,204.7
-     - r23
+     - 439.3
+     - +3,152.7
+     - r25
    * - ``in_*``
      - shift, hold (FF)
      - 0
      - 8
      - sign-off setting
-     - 17.0
-     - +9.0
-     - r23
+     - 36.1
+     - +28.1
+     - r25
    * - ``in_ready``
      - func, setup (SS)
      - 380
      - 535
      - locked limit
-     - 410.7
-     - +124.3
-     - r23
+     - 349.9
+     - +185.1
+     - r25
    * - ``in_ready``
      - func, hold (FF)
      - 0
      - 8
      - locked limit
-     - 66.8
-     - +58.8
-     - r23
+     - 69.4
+     - +61.4
+     - r25
    * - ``in_ready``
      - shift, setup (SS)
      - 380
      - 3,592
      - sign-off setting
-     - 410.7
-     - +3,181.3
-     - r23
+     - 351.7
+     - +3,240.3
+     - r25
    * - ``in_ready``
      - shift, hold (FF)
      - 0
      - 8
      - sign-off setting
-     - 67.0
-     - +59.0
-     - r23
+     - 69.7
+     - +61.7
+     - r25
    * - ``out_*``
      - func, setup (SS)
      - 470
      - 445
      - locked limit
-     - 330.3
-     - +114.7
-     - r23
+     - 287.6
+     - +157.4
+     - r25
    * - ``out_*``
      - func, hold (FF)
      - 0
      - 8
      - locked limit
-     - 65.2
-     - +57.2
-     - r23
+     - 65.6
+     - +57.6
+     - r25
    * - ``out_*``
      - shift, setup (SS)
      - 470
      - 3,502
      - sign-off setting
-     - 330.3
-     - +3,171.7
-     - r23
+     - 289.3
+     - +3,212.7
+     - r25
    * - ``out_*``
      - shift, hold (FF)
      - 0
      - 8
      - sign-off setting
-     - 65.3
-     - +57.3
-     - r23
+     - 65.9
+     - +57.9
+     - r25
    * - ``out_ready``
      - func, setup (SS)
      - 470
      - 445
      - locked limit
-     - 422.0
-     - +23.0
-     - r23
+     - 442.5
+     - +2.5
+     - r25
    * - ``out_ready``
      - func, hold (FF)
      - 0
      - 8
      - locked limit
-     - 37.1
-     - +29.1
-     - r23
+     - 41.8
+     - +33.8
+     - r25
    * - ``out_ready``
      - shift, setup (SS)
      - 470
      - 3,502
      - sign-off setting
-     - 422.0
-     - +3,080.0
-     - r23
+     - 440.8
+     - +3,061.2
+     - r25
    * - ``out_ready``
      - shift, hold (FF)
      - 0
      - 8
      - sign-off setting
-     - 36.9
-     - +28.9
-     - r23
+     - 41.6
+     - +33.6
+     - r25
    * - ``rst_n``
      - func, setup (SS)
      - 0
      - 943
      - bound of one period
-     - 66.8
-     - +876.2
-     - r23
+     - 63.7
+     - +879.3
+     - r25
    * - ``rst_n``
      - func, hold (FF)
      - none
@@ -690,15 +694,15 @@ first flip-flop of its synchronizer, with its hold check cut.
      - hold cut
      - none
      - none
-     - r23
+     - r25
    * - ``rst_n``
      - shift, setup (SS)
      - 0
      - 943
      - bound of one period
-     - 66.8
-     - +876.2
-     - r23
+     - 63.7
+     - +879.3
+     - r25
    * - ``rst_n``
      - shift, hold (FF)
      - none
@@ -706,7 +710,7 @@ first flip-flop of its synchronizer, with its hold check cut.
      - hold cut
      - none
      - none
-     - r23
+     - r25
    * - ``scan_en``
      - func
      - none
@@ -714,7 +718,7 @@ first flip-flop of its synchronizer, with its hold check cut.
      - held by case analysis
      - constant
      - none
-     - r23
+     - r25
    * - ``scan_en``
      - shift
      - none
@@ -722,74 +726,74 @@ first flip-flop of its synchronizer, with its hold check cut.
      - held by case analysis
      - constant
      - none
-     - r23
+     - r25
    * - ``scan_in*``
      - func, setup (SS)
      - 235.75
      - 679.25
      - sign-off setting
-     - 377.1
-     - +302.1
-     - r23
+     - 346.7
+     - +332.5
+     - r25
    * - ``scan_in*``
      - func, hold (FF)
      - 0
      - 8
      - sign-off setting
-     - 16.0
-     - +8.0
-     - r23
+     - 24.6
+     - +16.6
+     - r25
    * - ``scan_in*``
      - shift, setup (SS)
      - 1,000
      - 2,972
      - locked limit
-     - 377.1
-     - +2,594.9
-     - r23
+     - 345.0
+     - +2,627.0
+     - r25
    * - ``scan_in*``
      - shift, hold (FF)
      - 0
      - 8
      - locked limit
-     - 15.9
-     - +7.9
-     - r23
+     - 24.3
+     - +16.3
+     - r25
    * - ``scan_out*``
      - func, setup (SS)
      - 235.75
      - 679.25
      - sign-off setting
-     - 599.1
-     - +80.2
-     - r23
+     - 604.7
+     - +74.6
+     - r25
    * - ``scan_out*``
      - func, hold (FF)
      - 0
      - 8
      - sign-off setting
-     - 112.5
-     - +104.5
-     - r23
+     - 118.3
+     - +110.3
+     - r25
    * - ``scan_out*``
      - shift, setup (SS)
      - 1,000
      - 2,972
      - locked limit
-     - 599.1
-     - +2,372.9
-     - r23
+     - 606.4
+     - +2,365.6
+     - r25
    * - ``scan_out*``
      - shift, hold (FF)
      - 0
      - 8
      - locked limit
-     - 112.7
-     - +104.7
-     - r23
+     - 118.6
+     - +110.6
+     - r25
 
 The lateness D at each boundary, from flat hold timing of the 2.1 layouts
-(``make boundary-hold``, r23):
+(``make boundary-hold``, r25):
 
 .. list-table:: Level boundaries
    :header-rows: 1
@@ -849,75 +853,75 @@ The lateness D at each boundary, from flat hold timing of the 2.1 layouts
      - FF
      - Worst hold slack
    * - ``top`` to ``u_stage1``
-     - -10.6
-     - -7.6
-     - -5.1
-     - +16.7 (shift, FF)
+     - -0.3
+     - -4.2
+     - -5.5
+     - +16.3 (shift, FF)
    * - ``u_stage1`` to ``top``
-     - +8.6
-     - +6.7
-     - +5.0
-     - +67.8 (func, FF)
+     - -2.3
+     - +2.9
+     - +5.1
+     - +81.1 (func, FF)
    * - ``u_stage1`` to ``u_stage2``
-     - +4.4
-     - +3.5
-     - +3.0
-     - +75.5 (func, FF)
-   * - ``u_stage2`` to ``u_stage1``
-     - +4.5
      - +3.7
-     - +3.2
+     - +2.8
+     - +2.3
+     - +76.2 (func, FF)
+   * - ``u_stage2`` to ``u_stage1``
+     - +5.1
+     - +4.2
+     - +3.6
      - none
    * - ``u_stage2`` to ``u_stage3``
-     - +9.4
-     - +7.3
-     - +6.1
-     - +81.9 (func, FF)
+     - +8.8
+     - +7.0
+     - +6.0
+     - +82.0 (func, FF)
    * - ``u_stage3`` to ``u_stage2``
-     - +11.8
-     - +9.4
-     - +8.0
+     - +11.9
+     - +9.3
+     - +7.8
      - none
    * - ``u_stage3`` to ``u_stage4``
-     - +4.0
-     - +3.0
-     - +2.5
-     - +76.0 (func, FF)
-   * - ``u_stage4`` to ``u_stage3``
-     - +4.6
      - +3.7
-     - +3.2
+     - +2.9
+     - +2.4
+     - +76.1 (func, FF)
+   * - ``u_stage4`` to ``u_stage3``
+     - +4.7
+     - +3.8
+     - +3.4
      - none
    * - ``u_stage4`` to ``top``
-     - +10.1
-     - +8.1
-     - +6.3
-     - +65.8 (func, FF)
+     - +0.3
+     - +5.0
+     - +7.0
+     - +69.9 (func, FF)
    * - ``top`` to ``u_stage4``
-     - -12.4
-     - -9.2
+     - -3.3
      - -6.6
-     - +13.0 (shift, FF)
-   * - ``top`` to ``u_stage2``
-     - -10.7
      - -7.7
-     - -5.2
-     - +16.8 (shift, FF)
-   * - ``top`` to ``u_stage3``
-     - -12.0
-     - -8.8
+     - +18.5 (shift, FF)
+   * - ``top`` to ``u_stage2``
+     - -1.0
+     - -4.9
      - -6.2
-     - +13.1 (shift, FF)
+     - +17.1 (shift, FF)
+   * - ``top`` to ``u_stage3``
+     - -2.7
+     - -6.1
+     - -7.2
+     - +18.0 (shift, FF)
    * - ``u_stage2`` to ``top``
-     - +8.7
-     - +6.8
-     - +5.1
-     - +107.8 (func, FF)
+     - -1.7
+     - +3.5
+     - +5.7
+     - +111.1 (func, FF)
    * - ``u_stage3`` to ``top``
-     - +9.8
-     - +7.8
-     - +6.0
-     - +104.5 (func, FF)
+     - -0.2
+     - +4.5
+     - +6.6
+     - +110.6 (func, FF)
 
 
 Supplies
@@ -938,7 +942,7 @@ Power by supply
 ~~~~~~~~~~~~~~~
 
 Average power at TT (0.70 V, 25 C) on the testbench's workload, release
-2.1, from the whole sign-off runs of ``mau_stage`` and ``mau_top`` (r23;
+2.1, from the whole sign-off runs of ``mau_stage`` and ``mau_top`` (r25;
 ``make analysis-power`` splits them). The standard cells' figure is
 sign-off's power of the placed cells with the workload's activity, spare
 cells included. The SRAM rows hold the SRAMs' own Liberty power, which is
@@ -957,7 +961,7 @@ activity. The monitor's row is its data sheet's 0.4 mW and its allowance.
    * - ``VDD``
      - standard cells: clock network, registers, logic and repair buffers
      - 19.52 (4.06, 8.78, 6.68)
-     - 88.64 (4 stages 78.08, top 10.56)
+     - 88.95 (4 stages 78.08, top 10.87)
    * - ``VDD``
      - SRAM clock gates
      - 0.13
@@ -977,14 +981,14 @@ activity. The monitor's row is its data sheet's 0.4 mW and its allowance.
    * - ``VDD``
      - total
      - 62.16
-     - 274.74
+     - 275.04
    * - ``VDDA``
      - monitor: view, allowance
      - \-
      - 0.40, 0.40
 
-Sign-off's ``power_mw`` is 62.160 mW a stage and 275.54 mW for the block
-(r23; 2.0: 61.905 and 274.47 mW). The spare flip-flops and their gates add
+Sign-off's ``power_mw`` is 62.160 mW a stage and 275.84 mW for the block
+(r25; 2.0: 61.905 and 274.47 mW). The spare flip-flops and their gates add
 about 0.3 mW of clock and register power a stage, and the fewer delay cells
 take about 0.3 mW off the stage's logic. ``VDD`` and ``VSS`` carry the same
 current; ``VDDA`` returns on ``VSS``.
@@ -1070,7 +1074,7 @@ of the hand-off lists every chain's flip-flops in order.
      - Parity
    * - 0, 1, 2, 3 (top)
      - ``scan_in[0:3]`` to ``scan_out[0:3]``
-     - 726, 726, 726, 725
+     - 726, 728, 728, 727
      - even, even, even, odd
    * - 4 + 3k, 5 + 3k, 6 + 3k (stage k + 1, k = 0 to 3)
      - the stage's ``scan_in[0:2]`` to ``scan_out[0:2]``
@@ -1078,7 +1082,7 @@ of the hand-off lists every chain's flip-flops in order.
      - odd, odd, even
 
 Release 2.1 stitches the chains in the order of the clock tree's leaves and
-adds the spare flip-flops (70 at the top, 140 a stage), so every chain
+adds the spare flip-flops (76 at the top, 140 a stage), so every chain
 changes its order and length, and the scan description of 2.0 no longer
 fits. Each chain keeps the parity of its length in 2.0 (2.0 had 708, 708,
 710 and 707 at the top, and 2,017, 2,017 and 2,016 a stage).

@@ -918,7 +918,11 @@ cells, clock buffers and tie cells aside), and more groups go where the spares s
 thinnest until they reach their share of the cell area at insertion, 2.5%
 in the stage and 3.0% at the top, whose cell area then grows by about a
 third. The finished layout is held to 20 um of reach and to 2 to 3% of the
-cell area. Groups at the top stand in the channels between stages and in the
+cell area. At the top, where later repair can put a gate further off, the
+routed ECO moves any flip-flop or logic gate beyond 20 um straight towards
+its nearest group until it stands 18 um from it. On the top of r25 it found
+none (worst 17.63 um); on an intermediate top it moved an OA21 that the
+tree step's repair had made from 20.76 to 18.05 um. Groups at the top stand in the channels between stages and in the
 monitor gap as well as in the west and east regions, and keep out of the
 monitor's keep-out and the fences.
 
@@ -930,10 +934,10 @@ cells moved less than 1 um from their estimate in the stage. A group whose
 place falls in one of the top's fences joins that fence.
 
 The stage holds 35 groups (121.5 um2, 2.9% of its cells and 1.5% of its
-rows) and the top 35 (64.8 um2, 2.6%). The stage's groups move the placed
+rows) and the top 38 (71.3 um2, 2.8%, r25). The stage's groups move the placed
 utilization aim from 48.5% to 49.9% of the rows. Their
-flip-flops add 140 clock sinks and 35 gates to the stage's tree, and 70 and
-35 to the top's, and the spares draw only leakage and the clock power of
+flip-flops add 140 clock sinks and 35 gates to the stage's tree, and 76 and
+38 to the top's, and the spares draw only leakage and the clock power of
 their gates and flip-flops.
 
 A metal-only ECO keeps the base layers, so this release fixes what it will
@@ -949,11 +953,29 @@ step's repair moved the top's flip-flops 11 to 24 ps later than the tree's
 estimate without touching a tree cell, so the tree cells, the clock gates
 and the spare flip-flops are kept from repair, and the flip-flops' tap on the
 delay line is sized again after repair. Where the shift comes from was not
-traced. The top's flip-flops aim at 570 ps.
+traced.
 
-The spare groups stand apart from the logic, and their routed clock wires
-come out up to 20 ps later than the tree step's estimate. The top's
-flip-flops then spread over 35 ps at SS, and the latest spare flip-flops
-miss the 595 ps cap (r23). Moving every late spare gate up the tree at the
-tree step overshot, to a spread of 70 ps, and was taken back. The insertion
-window of the top is open in 2.1.
+Sign-off's flat timing reads the built tree 5 to 11 ps later than the tree
+step's estimate (r24: 570.1 against 580.9 ps at SS; r25: 564.4 against
+569.4 ps). Its extraction, the same at every corner, gives the tree's nets
+7 to 12% more capacitance than the layout tool's (r24: ``clknet_0_clk``
+39.4 against 35.3 fF, ``clknet_2_0_0_clk`` 14.6 against 13.1 fF), and the
+difference builds up along the tree. The SRAM branch, with large buffers
+and a wide trunk that sign-off reads 3% lighter, lands 0 to 4 ps before its
+aim. So the top's flip-flops aim at 565 ps and the queue SRAM pins at
+576 ps, which keeps the SRAMs within 10 ps of the top's mean either way.
+
+The spare groups stand apart from the other loads of their leaves, so their
+routed clock wires come out later than the tree step's estimate: in r24 the
+latest spare flip-flops stood 21.6 ps after the top's mean and reached
+602.5 ps at SS. Moving every late spare gate up the tree at the tree step
+overshot, to a spread of 70 ps. The routed ECO step therefore levels the
+gates again on extracted wires: a register clock gate whose registers are
+later than the rest by more than a third of its driver's delay moves to the
+driver's input, a driver left without loads is removed, and the moved nets
+are routed again and extracted before the ECO's timing repair, which covers
+the new scan shift paths. In r25 it moved four spare gates and removed the
+three leaves that had driven only such gates. Every sink then lies at 558.3
+to 588.1 ps at SS, the top's flip-flops at 562.5 to 588.1 ps with a mean of
+569.4 ps, the port registers at 562.6 to 576.7 ps, and no SRAM leads its
+level's flip-flops by more than 6.1 ps at SS (``make clock-report``).

@@ -251,3 +251,12 @@ until a clock tree exists. A record of each run stands beside this table.
      - none
      - 0 judged
      - 4,177; 2,507
+   * - `r25 <r25_views_and_top_window.rst>`_
+     - both
+     - views written with each gate input timed on its own (stage within 0.81 ps of the flat stage); the top's ECO levels the spare gates on routed wires and moves gates back within reach, the tree aims at 565 and 576 ps, and the top's layout steps stamp the stage's views: every sink 558.3 to 588.1 ps at SS; SIGNOFF PASS at both levels, every own check passes
+     - stage +43.3, top +2.7 (flat +2.5)
+     - 0
+     - stage +11.8, top +10.0 (FF; flat +10.0)
+     - none
+     - 0 judged
+     - 4,177; 2,557
