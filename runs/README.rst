@@ -260,3 +260,12 @@ until a clock tree exists. A record of each run stands beside this table.
      - none
      - 0 judged
      - 4,177; 2,557
+   * - `r26 <r26_release_2_1_clean.rst>`_
+     - both
+     - ``make signoff SIGNOFF_ARGS=--release`` in a clean clone of abd331a: exit 0 in 41 min, both levels SIGNOFF PASS, every own check passes, DEFs equal to r25's
+     - stage +43.3, top +2.7 (flat +2.5)
+     - 0
+     - stage +11.8, top +10.0 (FF; flat +10.0)
+     - none
+     - 0 judged
+     - 4,177; 2,557

@@ -12,10 +12,10 @@ thermal and voltage monitor from the analog team sits between stages 2 and
 
 ![Routed top level](doc/images/mau_top_routed.png)
 
-## Release 2.1 (not signed off)
+## Release 2.1
 
 Release 2.1 prepares the block for a metal-only ECO. Both levels hold spare
-cells: 35 groups in each stage and 35 at the top, each with scan flip-flops
+cells: 35 groups in each stage and 38 at the top, each with scan flip-flops
 behind a register clock gate of its own, the gates of most functional fixes
 and its own tie cells, named `eco_spare_g<group>_<role><index>` and listed
 in a spare map. The room comes from hold repair at its causes: the scan
@@ -25,60 +25,60 @@ mean clock, inputs change 14 ps after it), and hold repair keeps its delay
 off nets on setup-critical paths. The RTL, outline, pins, modes and the LEF
 are those of 2.0 (implementation plan, Hold repair and spare cells).
 
-Release 2.1 is not signed off, and release 2.0 (commit 30ba294) remains the
-signed-off release. Both levels print SIGNOFF PASS with the release bars and
-the power goal, both scan shift simulations pass, and so does every own
-check but two: the top's insertion window (the latest spare flip-flops reach
-602.5 ps against the 595 ps cap, and a queue SRAM leads the top's
-flip-flops by 22.1 ps against 20 ps) and the stage's timing view, which is
-16.06 ps pessimistic for hold at `in_valid` against a limit of 10 ps (open
-items below). The figures come from the working build of commit
-d1e6397 (run r23); run r24 built the same layouts again from commit
-5bcb332, with equal views and sign-off figures, and judged the spare reach
-of every flip-flop and logic gate with the floorplan check of commit
-98a33ed. No clean-checkout `make signoff` of 2.1 was run.
+Release 2.1 is commit abd331a, signed off; later commits change documents
+and the layout picture only, and release 2.0 (commit 30ba294) is the one
+before. `make signoff SIGNOFF_ARGS=--release` in a clean checkout of
+abd331a exits 0 in 41 minutes (run r26): both levels print SIGNOFF PASS
+with the release bars and the power goal, both scan shift simulations
+pass, every own check passes and the hand-off set is written. Its layouts
+equal those of the working build of run r25, whose figures the table gives.
 
 | Target | Specification | 2.0 (30ba294) | 2.1 | Run |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels | PASS `mau_stage` (29 checks), `mau_top` (31, with the power goal), release bars | PASS `mau_stage` (29), `mau_top` (31, with the power goal), release bars | r21; r23 |
-| power at TT on the workload | at most 290.0 mW | 274.47 mW, 61.905 mW a stage | 275.54 mW, 62.160 mW a stage | r21; r23 |
+| sign-off | SIGNOFF PASS at both levels | PASS `mau_stage` (29 checks), `mau_top` (31, with the power goal), release bars | PASS `mau_stage` (29), `mau_top` (31, with the power goal), release bars | r21; r25 |
+| power at TT on the workload | at most 290.0 mW | 274.47 mW, 61.905 mW a stage | 275.84 mW, 62.160 mW a stage | r21; r25 |
 | stage delay cells | 2.1: cut at their causes | 4,996, 314.7 um2 (7.4% of cells) | 2,062, 124.5 um2 (3.0%); scan inputs 2,687 to 265 | r21; r23 |
-| spare cells | 2.1: 2 to 3% of each level, within about 20 um | none | stage 35 groups, 2.9%, every flip-flop and logic gate within 15.5 um; top 35 groups, 2.6%, within 17.5 um | r23; r24 |
-| clock at SS, setup | 943 ps | stage +26.6 ps, top +18.0 ps, flat `func` +11.8 ps | stage +43.3 ps, top +15.2 ps, flat `func` +23.0 ps | r21; r23 |
-| hold | met at every corner | stage +12.1 ps, top +12.9 ps, flat +11.2 ps (FF) | stage +11.8 ps, top +10.3 ps, flat +8.0 ps (FF) | r21; r23 |
-| boundary hold budget | 2.1: D with 2 ps margin in 16 ps | (50 ps between outputs and inputs) | D from -12.4 to +11.8 ps, within the budget (`make boundary-hold`) | r23 |
-| insertion delay | every sink at most 595 ps at SS, port registers 560 to 595 ps | 557.1 to 586.9 ps; port registers 561.5 to 575.2 ps | every sink 557.3 to 602.5 ps at SS (spare flip-flops over the cap: missed); port registers 567.6 to 591.1 ps | r21; r23 |
-| SRAM lead | at most 20 ps | at most 15.5 ps (FF) | 22.1 ps at SS, a queue SRAM on the top's mean (missed) | r21; r23 |
-| static IR drop | 3% on `VDD`, `VSS`; 2% on `VDDA` | `VDD` 1.62%, `VSS` 2.06%, `VDDA` 0.19% | `VDD` 0.37 + 1.27 = 1.63%, `VSS` 0.35 + 1.71 = 2.06%, `VDDA` 0.19% | r21; r23 |
-| stage utilization | 53 +/- 1% | 53.7% | 52.9% | r21; r23 |
-| outline, pins | those of 1.0 | unchanged, LEF pins equal to 1.0's | unchanged, LEF pins equal to 1.0's (`make lef-pins`) | r21; r23 |
-| scan | 16 chains, parities of 2.0 | 3 chains a stage (2,017, 2,017, 2,016), 4 at the top (708, 708, 710, 707) | 3 a stage (2,063, 2,063, 2,064), 4 at the top (726, 726, 726, 725), parities kept, all shift intact | r21; r23 |
-| timing views | (hand-off) | 0.23 ps optimistic, 1.09 pessimistic | stage 16.06 ps pessimistic for hold at `in_valid` (missed); otherwise within 0.33 ps optimistic, 0.72 pessimistic | r21; r23 |
-| coverage, mutants | 90% lines and branches; 26 of 30 mutants, 14 of 20 in control | stage 100/100%, 30 of 30, control 19 of 20; top 100/99.2%, 29 of 30, control 19 of 20 | the same | r21; r23 |
-| throughput, bounds | 0.70 G packets/s; stage 9, return 8 cycles | 0.7070 G packets/s at 1.5 passes a packet; 9 and 6 cycles | 0.7070 G packets/s at 1.5 passes a packet; 9 and 6 cycles | r21; r23 |
+| spare cells | 2.1: 2 to 3% of each level, within about 20 um | none | stage 35 groups, 2.9%, every flip-flop and logic gate within 15.5 um; top 38 groups, 2.8%, within 17.6 um | r25 |
+| clock at SS, setup | 943 ps | stage +26.6 ps, top +18.0 ps, flat `func` +11.8 ps | stage +43.3 ps, top +2.7 ps, flat `func` +2.5 ps | r21; r25 |
+| hold | met at every corner | stage +12.1 ps, top +12.9 ps, flat +11.2 ps (FF) | stage +11.8 ps, top +10.0 ps, flat +10.0 ps (FF) | r21; r25 |
+| boundary hold budget | 2.1: D with 2 ps margin in 16 ps | (50 ps between outputs and inputs) | D from -7.7 to +11.9 ps, within the budget (`make boundary-hold`) | r25 |
+| insertion delay | every sink at most 595 ps at SS, port registers 560 to 595 ps | 557.1 to 586.9 ps; port registers 561.5 to 575.2 ps | every sink 558.3 to 588.1 ps at SS; port registers 562.6 to 576.7 ps | r21; r25 |
+| SRAM lead | at most 20 ps | at most 15.5 ps (FF) | at most 6.1 ps at SS, 16.7 ps (FF) | r21; r25 |
+| static IR drop | 3% on `VDD`, `VSS`; 2% on `VDDA` | `VDD` 1.62%, `VSS` 2.06%, `VDDA` 0.19% | `VDD` 0.37 + 1.27 = 1.64%, `VSS` 0.35 + 1.71 = 2.06%, `VDDA` 0.19% | r21; r25 |
+| stage utilization | 53 +/- 1% | 53.7% | 52.9% | r21; r25 |
+| outline, pins | those of 1.0 | unchanged, LEF pins equal to 1.0's | unchanged, LEF pins equal to 1.0's (`make lef-pins`) | r21; r25 |
+| scan | 16 chains, parities of 2.0 | 3 chains a stage (2,017, 2,017, 2,016), 4 at the top (708, 708, 710, 707) | 3 a stage (2,063, 2,063, 2,064), 4 at the top (726, 728, 728, 727), parities kept, all shift intact | r21; r25 |
+| timing views | (hand-off) | 0.23 ps optimistic, 1.09 pessimistic | within 0.21 ps optimistic and 9.51 ps pessimistic (the top's `scan_in[2]` in `shift`) | r21; r25 |
+| coverage, mutants | 90% lines and branches; 26 of 30 mutants, 14 of 20 in control | stage 100/100%, 30 of 30, control 19 of 20; top 100/99.2%, 29 of 30, control 19 of 20 | the same | r21; r25 |
+| throughput, bounds | 0.70 G packets/s; stage 9, return 8 cycles | 0.7070 G packets/s at 1.5 passes a packet; 9 and 6 cycles | 0.7070 G packets/s at 1.5 passes a packet; 9 and 6 cycles | r21; r25 |
 
 Closed in 2.1: the plan's section on hold repair and spare cells and
 review rows S1 to S10; spare groups at both levels with their map; the
 chains stitched in clock order with their parities; the boundary hold
 budget, measured by `make boundary-hold`; hold repair off setup-critical
 trunks; the floorplan check with spares, reach (every flip-flop and logic
-gate, r24) and scan rules; the delay
-cells by class (`make analysis-delay-cells`); the hand-off's scan
-description and spare maps; both levels rebuilt and signed off; the 2.1
-views in `views/`.
+gate) and scan rules, and a top ECO that moves a gate beyond the reach back
+towards its group; the top's insertion window, with the spare gates levelled
+again on routed wires at the top's ECO (implementation plan, Top tree with
+the spares); timing views written as the sign-off timer times each gate's
+inputs; the delay cells by class (`make analysis-delay-cells`); the
+hand-off's scan description and spare maps; both levels rebuilt and signed
+off; the 2.1 views in `views/`.
 
 Open, with the reason:
 
-- The top's insertion window. The spare groups' routed clock wires come out
-  up to 20 ps later than the tree step's estimate, and the tree step's
-  repair moved the top's flip-flops 11 to 24 ps later than its estimate for
-  reasons not traced. Three aims and a levelling rule for the spare gates
-  were tried (implementation plan, Top tree with the spares); the best,
-  kept here, puts the latest spare flip-flops at 602.5 ps.
-- The stage's timing view is 16.06 ps pessimistic for hold at `in_valid`
-  (11.41 at TT). The layout tool times one AO221 gate on that path, whose
-  A1 and B1 share a net, 15 ps faster than the sign-off timer, and the view
-  takes the layout tool's figure. The view errs on the safe side.
+- Thin margins. The top meets setup by 2.7 ps at SS in sign-off (flat
+  `func` +2.5 ps), on paths from `out_ready` into the output skid; the
+  routed ECO repairs below 5 ps by the layout tool's own timing, which reads
+  these paths 6.2 ps better. The top's port registers start 2.6 ps above
+  the 560 ps floor. The top's view asks 9.51 ps more setup at `scan_in[2]`
+  in `shift` at SS than the flat top, against the 10 ps limit.
+- The top's tree aims its flip-flops at 565 ps and its queue SRAMs at
+  576 ps because sign-off's extraction reads the built tree 5 to 11 ps
+  later than the layout tool's estimate and the SRAM branch 0 to 4 ps
+  earlier; a change that moves that difference moves the window. Why the
+  tree step's repair moved the top's flip-flops 11 to 24 ps in the first
+  builds of 2.1 was not traced.
 - The SRAMs have typical views only, timed with 10% derates at every corner,
   so every slack and insertion figure at an SRAM pin is an estimate.
 - Two make rules lack a prerequisite: the top's timing views read the
