@@ -41,11 +41,10 @@ The timing view at ``in_valid``
 The stage's view asked ``in_valid`` to hold 16.06 ps longer than the flat
 stage at SS. The minimum path runs through the AO221 ``_22074_``, whose A1
 and B1 are both on net ``_07347_``. The layout tool's delay calculation
-reports for the rising arc from B1 "Inputs that switch together: delay
--15.86, slew -4.35": it reads inputs that carry one signal as switching
-together, which shortens that arc's early delay to 19.3 ps, where the
-sign-off timer, which times each input on its own, reads 34.3 ps (both with
-the 5% early derate). The view inherits the layout tool's reading. With the
+takes 15.86 ps off the rising arc from B1, because it reads inputs that
+carry one signal as switching together. That arc's early delay becomes
+19.3 ps, where the sign-off timer, which times each input on its own, reads
+34.3 ps (both with the 5% early derate). The view inherits the layout tool's reading. With the
 layout tool's view setting for inputs timed one by one, the stage's views of
 the same layout differ from the flat stage by at most 0.81 ps at SS, TT and
 FF.
